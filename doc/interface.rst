@@ -1,0 +1,756 @@
+Skara-CT interface
+==================
+
+Skara-CT is the backplane corner-turn block of one node card in a five-node shelf.
+It takes the card's channelized samples on a 256-bit ingest bus, sends each of the
+four peer cards the channels that the peer beamforms, keeps its own channels,
+receives its own channels from every peer over four SerDes ports, and delivers
+them to the local beamformer in channel-major order.
+It also carries the weight-store bus from the west edge to the east edge.
+
+This document specifies what is seen at the ports and in the configuration
+registers of the top level ``skara_ct`` and of the port partition ``ct_port``.
+Cycle numbers refer to ``core_clk`` and to the pins of ``skara_ct`` unless a
+lane clock is named.
+Every figure that a testbench needs is given here once.
+
+Clocks
+------
+
+All clocks on the shelf are derived from one shelf reference.
+``core_clk``, every ``p{k}_tx_clk`` and every ``p{k}_rx{l}_clk`` run at exactly
+1.0 GHz with an unknown, fixed phase to each other.
+The design relies on the equal frequency: each crossing FIFO has a constant
+occupancy once it has started, and a change of occupancy is reported as a slip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - clocks
+   * - ``core_clk``
+     - 1.0 ns
+     - the top and the core side of every partition
+   * - ``p{k}_tx_clk``, k = 0..3
+     - 1.0 ns
+     - TX lane registers of port k
+   * - ``p{k}_rx{l}_clk``, l = 0, 1
+     - 1.0 ns
+     - RX lane l of port k up to its elastic buffer
+   * - ``scan_clk``
+     - 10 ns
+     - every register while ``scan_mode`` is 1
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``frame_pulse``
+     - in
+     - 1
+     - ``core_clk``
+     - shelf frame pulse, high in the last cycle before a frame
+   * - ``ingest_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - the ingest word is valid
+   * - ``ingest_config``
+     - in
+     - 1
+     - ``core_clk``
+     - the valid ingest word is a configuration word
+   * - ``ingest_data``
+     - in
+     - 256
+     - ``core_clk``
+     - sample word or configuration word
+   * - ``weight_in_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - weight bus valid
+   * - ``weight_in_data``
+     - in
+     - 512
+     - ``core_clk``
+     - weight bus data
+   * - ``beam_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - output word valid
+   * - ``beam_sof``
+     - out
+     - 1
+     - ``core_clk``
+     - first word of an output frame
+   * - ``beam_eof``
+     - out
+     - 1
+     - ``core_clk``
+     - last word of an output frame
+   * - ``beam_error``
+     - out
+     - 5
+     - ``core_clk``
+     - one error bit per source, valid with ``beam_eof``
+   * - ``beam_data``
+     - out
+     - 256
+     - ``core_clk``
+     - output word
+   * - ``weight_out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - weight bus valid, two cycles after the input
+   * - ``weight_out_data``
+     - out
+     - 512
+     - ``core_clk``
+     - weight bus data, two cycles after the input
+   * - ``p{k}_tx_clk``
+     - in
+     - 1
+     -
+     - TX lane clock of port k
+   * - ``p{k}_tx_rst_n``
+     - in
+     - 1
+     - async
+     - TX lane reset of port k, active low
+   * - ``p{k}_tx0_data``, ``p{k}_tx1_data``
+     - out
+     - 32 each
+     - ``p{k}_tx_clk``
+     - TX lanes 0 and 1 of port k
+   * - ``p{k}_rx{l}_clk``
+     - in
+     - 1
+     -
+     - recovered clock of RX lane l of port k
+   * - ``p{k}_rx{l}_rst_n``
+     - in
+     - 1
+     - async
+     - reset of RX lane l of port k, active low
+   * - ``p{k}_rx{l}_data``
+     - in
+     - 32
+     - ``p{k}_rx{l}_clk``
+     - RX lane l of port k
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 in the shift mode, 0 in function
+   * - ``scan_enable``
+     - in
+     - 1
+     - ``scan_clk``
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 20
+     - ``scan_clk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - ``scan_clk``
+     - chain outputs
+
+Ports 0 and 1 face the north edge and ports 2 and 3 the south edge.
+``scan_in`` and ``scan_out`` are declared in the RTL and tied low there.
+Chains 0 to 3 belong to the top and chains 4 + 4k to 7 + 4k to partition
+``u_port{k}`` (core, TX, RX lane 0, RX lane 1).
+
+Frames
+------
+
+A frame is 320 cycles.
+It starts in the cycle after ``frame_pulse`` is high, and the cycle in which the
+first position of frame k is on ``ingest_data`` is called F\ :sub:`k`.
+Position p = 80 t + c (time sample t = 0..3, channel c = 0..79) is on the pins
+in cycle F\ :sub:`k` + p.
+Frames are numbered from 0, the first frame after core reset.
+Frame k uses SRAM bank k mod 2 and status registers of parity k mod 2.
+
+``frame_pulse`` is expected in the cycle of position 319.
+A pulse in any other cycle starts a new frame in the next cycle, and the frame
+that it cuts short keeps its empty positions.
+A missing pulse is ignored and the frame count goes on.
+Before the first pulse after core reset no frame runs, ingest words are
+ignored, and nothing is written, sent or output.
+
+A position is empty when ``ingest_valid`` is low, or when the word is a
+configuration word.
+An empty position is stored and sent as a zero word, and the frame is marked
+incomplete for the destination of that position's channel.
+
+Sample word
+~~~~~~~~~~~
+
+A sample word holds one channel and one time sample of eight dual-polarization
+antennas as 8+8-bit complex values.
+The block does not interpret the 256 bits.
+
+Channel map
+~~~~~~~~~~~
+
+Each of the 80 channels has a 3-bit destination code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - destination
+   * - 0 to 3
+     - port 0 to port 3
+   * - 4
+     - local path
+   * - 5 to 7
+     - discarded
+
+The channel index j of a word is the number of earlier channels of the same time
+sample that have the same destination, counting empty positions.
+A word's index is i = 16 t + j, and its memory address at the destination is
+the same number.
+A destination that receives more than 16 channels in one time sample drops the
+17th and later ones and marks the frame incomplete.
+A valid map gives each of the five destinations exactly 16 channels.
+After reset the map is c mod 5 = 0 to local and c mod 5 = n to port n - 1.
+
+Output stream
+-------------
+
+Output frame k starts with ``beam_sof`` in cycle F\ :sub:`k` + R, where R is
+the read offset.
+It is 320 consecutive cycles with ``beam_valid`` high.
+Output position q = 0..319 carries the word of source s = q mod 5, channel index
+j = q div 20, time sample t = (q mod 20) div 5, that is, memory address 16 t + j
+of that source's frame k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source s
+     - words from
+     - ``beam_error`` bit
+   * - 0
+     - local path
+     - 0
+   * - 1 to 4
+     - port 0 to port 3
+     - 1 to 4
+
+``beam_eof`` marks position 319, and ``beam_error`` is valid with it and zero in
+every other cycle.
+``beam_data`` is zero whenever ``beam_valid`` is low.
+
+A word that was not written for frame k when it is read, or that was already
+overwritten by frame k + 2, is delivered as zero, and its source's error bit is
+set for that output frame.
+The bit of source s is also set when the status of source s for frame k is not
+good:
+
+* local: an empty position or a dropped word among the local channels of
+  ingest frame k, or a frame cut short by ``frame_pulse``;
+* port n: the port is not enabled, or the received link frame that was released
+  for frame k was not aligned, failed its CRC, carried a set flag in the
+  following sync slot, or had an unexpected frame number, or its status had not
+  arrived when ``beam_eof`` left.
+
+An output frame whose start falls while the previous output frame is still
+being delivered is skipped.
+
+Read and write window
+~~~~~~~~~~~~~~~~~~~~~
+
+Each memory bank holds two frames in turn, so every word must be read after its
+write of frame k and before its write of frame k + 2.
+The block reports a configuration outside this window by the error bits above.
+With a guard of 16 cycles, the window for output word (s, j, t) at pin cycle
+Q = R + 20 j + 5 t + s is:
+
+* local word of channel c: 80 t + c + 16 <= Q <= 640 + 80 t + c - 16;
+* port word of received data slot σ (the slot that carries index 16 t + j):
+  D + 4 σ + 20 <= Q <= 640 + D + 4 σ - 16, with the port's link delay D.
+
+The status of a port's frame k is known about 330 cycles after F\ :sub:`k` +
+D, so R >= D + 24 for every enabled port.
+For the map after reset, the local words need 241 <= R <= 399.
+
+Link format
+-----------
+
+A port has two 32-bit lanes and carries one 64-bit beat per cycle.
+Beat bits 31:0 are sent on lane 0 and bits 63:32 on lane 1.
+A link frame is 80 slots of four beats.
+Beat b of a slot that carries a word holds word bits 64 b + 63 down to 64 b.
+
+Slot 0 is the sync slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - lane 0 (bits 31:0)
+     - lane 1 (bits 63:32)
+   * - 0
+     - ``32'h1ACFFC1D``
+     - ``32'h1ACFFC1D``
+   * - 1
+     - frame number in bits 15:0, upper bits zero
+     - flags in bits 7:0, upper bits zero
+   * - 2
+     - CRC of the previous link frame's data slots
+     - zero
+   * - 3
+     - zero
+     - zero
+
+The flags describe the previous link frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - meaning
+   * - 0
+     - incomplete: a word of it came from an empty position
+   * - 1
+     - late: a word arrived after its data slot and was dropped
+   * - 2
+     - missing: a data slot was sent empty because its word had not arrived
+   * - 3
+     - overflow: the TX word FIFO was full and a word was dropped
+   * - 4
+     - no previous frame: the CRC field is not valid
+   * - 7:5
+     - zero
+
+The frame number counts link frames from 0 after the port is enabled and wraps
+at 65536.
+The CRC is CRC-32 with the polynomial of IEEE 802.3 (``0x04C11DB7``), not
+reflected, with the register set to ``0xFFFFFFFF`` before the first data slot
+and no final inversion.
+The beats of the data slots are fed in order, bit 63 of each beat first, and
+idle slots are not fed.
+
+Of slots 1 to 79, the slot table marks the data slots and the rest are idle.
+An idle slot is four zero beats.
+Data slot i (counting data slots from 0) carries word index i of the link frame.
+A data slot beyond the 64th is sent idle.
+After reset both slot tables mark every slot that is not a multiple of 5 as
+data, which gives 64 data slots.
+
+TX timing
+~~~~~~~~~
+
+Link frame k of port n is formed from frame k's words for that port and starts
+at framer cycle F\ :sub:`k` + T, with the port's TX frame offset T.
+Its first beat leaves the lane pins between 8 and 14 cycles later, and the
+distance is constant while the lane runs.
+A word is sent in its data slot when it has entered the ingest pins at least 12
+cycles before the slot's framer cycle F\ :sub:`k` + T + 4 σ.
+With the map and slot table after reset, T >= 16 meets this for every word.
+
+The TX word FIFO holds 16 words.
+Its words are sent in the order of their slots, and each word goes only in the
+data slot of its own index and frame.
+A word whose slot has passed is dropped, a data slot whose word has not arrived
+is sent idle, and a word that meets a full FIFO is dropped.
+Each case sets its flag in the next sync slot and disturbs no other word.
+
+A disabled port sends zero beats.
+When a port is disabled, the link frame in progress is finished first.
+When a port is enabled, its FIFO and its word register at the top are emptied,
+and its first link frame carries flag bit 4.
+
+RX timing
+~~~~~~~~~
+
+Each lane searches its stream for the sync pattern.
+It locks when the pattern is seen twice 320 beats apart, and unlocks after two
+missed patterns in a row.
+While a lane is locked, beat 0 of each sync slot is marked in its elastic
+buffer of ``ELASTIC_DEPTH`` entries.
+
+The received link frame is released for frame k in cycle F\ :sub:`k` + D, where D
+is the port's link delay.
+Both lanes are released together.
+For the release to succeed, beat 0 of the frame must enter each lane's pins
+between ``ELASTIC_DEPTH`` - 4 and 12 cycles before the release, which gives about
+one nanosecond of skew range per entry.
+A released frame is aligned when the next marks of both lanes are read exactly
+320 cycles after the release.
+Otherwise, or when a lane's buffer runs full or empty, the port is not aligned
+and searches again for marks to release at the next frame.
+
+Data slot i of the received frame is written to address i of bank k mod 2 of
+the port's memory pair, whatever frame number the sync slot carries.
+The frame number is checked only to step by one.
+The CRC and flags of frame k arrive in the sync slot of the next frame.
+
+Configuration
+-------------
+
+A configuration word is a valid ingest word with ``ingest_config`` set.
+It takes the place of the sample at its position, which is then empty.
+Each configuration word is one register write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - data
+   * - 47:32
+     - address
+   * - 255:48
+     - ignored
+
+Writes go to shadow registers.
+A write to ``COMMIT`` marks every shadow register as pending, and each group is
+copied to its active register at its own boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - applied
+   * - ingest
+     - ``CHANNEL_MAP``, the top's copy of ``PORT_ENABLE``
+     - at the next frame start F\ :sub:`k`
+   * - read
+     - ``READ_OFFSET``
+     - at the end of the output frame in progress, or at once if none is
+   * - TX of port n
+     - ``TX_OFFSET``, ``TX_SLOTS``, ``PORT_ENABLE``
+     - at the end of the link frame in progress, or at once if none is
+   * - RX of port n
+     - ``LINK_DELAY``, ``RX_SLOTS``, ``PORT_ENABLE``
+     - at the end of the received frame in progress, or at once if none is
+
+A frame that runs under one set of values finishes under it.
+Writes between two boundaries are applied together.
+A group that is applied in the same cycle as a write to one of its shadow
+registers takes the shadow value from before the write.
+A new output frame whose start F\ :sub:`k` + R falls before the end of the output
+frame in progress is skipped, as is a link frame whose start falls before the
+end of the one in progress.
+The registers can't be read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - function
+   * - ``0x0000``
+     - ``COMMIT``
+     - none
+     -
+     - mark every shadow register pending
+   * - ``0x0001``
+     - ``READ_OFFSET``
+     - 9:0
+     - 320
+     - R, 16 to 639
+   * - ``0x0010`` + n, n = 0..9
+     - ``CHANNEL_MAP``
+     - 23:0
+     - c mod 5
+     - bits 3 m + 2 : 3 m give the code of channel 8 n + m
+   * - ``0x0100`` + ``0x100`` n
+     - ``PORT_ENABLE``
+     - 0
+     - 0
+     - port n enabled
+   * - ``0x0101`` + ``0x100`` n
+     - ``TX_OFFSET``
+     - 9:0
+     - 16
+     - T, 8 to 639
+   * - ``0x0102`` + ``0x100`` n
+     - ``LINK_DELAY``
+     - 9:0
+     - 64
+     - D, 16 to 639
+   * - ``0x0110`` + ``0x100`` n + w, w = 0..2
+     - ``TX_SLOTS``
+     - 31:0
+     - every slot not a multiple of 5
+     - bit b marks slot 32 w + b as data; slot 0 and slots over 79 are ignored
+   * - ``0x0120`` + ``0x100`` n + w, w = 0..2
+     - ``RX_SLOTS``
+     - 31:0
+     - as ``TX_SLOTS``
+     - as ``TX_SLOTS``
+
+Writes to other addresses are ignored.
+Values outside the stated ranges give undefined timing but never stop the block.
+
+Weight bus
+----------
+
+``weight_out_valid`` and ``weight_out_data`` equal ``weight_in_valid`` and
+``weight_in_data`` of two cycles earlier.
+``weight_out_valid`` is 0 during core reset and for two cycles after it.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock domain.
+Every reset must be held low for at least 16 cycles of each clock at 1.0 GHz
+(16 ns), which covers the synchronizers, the reset pipelines and the clearing of
+the crossing FIFOs from both sides.
+While the logic behind a port is in reset, that port accepts nothing.
+The first cycle after a reset's synchronized release may carry traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - effect on the other domains
+   * - ``core_rst_n``
+     - the top and the core side of every partition, every configuration
+       register, the frame count
+     - the TX lanes send zero beats until their ports are enabled again; the
+       RX lanes keep their lock; both crossing FIFOs of every port are emptied
+   * - ``p{k}_tx_rst_n``
+     - TX lane side of port k
+     - its lanes send zero beats; the TX crossing FIFO is emptied; the framer
+       runs on and the flags of the next sync slot are set where words are lost
+   * - ``p{k}_rx{l}_rst_n``
+     - RX lane l of port k
+     - the lane loses its lock, its elastic buffer is emptied, and the port is
+       not aligned until the lane locks again and a frame is released
+
+A lane reset clears the core side of its crossing FIFO even while port k is
+disabled.
+No reset changes the weight bus except ``core_rst_n``, which clears its valid
+bit.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - read and write of one SRAM in one cycle
+     - the read goes first and the write waits in the pair's write queue
+   * - read of a word that waits in the write queue
+     - the read returns the queued word when its bank, address and frame match
+   * - write of frame k + 2 to a word of frame k not yet read
+     - the write lands, and the later read of frame k is delivered as zero with
+       the error bit
+   * - configuration write and the apply of its group in one cycle
+     - the apply takes the old shadow value
+   * - two configuration writes to one register between boundaries
+     - the later one is applied
+   * - late or missing TX word
+     - dropped or sent idle, flagged once in the next sync slot
+   * - slip of a crossing FIFO
+     - the link is reported and realigned at the next frame
+   * - frame start while the previous output or link frame runs
+     - the new frame is skipped
+
+Partition ports
+---------------
+
+``ct_port`` is hardened once and placed as ``u_port0`` to ``u_port3``.
+Its parameter ``ELASTIC_DEPTH`` (even, 24 to 48, default 32) is never
+overridden by the top.
+Every core-side port is registered inside the partition and at the top, so a
+signal crosses the boundary from a flop to a flop.
+The partition's clocks are ``core_clk``, ``tx_clk``, ``rx0_clk`` and
+``rx1_clk``.
+In the shift mode ``scan_clk`` arrives on ``core_clk`` through the top's trunk,
+and ``scan_mode`` selects ``core_clk`` for the three lane domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - gated core clock of this port's region
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - synchronized core reset from the top's reset pipeline, active low
+   * - ``tx_clk``, ``rx0_clk``, ``rx1_clk``
+     - in
+     - 1 each
+     -
+     - lane clocks
+   * - ``tx_rst_n``, ``rx0_rst_n``, ``rx1_rst_n``
+     - in
+     - 1 each
+     - async
+     - lane resets, straight from the top's pins
+   * - ``tx0_data``, ``tx1_data``
+     - out
+     - 32 each
+     - ``tx_clk``
+     - TX lanes
+   * - ``rx0_data``, ``rx1_data``
+     - in
+     - 32 each
+     - ``rx0_clk``, ``rx1_clk``
+     - RX lanes
+   * - ``txw_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a word for this port
+   * - ``txw_data``
+     - in
+     - 256
+     - ``core_clk``
+     - the word, zero for an empty position
+   * - ``txw_index``
+     - in
+     - 6
+     - ``core_clk``
+     - word index i
+   * - ``txw_parity``
+     - in
+     - 1
+     - ``core_clk``
+     - frame number mod 2
+   * - ``txw_empty``
+     - in
+     - 1
+     - ``core_clk``
+     - the word comes from an empty position
+   * - ``rxw_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a received word to store
+   * - ``rxw_data``
+     - out
+     - 256
+     - ``core_clk``
+     - the word
+   * - ``rxw_addr``
+     - out
+     - 6
+     - ``core_clk``
+     - memory address (data slot number)
+   * - ``rxw_bank``
+     - out
+     - 1
+     - ``core_clk``
+     - bank, the parity of the frame that released it
+   * - ``cfg_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a register write for this port
+   * - ``cfg_addr``
+     - in
+     - 8
+     - ``core_clk``
+     - address bits 7:0 of the port's register
+   * - ``cfg_data``
+     - in
+     - 32
+     - ``core_clk``
+     - write data
+   * - ``cfg_commit``
+     - in
+     - 1
+     - ``core_clk``
+     - a ``COMMIT`` write
+   * - ``frame_strobe``
+     - in
+     - 1
+     - ``core_clk``
+     - high in cycle F\ :sub:`k` + 4 at this input
+   * - ``frame_parity``
+     - in
+     - 1
+     - ``core_clk``
+     - k mod 2, valid with ``frame_strobe``
+   * - ``status_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - the status of one received frame
+   * - ``status_parity``
+     - out
+     - 1
+     - ``core_clk``
+     - parity of the frame that the status belongs to
+   * - ``status_flags``
+     - out
+     - 4
+     - ``core_clk``
+     - bit 0 CRC error, bit 1 alignment lost, bit 2 a flag set in the peer's
+       sync slot, bit 3 frame number out of sequence
+   * - ``status_busy``
+     - out
+     - 1
+     - ``core_clk``
+     - the port still needs its clock: a link or received frame is in
+       progress, a crossing FIFO is not empty, or a group is pending
+   * - ``scan_mode``, ``scan_enable``
+     - in
+     - 1 each
+     - static, ``scan_clk``
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - ``scan_clk``
+     - chains for core, TX, RX lane 0 and RX lane 1
+
+T and D count from F\ :sub:`k`, so the partition allows for the four cycles of
+``frame_strobe``.
+A word for ingest position p arrives at ``txw_`` no later than cycle
+F\ :sub:`k` + p + 6.
+A status for frame k reaches ``status_`` within 12 cycles of beat 2 of the next
+sync slot leaving the elastic buffers.
