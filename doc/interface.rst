@@ -489,7 +489,7 @@ The registers can't be read back.
    * - ``0x0010`` + n, n = 0..9
      - ``CHANNEL_MAP``
      - 23:0
-     - c mod 5
+     - the map after reset
      - bits 3 m + 2 : 3 m give the code of channel 8 n + m
    * - ``0x0100`` + ``0x100`` n
      - ``PORT_ENABLE``

@@ -1,0 +1,184 @@
+Skara-CT design review
+======================
+
+Before design work, the plan was broken with concrete cases worked through it step
+by step: normal traffic, limits, errors and mode changes, and the area, pin, timing,
+clock and power budgets.
+The R cases come from the first round and the S cases from a second round on the
+fixed plan.
+Every case is fixed in the plan and the interface specification, and each is covered
+by a testbench run (``+test=NAME``) or a layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A four-word configuration packet in cycles 100 to 103 of a full frame.
+       If positions counted sample words only, the word in cycle 104 (time 1,
+       channel 24) would be taken for channel 20, and the rest of the frame would go
+       to the wrong nodes and addresses.
+     - high
+     - The position is the cycle count from the frame start.
+       A configuration word or an invalid cycle leaves its position empty, which is
+       stored and sent as a zero word and flags the frame incomplete for that
+       channel's destination.
+     - ``+test=config_midframe``
+   * - R2
+     - Word 5 reaches the TX FIFO one cycle after its data slot has started.
+       A plain FIFO sends it in slot 6 and shifts every later word by one address
+       for good, and the CRC still passes.
+       A word left in the port word register while a port is disabled and enabled
+       again does the same.
+     - high
+     - Each FIFO entry carries its index and frame parity, and word i goes only in
+       data slot i of its own frame.
+       A late word is dropped, a missing word leaves its slot empty, and both are
+       flagged once in the next sync slot, as is an overflow.
+       The FIFO and the port word register are emptied when the port is enabled.
+     - ``+test=tx_late``
+   * - R3
+     - No TX frame offset.
+       Under the map after reset, a peer's word 63 (channel 75 + m at time 3) is on
+       the ingest pins in cycle 315 + m, too late for slot 79 starting in cycle 316,
+       on every port.
+     - high
+     - A TX frame offset T per port.
+       The map after reset needs T >= 15 and a block map T >= c0 + 8, and the FIFO
+       bound and the read window are derived with T.
+     - ``+test=tx_offset`` (map after reset and a block map with a peer's channels
+       64 to 79), ``+test=workload``
+   * - R4
+     - Local channels 0 to 15 with R inside the window.
+       The 16-word local burst meets three reads of the same macro, and a single
+       holding register loses one or two words per frame without an error.
+     - high
+     - A write queue of four entries for the local pair and one for each port pair,
+       with a bypass on bank, address and frame.
+       The window is defined at write arrival.
+     - ``+test=local_window`` (R at both ends of 312 to 339)
+   * - R5
+     - At a depth of 24 a Gray pointer that counts codes 0 to 23 wraps from code 23
+       back to code 0 and changes three bits at once.
+       With frequency-locked clocks at an unlucky phase every wrap is mis-sampled,
+       and the lane realigns every 48 cycles.
+     - high
+     - Even depths only.
+       The pointers step through the middle 2 x ``ELASTIC_DEPTH`` codes of the
+       reflected Gray sequence, whose ends differ in one bit, and an
+       elaboration-time assertion rejects an odd depth.
+     - ``+test=elastic_skew``, with an assertion that consecutive pointer codes
+       differ in one bit, the wrap included
+   * - R6
+     - A port disabled by default stops its clock at the end of the core reset while
+       its reset pipeline is still asserted behind the gate.
+       The first configuration write then lands in logic still in reset and is
+       lost.
+       The frozen status of a disabled port keeps reporting its stale frames as
+       good.
+     - high
+     - Each gate stays open after the core reset for the depth of its region's reset
+       pipeline, and from a configuration write until one cycle after it lands.
+       Each source's error bit is derived at the top from the active port enable
+       and the alignment.
+     - ``+test=port_enable`` (a write to a disabled port in the first cycle after
+       reset, a port disabled mid-traffic), ``+test=resets``
+   * - R7
+     - With D = 60 and R = 400 the status of frame k + 1 (by cycle 714) arrives before
+       output frame k ends (cycle 719), so a single error bit per source flags the
+       wrong frame.
+     - medium
+     - The status is held per frame parity and reported with the last word of the
+       output frame of that parity.
+     - ``+test=crc_frame`` (a CRC error in one frame at the late end of the window)
+   * - R8
+     - An SRAM clock offset sized at SS shrinks to about 33 ps at FF, against the
+       SRAM's 50 ps hold and 8 ps of uncertainty, so hold fails on all 2,640 SRAM
+       inputs.
+     - high
+     - The offset is sized at FF (about 45 ps), the SRAM clock pins are hung on the
+       register tree after clock tree synthesis, and the column channels keep room
+       for the remaining hold buffers.
+     - hold at FF on the SRAM inputs of the routed top, and the SRAM offset measured
+       for the trunk plan
+   * - R9
+     - 8,400 scan flip-flops (3,060 um2) and 18,600 other cells give 64 to 67% in a
+       150 x 45 um partition, not 58%.
+       The die and the band between the partitions follow from that outline.
+     - high
+     - The partition outline is sized from the scan-swapped area, about 175 x 45 um.
+       The die is about 385 x 255 um, with utilization counting the macros as
+       sign-off does.
+     - the project's utilization script at the first placement of both levels
+   * - R10
+     - In the shift mode each partition took ``scan_clk`` through a mux of its own,
+       130 to 240 ps ahead of the top's registers that capture its outputs, so hold
+       failed by up to 180 ps at every boundary.
+       Repair would not have seen it, since OpenSTA passes no edge through an ICG
+       whose SE pin is held at 1.
+     - high
+     - The partition has no ``core_clk`` mux, and shift reaches it through the entry
+       mux, the trunk and the gates.
+       The lane clocks are muxed onto the partition's core root in shift, the lane
+       trees are kept at 200 ps or less, and the flow's SDC leaves ``scan_enable``
+       free.
+     - sign-off timing of both levels in shift, and the project's flat-timing script
+   * - R11
+     - At 5 mW per SRAM the array draws about 2.5 W/mm2.
+       By estimate a top share of 2% is used up by the array even with pad-sized
+       feeds, and point feeds give about 4%.
+     - high
+     - The 3% is shared as 2.5% for the top and 0.5% for the partition.
+       Feeds are pad-sized areas at a 50 um pitch or less, the SRAM columns get
+       denser M7 straps and a denser M8 and M9 mesh, and the top's drop is run at
+       placement.
+     - sign-off IR check of both levels, and the top's drop at placement
+   * - S1
+     - The cards share no frame number.
+       If the bank came from the frame number in the sync slot, a peer's words could
+       land in the wrong bank with a good CRC.
+     - high
+     - Bank and status parity come from the local frame strobe that releases the
+       received frame.
+       The sync slot's frame number is only checked to step by one.
+     - ``+test=frame_step``
+   * - S2
+     - With R above 320, frame k + 2 starts before output frame k reports, so frame
+       k's local status would be overwritten in its parity register before it is
+       reported (at R = 400, frame k + 2 starts in cycle 640 and the report leaves in
+       cycle 719).
+     - medium
+     - The local status is collected in a working register and copied to the parity
+       register at the end of its frame.
+       It then holds until cycle 960, after the latest report at 958.
+     - ``+test=reconfig``
+   * - S3
+     - A lane reset could not clear the core side of its crossing FIFOs while the
+       port's clock was gated, so a port enabled later would start from a stale
+       pointer.
+     - high
+     - The lane resets are synchronized in ungated logic of the top and keep the
+       port's gate open until 16 cycles after they end.
+       Every crossing FIFO clears on both sides while either side's reset is active.
+     - ``+test=lane_reset_disabled``
+   * - S4
+     - Configuration applied at the frame start would change frames still being
+       sent, received or read, since link frame k runs until F\ :sub:`k` + T + 320
+       and output frame k until F\ :sub:`k` + R + 320.
+     - high
+     - TX settings apply at the end of the link frame in progress, RX settings at the
+       end of the received frame in progress, and R at the end of the output frame
+       in progress.
+       A disabled port keeps its clock until it has drained.
+     - ``+test=reconfig``
+
+The frame and slot arithmetic, the read order and its sustained throughput, the TX
+FIFO depth, the single-entry queue of the port pairs, the three-cycle weight bus,
+the port and enable budgets, the SRAM read timing, the pin counts of every edge, the
+east-west routing across the center and the frequency-locked clocks were worked
+through the same way and found sound.

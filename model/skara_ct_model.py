@@ -1,0 +1,934 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from dataclasses import dataclass, field
+
+import link_crc
+
+FRAME_CYCLES = 320
+CHANNELS = 80
+TIME_SAMPLES = 4
+SLOTS = 80
+SLOT_BEATS = 4
+WORDS_PER_FRAME = 64
+CHANNELS_PER_DESTINATION = 16
+PORTS = 4
+SOURCES = 5
+LOCAL = 4
+SYNC_PATTERN = 0x1ACFFC1D
+WORD_MASK = (1 << 256) - 1
+BEAT_MASK = (1 << 64) - 1
+LANE_MASK = 0xFFFFFFFF
+
+FLAG_INCOMPLETE = 1 << 0
+FLAG_LATE = 1 << 1
+FLAG_MISSING = 1 << 2
+FLAG_OVERFLOW = 1 << 3
+FLAG_NO_PREVIOUS = 1 << 4
+
+STATUS_CRC = 1 << 0
+STATUS_ALIGN = 1 << 1
+STATUS_PEER = 1 << 2
+STATUS_SEQUENCE = 1 << 3
+
+# pin-cycle figures
+TX_FIFO_WORDS = 16
+TX_ARRIVAL_LEAD = 12
+TXW_LATEST = 6
+RELEASE_LATEST = 12
+RELEASE_MARGIN = 4
+LOCAL_READY = 16
+PORT_COMPLETE = 4
+PORT_READY = 20
+OVERWRITE_GUARD = 16
+STATUS_CRC_BEAT = FRAME_CYCLES + 2
+STATUS_READ_LEAD = 24
+
+OK = "ok"
+BAD = "bad"
+UNDEFINED = "undefined"
+
+TX_STATE_FLAGS = {
+    "late": FLAG_LATE | FLAG_MISSING,
+    "missing": FLAG_MISSING,
+    "overflow": FLAG_OVERFLOW | FLAG_MISSING,
+}
+
+ADDRESS_COMMIT = 0x0000
+ADDRESS_READ_OFFSET = 0x0001
+ADDRESS_MAP = 0x0010
+PORT_ENABLE = 0x00
+PORT_TX_OFFSET = 0x01
+PORT_LINK_DELAY = 0x02
+PORT_TX_SLOTS = 0x10
+PORT_RX_SLOTS = 0x20
+
+
+def reset_map():
+    return [LOCAL if channel % 5 == 0 else channel % 5 - 1 for channel in range(CHANNELS)]
+
+
+def reset_slot_mask():
+    return sum(1 << slot for slot in range(96) if slot % 5 != 0)
+
+
+def data_slots(mask):
+    slots = [slot for slot in range(1, SLOTS) if (mask >> slot) & 1]
+    return slots[:WORDS_PER_FRAME]
+
+
+def port_address(port, register):
+    return 0x100 * (port + 1) + register
+
+
+def config_word(address, data):
+    return ((address & 0xFFFF) << 32) | (data & LANE_MASK)
+
+
+def map_words(channel_map):
+    words = []
+    for register in range(CHANNELS // 8):
+        value = 0
+        for member in range(8):
+            value |= (channel_map[8 * register + member] & 7) << (3 * member)
+        words.append(config_word(ADDRESS_MAP + register, value))
+    return words
+
+
+def slot_table_words(port, register, mask):
+    return [
+        config_word(port_address(port, register + word), (mask >> (32 * word)) & LANE_MASK)
+        for word in range(3)
+    ]
+
+
+def output_position(position):
+    source = position % SOURCES
+    index_in_time = position // (SOURCES * TIME_SAMPLES)
+    time = (position % (SOURCES * TIME_SAMPLES)) // SOURCES
+    return source, time, index_in_time, CHANNELS_PER_DESTINATION * time + index_in_time
+
+
+def output_index(source, time, index_in_time):
+    return SOURCES * TIME_SAMPLES * index_in_time + SOURCES * time + source
+
+
+# registers
+
+class Registers:
+    def __init__(self):
+        self.shadow = {
+            "read_offset": 320,
+            "channel_map": reset_map(),
+            "port_enable": [0] * PORTS,
+            "tx_offset": [16] * PORTS,
+            "link_delay": [64] * PORTS,
+            "tx_slots": [reset_slot_mask()] * PORTS,
+            "rx_slots": [reset_slot_mask()] * PORTS,
+        }
+        self.groups = ["ingest", "read"] + [("tx", port) for port in range(PORTS)]
+        self.groups += [("rx", port) for port in range(PORTS)]
+        self.active = {}
+        for group in self.groups:
+            self.active[group] = self.group_values(group)
+        self.pending = set()
+
+    def group_values(self, group):
+        shadow = self.shadow
+        if group == "ingest":
+            return {"channel_map": list(shadow["channel_map"]),
+                    "port_enable": list(shadow["port_enable"])}
+        if group == "read":
+            return {"read_offset": shadow["read_offset"]}
+        kind, port = group
+        if kind == "tx":
+            return {"tx_offset": shadow["tx_offset"][port],
+                    "tx_slots": shadow["tx_slots"][port],
+                    "port_enable": shadow["port_enable"][port]}
+        return {"link_delay": shadow["link_delay"][port],
+                "rx_slots": shadow["rx_slots"][port],
+                "port_enable": shadow["port_enable"][port]}
+
+    def write(self, address, data):
+        shadow = self.shadow
+        data &= LANE_MASK
+        if address == ADDRESS_COMMIT:
+            self.pending = set(self.groups)
+        elif address == ADDRESS_READ_OFFSET:
+            shadow["read_offset"] = data & 0x3FF
+        elif ADDRESS_MAP <= address < ADDRESS_MAP + CHANNELS // 8:
+            base = 8 * (address - ADDRESS_MAP)
+            for member in range(8):
+                shadow["channel_map"][base + member] = (data >> (3 * member)) & 7
+        elif 0x100 <= address < 0x100 * (PORTS + 1):
+            port = (address >> 8) - 1
+            register = address & 0xFF
+            if register == PORT_ENABLE:
+                shadow["port_enable"][port] = data & 1
+            elif register == PORT_TX_OFFSET:
+                shadow["tx_offset"][port] = data & 0x3FF
+            elif register == PORT_LINK_DELAY:
+                shadow["link_delay"][port] = data & 0x3FF
+            elif PORT_TX_SLOTS <= register < PORT_TX_SLOTS + 3:
+                shadow["tx_slots"][port] = self.merge_slots(
+                    shadow["tx_slots"][port], register - PORT_TX_SLOTS, data)
+            elif PORT_RX_SLOTS <= register < PORT_RX_SLOTS + 3:
+                shadow["rx_slots"][port] = self.merge_slots(
+                    shadow["rx_slots"][port], register - PORT_RX_SLOTS, data)
+
+    @staticmethod
+    def merge_slots(mask, word, data):
+        mask &= ~(LANE_MASK << (32 * word))
+        return mask | (data << (32 * word))
+
+    def apply(self, group):
+        if group in self.pending:
+            self.active[group] = self.group_values(group)
+            self.pending.discard(group)
+            return True
+        return False
+
+
+# records
+
+@dataclass
+class SentWord:
+    frame: int
+    index: int
+    arrival: int
+    data: int
+    empty: bool
+
+
+@dataclass
+class Frame:
+    number: int
+    start: int
+    channel_map: list
+    port_enable: list
+    end: int = None
+    cut_short: bool = False
+    words: dict = field(default_factory=dict)
+    incomplete: set = field(default_factory=set)
+    counts: dict = field(default_factory=dict)
+
+
+@dataclass
+class LinkFrame:
+    frame: int
+    start: int
+    number: int
+    first: bool
+    slots: list
+    beats: list = None
+    flags: int = 0
+    crc: int = None
+    exact: bool = True
+    word_states: dict = field(default_factory=dict)
+
+
+@dataclass
+class ReceivedFrame:
+    lane_arrival: tuple
+    beats: list
+
+
+@dataclass
+class Release:
+    frame: int
+    cycle: int
+    link_frames: tuple
+    status: int = None
+    number: int = None
+
+
+@dataclass
+class OutputFrame:
+    frame: int
+    start: int
+    words: list
+    states: list
+    error: list
+
+
+# link frame assembly
+
+def sync_beats(number, previous_flags, previous_crc):
+    return [
+        (SYNC_PATTERN << 32) | SYNC_PATTERN,
+        ((previous_flags & 0xFF) << 32) | (number & 0xFFFF),
+        (previous_crc if previous_crc is not None else 0) & LANE_MASK,
+        0,
+    ]
+
+
+def word_beats(word):
+    return [(word >> (64 * beat)) & BEAT_MASK for beat in range(SLOT_BEATS)]
+
+
+def beats_word(beats):
+    word = 0
+    for beat, value in enumerate(beats):
+        word |= (value & BEAT_MASK) << (64 * beat)
+    return word
+
+
+def assemble_link_frame(slot_words, slot_list, number, previous_flags, previous_crc):
+    beats = sync_beats(number, previous_flags, previous_crc)
+    words = dict(zip(slot_list, slot_words))
+    for slot in range(1, SLOTS):
+        word = words.get(slot, 0)
+        beats += word_beats(word) if word is not None else [None] * SLOT_BEATS
+    return beats
+
+
+def data_slot_crc(beats, slot_list, method=link_crc.table_beats):
+    fed = []
+    for slot in slot_list:
+        fed += beats[SLOT_BEATS * slot:SLOT_BEATS * (slot + 1)]
+    if any(beat is None for beat in fed):
+        return None
+    return method(fed)
+
+
+def build_link_stream(frame_words, slot_mask):
+    slot_list = data_slots(slot_mask)
+    frames = []
+    flags = FLAG_NO_PREVIOUS
+    crc = None
+    for number, words in enumerate(frame_words):
+        beats = assemble_link_frame(words[:len(slot_list)], slot_list, number, flags, crc)
+        frames.append(beats)
+        flags = 0
+        crc = data_slot_crc(beats, slot_list)
+    return frames
+
+
+# read and write window
+
+def classify(read_cycle, write, next_write):
+    if write is None:
+        return BAD
+    _, ready, complete = write
+    if read_cycle <= complete:
+        return BAD
+    if next_write is not None:
+        next_arrival, next_ready, _ = next_write
+        if read_cycle > next_ready:
+            return BAD
+        if read_cycle > next_arrival - OVERWRITE_GUARD:
+            return UNDEFINED
+    if read_cycle < ready:
+        return UNDEFINED
+    return OK
+
+
+def local_write(arrival):
+    return arrival, arrival + LOCAL_READY, arrival
+
+
+def port_write(slot_start):
+    return slot_start, slot_start + PORT_READY, slot_start + PORT_COMPLETE
+
+
+def window_for_local_map(channel_map):
+    channels = [channel for channel in range(CHANNELS) if channel_map[channel] == LOCAL]
+    lowest, highest = 0, 2 * FRAME_CYCLES
+    for index_in_time, channel in enumerate(channels[:CHANNELS_PER_DESTINATION]):
+        for time in range(TIME_SAMPLES):
+            arrival = CHANNELS * time + channel
+            position = output_index(0, time, index_in_time)
+            lowest = max(lowest, arrival + LOCAL_READY - position)
+            highest = min(highest, arrival + 2 * FRAME_CYCLES - OVERWRITE_GUARD - position)
+    return lowest, highest
+
+
+def window_for_port(port, link_delay, slot_mask):
+    slot_list = data_slots(slot_mask)
+    lowest, highest = link_delay + STATUS_READ_LEAD, 2 * FRAME_CYCLES
+    for index, slot in enumerate(slot_list):
+        time, index_in_time = divmod(index, CHANNELS_PER_DESTINATION)
+        start = link_delay + SLOT_BEATS * slot
+        position = output_index(port + 1, time, index_in_time)
+        lowest = max(lowest, start + PORT_READY - position)
+        highest = min(highest, start + 2 * FRAME_CYCLES - OVERWRITE_GUARD - position)
+    return lowest, highest
+
+
+def minimum_tx_offset(channel_map, port, slot_mask):
+    slot_list = data_slots(slot_mask)
+    counts = {}
+    lowest = 0
+    for position in range(FRAME_CYCLES):
+        time, channel = divmod(position, CHANNELS)
+        if channel_map[channel] != port:
+            continue
+        index_in_time = counts.get(time, 0)
+        counts[time] = index_in_time + 1
+        index = CHANNELS_PER_DESTINATION * time + index_in_time
+        if index_in_time < CHANNELS_PER_DESTINATION and index < len(slot_list):
+            lowest = max(lowest, position + TX_ARRIVAL_LEAD - SLOT_BEATS * slot_list[index])
+    return lowest
+
+
+# block model
+
+class SkaraCt:
+    def __init__(self, elastic_depth=32):
+        assert elastic_depth % 2 == 0 and 24 <= elastic_depth <= 48
+        self.elastic_depth = elastic_depth
+        self.registers = Registers()
+        self.frames = []
+        self.outputs = []
+        self.output_skipped = []
+        self.output_current = None
+        self.output_next = 0
+        self.links = [[] for _ in range(PORTS)]
+        self.link_current = [None] * PORTS
+        self.link_next = [0] * PORTS
+        self.link_number = [0] * PORTS
+        self.link_first = [False] * PORTS
+        self.link_flush = [None] * PORTS
+        self.link_flags = [0] * PORTS
+        self.link_crc = [None] * PORTS
+        self.tx_held = [[] for _ in range(PORTS)]
+        self.releases = [{} for _ in range(PORTS)]
+        self.release_current = [None] * PORTS
+        self.release_next = [0] * PORTS
+        self.memory = {}
+        self.received = [[] for _ in range(PORTS)]
+        self.marks = [[{}, {}] for _ in range(PORTS)]
+
+    # inputs
+
+    def receive(self, port, frames):
+        self.received[port] = list(frames)
+        for lane in range(2):
+            self.marks[port][lane] = self.lane_marks(self.received[port], lane)
+
+    @staticmethod
+    def lane_marks(frames, lane):
+        order = sorted(range(len(frames)), key=lambda index: frames[index].lane_arrival[lane])
+        marks = {}
+        locked = False
+        expected = None
+        misses = 0
+        last_seen = None
+        for index in order:
+            frame = frames[index]
+            arrival = frame.lane_arrival[lane]
+            pattern = (frame.beats[0] >> (32 * lane)) & LANE_MASK == SYNC_PATTERN
+            if locked:
+                while expected < arrival and locked:
+                    misses += 1
+                    expected += FRAME_CYCLES
+                    locked = misses < 2
+                if locked and arrival == expected:
+                    misses = 0 if pattern else misses + 1
+                    locked = misses < 2
+                    if locked:
+                        marks[index] = arrival
+                    expected = arrival + FRAME_CYCLES
+            if not locked and pattern:
+                if last_seen is not None and arrival - last_seen == FRAME_CYCLES:
+                    locked = True
+                    misses = 0
+                    expected = arrival + FRAME_CYCLES
+                    marks[index] = arrival
+                last_seen = arrival
+        return marks
+
+    def run(self, ingest, cycles):
+        idle = (0, 0, 0, 0)
+        for cycle in range(cycles):
+            pulse_before = cycle > 0 and cycle - 1 < len(ingest) and ingest[cycle - 1][0]
+            self.frame_boundary(cycle, pulse_before)
+            self.read_boundary(cycle)
+            for port in range(PORTS):
+                self.tx_boundary(port, cycle)
+                self.rx_boundary(port, cycle)
+            self.ingest(cycle, ingest[cycle] if cycle < len(ingest) else idle)
+        self.finish(cycles)
+        return self
+
+    # ingest and distributor
+
+    def frame_boundary(self, cycle, pulse_before):
+        current = self.frames[-1] if self.frames else None
+        if current is None and not pulse_before:
+            return
+        if current is not None and not pulse_before and cycle != current.start + FRAME_CYCLES:
+            return
+        if current is not None:
+            current.end = cycle
+            current.cut_short = cycle < current.start + FRAME_CYCLES
+        self.registers.apply("ingest")
+        active = self.registers.active["ingest"]
+        frame = Frame(len(self.frames), cycle, list(active["channel_map"]),
+                      list(active["port_enable"]))
+        self.frames.append(frame)
+
+    def ingest(self, cycle, inputs):
+        _, valid, config, data = inputs
+        if not self.frames:
+            return
+        frame = self.frames[-1]
+        position = cycle - frame.start
+        if valid and config:
+            self.registers.write((data >> 32) & 0xFFFF, data & LANE_MASK)
+        time, channel = divmod(position, CHANNELS)
+        destination = frame.channel_map[channel]
+        if destination > LOCAL:
+            return
+        empty = not valid or config
+        index_in_time = frame.counts.get((time, destination), 0)
+        frame.counts[(time, destination)] = index_in_time + 1
+        if index_in_time >= CHANNELS_PER_DESTINATION or empty:
+            frame.incomplete.add(destination)
+        if index_in_time >= CHANNELS_PER_DESTINATION:
+            return
+        if destination != LOCAL and not frame.port_enable[destination]:
+            return
+        index = CHANNELS_PER_DESTINATION * time + index_in_time
+        word = SentWord(frame.number, index, cycle, 0 if empty else data & WORD_MASK, empty)
+        frame.words.setdefault(destination, {})[index] = word
+
+    # output frames
+
+    def read_boundary(self, cycle):
+        current = self.output_current
+        if current is not None and cycle == current.start + FRAME_CYCLES:
+            self.output_current = None
+        if self.output_current is None:
+            self.registers.apply("read")
+        read_offset = self.registers.active["read"]["read_offset"]
+        while self.output_next < len(self.frames):
+            frame = self.frames[self.output_next]
+            start = frame.start + read_offset
+            if start > cycle:
+                break
+            if start == cycle and self.output_current is None:
+                self.output_current = OutputFrame(frame.number, cycle, [], [], [])
+                self.outputs.append(self.output_current)
+            else:
+                self.output_skipped.append(frame.number)
+            self.output_next += 1
+
+    # transmit side
+
+    def tx_boundary(self, port, cycle):
+        current = self.link_current[port]
+        if current is not None and cycle == current.start + FRAME_CYCLES:
+            self.finish_link(port, current)
+            self.link_current[port] = None
+        if self.link_current[port] is None:
+            enabled_before = self.registers.active[("tx", port)]["port_enable"]
+            if self.registers.apply(("tx", port)):
+                enabled = self.registers.active[("tx", port)]["port_enable"]
+                if enabled and not enabled_before:
+                    self.link_first[port] = True
+                    self.link_number[port] = 0
+                    self.link_flush[port] = cycle
+        active = self.registers.active[("tx", port)]
+        while self.link_next[port] < len(self.frames):
+            frame = self.frames[self.link_next[port]]
+            start = frame.start + active["tx_offset"]
+            if start > cycle:
+                break
+            if start == cycle and self.link_current[port] is None and active["port_enable"]:
+                link = LinkFrame(frame.number, cycle, self.link_number[port] & 0xFFFF,
+                                 self.link_first[port], data_slots(active["tx_slots"]))
+                self.link_current[port] = link
+                self.links[port].append(link)
+                self.link_number[port] += 1
+            self.link_next[port] += 1
+
+    def finish_link(self, port, link):
+        frame = self.frames[link.frame]
+        words = frame.words.get(port, {})
+        flush = self.link_flush[port]
+        states = {}
+        for index, slot in enumerate(link.slots):
+            word = words.get(index)
+            slot_cycle = link.start + SLOT_BEATS * slot
+            if word is None or (flush is not None and word.arrival + TXW_LATEST <= flush):
+                states[index] = "missing"
+            elif word.arrival >= slot_cycle:
+                states[index] = "late"
+            elif word.arrival > slot_cycle - TX_ARRIVAL_LEAD:
+                states[index] = UNDEFINED
+            else:
+                states[index] = "sent"
+
+        # fifo occupancy in order of arrival
+        held = self.tx_held[port]
+        waiting = sorted((words[index].arrival, index) for index, state in states.items()
+                         if state in ("sent", UNDEFINED))
+        for arrival, index in waiting:
+            enter = arrival + TXW_LATEST
+            if sum(1 for begin, end in held if begin <= enter < end) >= TX_FIFO_WORDS:
+                states[index] = "overflow"
+            else:
+                held.append((enter, link.start + SLOT_BEATS * link.slots[index]))
+
+        flags = FLAG_INCOMPLETE if port in frame.incomplete else 0
+        flags |= FLAG_LATE if any(index >= len(link.slots) for index in words) else 0
+        slot_words = []
+        for index in range(len(link.slots)):
+            state = states[index]
+            flags |= TX_STATE_FLAGS.get(state, 0)
+            link.exact = link.exact and state != UNDEFINED
+            if state == "sent":
+                slot_words.append(words[index].data)
+            else:
+                slot_words.append(None if state == UNDEFINED else 0)
+        link.word_states = states
+
+        previous_flags = self.link_flags[port] | (FLAG_NO_PREVIOUS if link.first else 0)
+        previous_crc = None if link.first else self.link_crc[port]
+        link.beats = assemble_link_frame(slot_words, link.slots, link.number,
+                                         previous_flags, previous_crc)
+        link.flags = flags if link.exact else None
+        link.crc = data_slot_crc(link.beats, link.slots)
+        self.link_flags[port] = flags
+        self.link_crc[port] = link.crc
+        self.link_first[port] = False
+
+    def tx_fifo_peak(self, port):
+        events = []
+        for begin, end in self.tx_held[port]:
+            events += [(begin, 1), (end, -1)]
+        occupancy = peak = 0
+        for _, step in sorted(events):
+            occupancy += step
+            peak = max(peak, occupancy)
+        return peak
+
+    # receive side
+
+    def rx_boundary(self, port, cycle):
+        current = self.release_current[port]
+        if current is not None and cycle == current.cycle + FRAME_CYCLES:
+            self.release_current[port] = None
+        if self.release_current[port] is None:
+            self.registers.apply(("rx", port))
+        active = self.registers.active[("rx", port)]
+        while self.release_next[port] < len(self.frames):
+            frame = self.frames[self.release_next[port]]
+            release = frame.start + active["link_delay"]
+            if release > cycle:
+                break
+            if release == cycle and self.release_current[port] is None and active["port_enable"]:
+                self.try_release(port, frame.number, cycle, active["rx_slots"])
+            self.release_next[port] += 1
+
+    def try_release(self, port, frame_number, cycle, slot_mask):
+        earliest = cycle - (self.elastic_depth - RELEASE_MARGIN)
+        latest = cycle - RELEASE_LATEST
+        chosen = []
+        for lane in range(2):
+            found = [index for index, arrival in self.marks[port][lane].items()
+                     if earliest <= arrival <= latest]
+            if not found:
+                return
+            chosen.append(found[0])
+        release = Release(frame_number, cycle, tuple(chosen))
+        self.releases[port][frame_number] = release
+        self.release_current[port] = release
+        beats = self.merged_beats(port, chosen)
+        release.number = beats[1] & 0xFFFF
+        slot_list = data_slots(slot_mask)
+        for index, slot in enumerate(slot_list):
+            word = beats_word(beats[SLOT_BEATS * slot:SLOT_BEATS * (slot + 1)])
+            self.record_write(port + 1, frame_number, index, port_write(cycle + SLOT_BEATS * slot), word)
+        release.status = self.release_status(port, release, beats, slot_list)
+
+    def merged_beats(self, port, chosen):
+        lane0 = self.received[port][chosen[0]].beats
+        lane1 = self.received[port][chosen[1]].beats
+        return [(lane0[beat] & LANE_MASK) | (lane1[beat] & (LANE_MASK << 32))
+                for beat in range(FRAME_CYCLES)]
+
+    def release_status(self, port, release, beats, slot_list):
+        following = []
+        for lane in range(2):
+            index = release.link_frames[lane]
+            arrival = self.marks[port][lane][index]
+            after = [later for later, mark in self.marks[port][lane].items()
+                     if mark == arrival + FRAME_CYCLES]
+            if not after:
+                return STATUS_ALIGN
+            following.append(after[0])
+        next_beats = self.merged_beats(port, following)
+        status = 0
+        flags = (next_beats[1] >> 32) & 0xFF
+        if flags:
+            status |= STATUS_PEER
+        if data_slot_crc(beats, slot_list) != next_beats[2] & LANE_MASK:
+            status |= STATUS_CRC
+        previous = self.releases[port].get(release.frame - 1)
+        if previous is not None and previous.number is not None:
+            if release.number != (previous.number + 1) & 0xFFFF:
+                status |= STATUS_SEQUENCE
+        return status
+
+    # corner-turn memory
+
+    def record_write(self, source, frame_number, address, timing, data):
+        bank = frame_number % 2
+        self.memory.setdefault((source, bank, address), {})[frame_number] = (timing, data)
+
+    def local_writes(self):
+        for frame in self.frames:
+            for index, word in frame.words.get(LOCAL, {}).items():
+                self.record_write(0, frame.number, index, local_write(word.arrival), word.data)
+
+    def finish(self, cycles):
+        current = self.frames[-1] if self.frames else None
+        if current is not None and current.end is None:
+            current.end = min(cycles, current.start + FRAME_CYCLES)
+            current.cut_short = current.end < current.start + FRAME_CYCLES
+        for port in range(PORTS):
+            if self.link_current[port] is not None:
+                self.finish_link(port, self.link_current[port])
+        self.local_writes()
+        for output in self.outputs:
+            self.assemble_output(output)
+
+    def assemble_output(self, output):
+        frame = self.frames[output.frame]
+        bad = [False] * SOURCES
+        unknown = [False] * SOURCES
+        for position in range(FRAME_CYCLES):
+            source, _, _, address = output_position(position)
+            cell = self.memory.get((source, output.frame % 2, address), {})
+            write = cell.get(output.frame)
+            later = cell.get(output.frame + 2)
+            state = classify(output.start + position, write and write[0], later and later[0])
+            output.states.append(state)
+            if state == OK:
+                output.words.append(write[1])
+            elif state == BAD:
+                output.words.append(0)
+                bad[source] = True
+            else:
+                output.words.append(None)
+                unknown[source] = True
+        end = output.start + FRAME_CYCLES - 1
+        bad[0] = bad[0] or LOCAL in frame.incomplete or frame.cut_short
+        for port in range(PORTS):
+            source = port + 1
+            release = self.releases[port].get(output.frame)
+            if not frame.port_enable[port] or release is None:
+                bad[source] = True
+                continue
+            if release.status is None or release.status:
+                bad[source] = True
+            elif end < release.cycle + STATUS_CRC_BEAT:
+                bad[source] = True
+            elif end < release.cycle + STATUS_READ_LEAD + FRAME_CYCLES - 1:
+                unknown[source] = True
+        output.error = [True if bad[source] else None if unknown[source] else False
+                        for source in range(SOURCES)]
+
+    # expected pins
+
+    def beam_cycles(self):
+        for output in self.outputs:
+            for position in range(FRAME_CYCLES):
+                last = position == FRAME_CYCLES - 1
+                error = output.error if last else [False] * SOURCES
+                yield (output.start + position, position == 0, last, error,
+                       output.words[position])
+
+
+def weight_pipe(inputs, reset_cycles=0):
+    outputs = []
+    for cycle in range(len(inputs)):
+        if cycle < reset_cycles + 2:
+            outputs.append((0, None))
+        else:
+            outputs.append(inputs[cycle - 2])
+    return outputs
+
+
+# self-check
+
+def sample_word(frame, time, channel):
+    seed = (frame << 16) | (time << 8) | channel
+    generator = random.Random(seed)
+    return generator.getrandbits(256)
+
+
+def peer_word(port, frame, index):
+    generator = random.Random(0x10000000 | (port << 20) | (frame << 8) | index)
+    return generator.getrandbits(256)
+
+
+def ingest_trace(frames, first_pulse, config_by_frame):
+    trace = [(0, 0, 0, 0)] * first_pulse
+    trace.append((1, 0, 0, 0))
+    for frame in range(frames):
+        config = config_by_frame.get(frame, [])
+        for position in range(FRAME_CYCLES):
+            pulse = 1 if position == FRAME_CYCLES - 1 else 0
+            if position < len(config):
+                trace.append((pulse, 1, 1, config[position]))
+            else:
+                time, channel = divmod(position, CHANNELS)
+                trace.append((pulse, 1, 0, sample_word(frame, time, channel)))
+    return trace
+
+
+def peer_frames(port, frames, frame_zero, tx_offset, latency, lane_skew):
+    words = [[peer_word(port, frame, index) for index in range(WORDS_PER_FRAME)]
+             for frame in range(frames)]
+    stream = build_link_stream(words, reset_slot_mask())
+    received = []
+    for frame, beats in enumerate(stream):
+        arrival = frame_zero + frame * FRAME_CYCLES + tx_offset + latency
+        received.append(ReceivedFrame((arrival, arrival + lane_skew), beats))
+    return received
+
+
+def expected_output_word(channel_map, frame, source, time, index_in_time):
+    if source == 0:
+        channels = [channel for channel in range(CHANNELS) if channel_map[channel] == LOCAL]
+        return sample_word(frame, time, channels[index_in_time])
+    return peer_word(source - 1, frame, CHANNELS_PER_DESTINATION * time + index_in_time)
+
+
+def check_crc():
+    serial = link_crc.serial_bytes(link_crc.CHECK_STRING)
+    table = link_crc.table_bytes(link_crc.CHECK_STRING)
+    assert serial == table == link_crc.CHECK_VALUE, (hex(serial), hex(table))
+    generator = random.Random(7)
+    beats = [generator.getrandbits(64) for _ in range(WORDS_PER_FRAME * SLOT_BEATS)]
+    values = {link_crc.serial_beats(beats), link_crc.table_beats(beats),
+              link_crc.matrix_beats(beats)}
+    assert len(values) == 1, values
+    print(f"crc check value 0x{serial:08X}, 256-beat vector 0x{values.pop():08X}")
+
+
+def block_map():
+    return [LOCAL] * 16 + [port for port in range(PORTS) for _ in range(16)]
+
+
+def run_scenario(name, channel_map, setup_words, local_error=False, frames=8):
+    first_pulse = 9
+    frame_zero = first_pulse + 1
+    words = list(setup_words) + [config_word(ADDRESS_COMMIT, 0)]
+    trace = ingest_trace(frames, first_pulse, {0: words})
+    model = SkaraCt()
+    for port in range(PORTS):
+        model.receive(port, peer_frames(port, frames, frame_zero, 16, 24 + port, port % 2))
+    model.run(trace, len(trace) + 2 * FRAME_CYCLES)
+
+    # frame positions and output order
+    assert [frame.start for frame in model.frames[:frames]] == \
+        [frame_zero + FRAME_CYCLES * frame for frame in range(frames)]
+    read_offset = model.registers.active["read"]["read_offset"]
+    checked = 0
+    for output in model.outputs:
+        assert output.start == model.frames[output.frame].start + read_offset
+        if output.frame == 0:
+            assert output.error == [True] * SOURCES, output.error
+            continue
+        if output.frame >= frames - 1:
+            continue
+        expected_error = [local_error] + [False] * PORTS
+        assert output.error == expected_error, (name, output.frame, output.error)
+        for position, word in enumerate(output.words):
+            source, time, index_in_time, _ = output_position(position)
+            expected = expected_output_word(channel_map, output.frame, source, time,
+                                            index_in_time)
+            state = output.states[position]
+            assert state == OK or (local_error and source == 0), (name, position, state)
+            assert word == {OK: expected, BAD: 0, UNDEFINED: None}[state]
+        checked += 1
+    assert checked == frames - 2, checked
+
+    # transmitted link frames
+    for port in range(PORTS):
+        channels = [channel for channel in range(CHANNELS) if channel_map[channel] == port]
+        previous = None
+        for link in model.links[port]:
+            assert link.exact
+            if 1 <= link.frame < frames:
+                for index, slot in enumerate(link.slots):
+                    time, index_in_time = divmod(index, CHANNELS_PER_DESTINATION)
+                    word = beats_word(link.beats[SLOT_BEATS * slot:SLOT_BEATS * (slot + 1)])
+                    assert word == sample_word(link.frame, time, channels[index_in_time])
+            if previous is not None:
+                fed = []
+                for slot in previous.slots:
+                    fed += previous.beats[SLOT_BEATS * slot:SLOT_BEATS * (slot + 1)]
+                crc = link.beats[2] & LANE_MASK
+                assert crc == link_crc.serial_beats(fed) == link_crc.matrix_beats(fed)
+                if 1 <= previous.frame < frames:
+                    assert (link.beats[1] >> 32) & 0xFF == 0
+            previous = link
+    peaks = [model.tx_fifo_peak(port) for port in range(PORTS)]
+    assert max(peaks) <= TX_FIFO_WORDS
+
+    # beamformer pins
+    cycles = [entry[0] for entry in model.beam_cycles()]
+    assert cycles == sorted(set(cycles))
+    frame_marks = [(first, last) for _, first, last, _, _ in model.beam_cycles() if first or last]
+    assert frame_marks == [(True, False), (False, True)] * len(model.outputs)
+    print(f"{name}: {checked} output frames checked, R = {read_offset}, "
+          f"TX FIFO peak {peaks}")
+    return model
+
+
+def check_windows():
+    assert window_for_local_map(reset_map()) == (241, 399)
+    assert window_for_local_map(block_map()) == (241, 339)
+    for port in range(PORTS):
+        assert window_for_port(port, 64, reset_slot_mask()) == (312 - port, 463 - port)
+        assert minimum_tx_offset(reset_map(), port, reset_slot_mask()) == 12 + port
+        assert minimum_tx_offset(block_map(), port, reset_slot_mask()) == 16 * port + 24
+    print("windows: local 241..399 (map after reset), 241..339 (local block), "
+          "port D+249-s..D+400-s")
+
+
+def check_weight_bus():
+    generator = random.Random(3)
+    inputs = [(generator.getrandbits(1), generator.getrandbits(512)) for _ in range(64)]
+    outputs = weight_pipe(inputs, reset_cycles=4)
+    assert all(valid == 0 for valid, _ in outputs[:6])
+    assert outputs[6:] == inputs[4:-2]
+    print("weight bus: two cycles, valid low during reset and two cycles after")
+
+
+def self_check():
+    check_crc()
+    check_windows()
+    check_weight_bus()
+    enables = [config_word(port_address(port, PORT_ENABLE), 1) for port in range(PORTS)]
+    run_scenario("map after reset", reset_map(), enables)
+    setup = map_words(block_map()) + enables
+    setup += slot_table_words(0, PORT_TX_SLOTS, reset_slot_mask())
+    setup += slot_table_words(0, PORT_RX_SLOTS, reset_slot_mask())
+    for port in range(PORTS):
+        setup.append(config_word(port_address(port, PORT_TX_OFFSET), 16 * port + 28))
+    run_scenario("block map", block_map(), setup)
+    setup.append(config_word(ADDRESS_READ_OFFSET, 380))
+    run_scenario("block map, R above the window", block_map(), setup, local_error=True)
+    print("MODEL CHECK PASS")
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(prog="skara_ct_model.py")
+    parser.add_argument("--check", action="store_true", help="run the self-check")
+    options = parser.parse_args(arguments)
+    if options.check:
+        self_check()
+        return 0
+    parser.print_help()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
