@@ -1,0 +1,59 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/ct_port
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+export DESIGN_NAME = ct_port
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/lib/ct_pkg.sv \
+                       $(PROJECT_DIR)/rtl/lib/ct_clock_gate.sv \
+                       $(PROJECT_DIR)/rtl/lib/ct_clock_mux.sv \
+                       $(PROJECT_DIR)/rtl/lib/ct_reset_sync.sv \
+                       $(PROJECT_DIR)/rtl/lib/ct_sync2.sv \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/port/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/ct_port.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export CORNER = WC
+export ASAP7_USE_VT = LVT
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# timing corners for every stage after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
+
+# floorplan
+# The core width is a whole number of sites (0.054 um) and of M5 tracks
+# (0.048 um). The height follows from the area.
+export PORT_CORE_WIDTH = 174.96
+export PORT_CORE_MARGIN = 0.54
+export PORT_UTILIZATION = 58
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PDN_PIN_LAYERS = M6
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+
+# clock tree and the repair after it
+export CONSTRAINTS_FILE = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# reports
+export SKIP_REPORT_METRICS = 1

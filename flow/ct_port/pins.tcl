@@ -1,0 +1,17 @@
+# lane side faces the partition's outer edge, the north edge of the master
+set lane_ports [get_ports {tx_clk rx0_clk rx1_clk tx_rst_n rx0_rst_n rx1_rst_n tx0_data* tx1_data* rx0_data* rx1_data*}]
+set_io_pin_constraint -pin_names $lane_ports -region top:*
+
+# core side faces the array, the south edge of the master
+set core_ports [get_ports {core_clk core_rst_n txw_* rxw_* cfg_* frame_* status_* scan_*}]
+set_io_pin_constraint -pin_names $core_ports -region bottom:*
+
+# every signal port must be in one group
+set grouped [lmap port [concat $lane_ports $core_ports] {get_full_name $port}]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[lsearch -exact $grouped $name] < 0 && [sta::port_direction $port] ni {power ground}} {
+    error "pins: port $name is in no edge group"
+  }
+}
+puts "pins: [llength $lane_ports] lane ports on the north edge, [llength $core_ports] core ports on the south edge"

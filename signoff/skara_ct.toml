@@ -1,0 +1,34 @@
+include = "signoff/skara_ct.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/skara_ct/results/asap7/skara_ct/base/1_2_yosys.v"
+odb = "build/skara_ct/results/asap7/skara_ct/base/6_final.odb"
+gds = "build/skara_ct/results/asap7/skara_ct/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "ct_port"
+lef = "build/ct_port/abstract/ct_port.lef"
+gds = "build/ct_port/results/asap7/ct_port/base/6_final.gds"
+lib = { slow = "build/ct_port/abstract/ct_port_slow.lib", fast = "build/ct_port/abstract/ct_port_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/skara_ct.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/skara_ct.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports and ties the outputs low"
