@@ -1,0 +1,79 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/skara_ct
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+export DESIGN_NAME = skara_ct
+export PLATFORM = asap7
+
+# partition and SRAM views
+PORT_VIEWS ?= $(PROJECT_DIR)/build/ct_port/abstract
+SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(PORT_VIEWS)/ct_port.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(PORT_VIEWS)/ct_port_slow.lib
+
+# synthesis
+# ct_port and the SRAM are read from their Liberty, so synthesis keeps them as
+# black boxes. Every module keeps its hierarchy, so that the floorplan scripts
+# find the regional gates and the SRAM pairs by name.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/lib/ct_pkg.sv \
+                       $(filter-out $(PROJECT_DIR)/rtl/lib/ct_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv))) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
+                       $(PROJECT_DIR)/rtl/skara_ct.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/skara_ct.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CORNER = WC
+export ASAP7_USE_VT = LVT
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# timing corners for every stage after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_VIEWS)/ct_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_VIEWS)/ct_port_fast.lib
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl
+
+# floorplan
+export TOP_UTILIZATION = 52
+export TOP_ASPECT_RATIO = 1.5
+export TOP_CORE_MARGIN = 2.16
+export PORT_EDGE_GAP = 4.32
+export SRAM_CHANNEL_WIDTH = 11.88
+export SRAM_MID_CHANNEL = 8.1
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL = $(LEVEL_DIR)/trunk.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/feeds.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# Routability-driven placement is off. Its congestion estimate took a quarter
+# of the tiles as overflowed, with only M7 free above the partitions, and its
+# cell inflation then kept the placer from converging. Congestion is judged
+# at global route instead.
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+
+# clock tree and the repair after it
+export CONSTRAINTS_FILE = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# reports
+export SKIP_REPORT_METRICS = 1
