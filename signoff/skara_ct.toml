@@ -15,7 +15,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "ct_port"
 lef = "build/ct_port/abstract/ct_port.lef"
 gds = "build/ct_port/results/asap7/ct_port/base/6_final.gds"
-lib = { slow = "build/ct_port/abstract/ct_port_slow.lib", fast = "build/ct_port/abstract/ct_port_fast.lib" }
+lib = { slow = "build/ct_port/abstract/ct_port_slow.lib", typical = "build/ct_port/abstract/ct_port_typical.lib", fast = "build/ct_port/abstract/ct_port_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -21,7 +21,7 @@ module ct_source_status
   logic            frame_parity;
   logic [3:0]      frame_enable;
   logic [1:0]      local_flag;
-  logic [7:0]      enabled;
+  logic [1:0][3:0] enabled;
   logic [7:0]      fresh;
   logic [7:0]      flagged;
   logic [7:0]      clear;
@@ -40,7 +40,7 @@ module ct_source_status
       if (local_first) begin
         if (frame_open) begin
           local_flag[frame_parity] <= working;
-          enabled[4 * frame_parity +: 4] <= frame_enable;
+          enabled[frame_parity]   <= frame_enable;
         end
         frame_open   <= 1'b1;
         working      <= local_bad;
@@ -77,7 +77,7 @@ module ct_source_status
     end
   end
 
-  assign error[0] = {~(fresh[3:0] & ~flagged[3:0] & enabled[3:0]), local_flag[0]};
-  assign error[1] = {~(fresh[7:4] & ~flagged[7:4] & enabled[7:4]), local_flag[1]};
+  assign error[0] = {~(fresh[3:0] & ~flagged[3:0] & enabled[0]), local_flag[0]};
+  assign error[1] = {~(fresh[7:4] & ~flagged[7:4] & enabled[1]), local_flag[1]};
 
 endmodule
