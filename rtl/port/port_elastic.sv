@@ -97,10 +97,12 @@ module port_elastic #(
   end
 
   // every step of the write pointer, the wrap included, changes one bit
-  assign write_step = write_gray_next ^ write_gray;
+  // The check is made on the code sequence itself, for every code in range,
+  // so that a random start before reset cannot trip it.
+  assign write_step = write_gray_next ^ (write_code ^ (write_code >> 1));
 
   always @(posedge write_clk) begin
-    if (!write_reset) begin
+    if (write_code >= FIRST_CODE && write_code <= LAST_CODE) begin
       write_step_one_bit : assert ((write_step != '0) && ((write_step & (write_step - 1'b1)) == '0));
     end
   end

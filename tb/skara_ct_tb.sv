@@ -1,0 +1,828 @@
+`timescale 1ns/1ps
+
+module skara_ct_tb;
+
+  import skara_ct_tb_pkg::*;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic tx_clk [4];
+  logic rx_clk [4][2];
+  logic core_rst_n = 1'b0;
+  logic tx_rst_n [4];
+  logic rx_rst_n [4][2];
+  real  tx_phase [4];
+  real  rx_phase [4][2];
+  bit   clocks_ready = 1'b0;
+
+  // block pins
+  logic         frame_pulse;
+  logic         ingest_valid;
+  logic         ingest_config;
+  logic [255:0] ingest_data;
+  logic         weight_in_valid;
+  logic [511:0] weight_in_data;
+  logic         beam_valid;
+  logic         beam_sof;
+  logic         beam_eof;
+  logic [4:0]   beam_error;
+  logic [255:0] beam_data;
+  logic         weight_out_valid;
+  logic [511:0] weight_out_data;
+  logic [31:0]  tx_data [4][2];
+  logic [31:0]  rx_data [4][2];
+  logic [19:0]  scan_out;
+
+  string test_name = "workload";
+  int    end_cycle = 6000;
+  int    cursor = 0;
+
+  skara_ct dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .frame_pulse      (frame_pulse),
+    .ingest_valid     (ingest_valid),
+    .ingest_config    (ingest_config),
+    .ingest_data      (ingest_data),
+    .weight_in_valid  (weight_in_valid),
+    .weight_in_data   (weight_in_data),
+    .beam_valid       (beam_valid),
+    .beam_sof         (beam_sof),
+    .beam_eof         (beam_eof),
+    .beam_error       (beam_error),
+    .beam_data        (beam_data),
+    .weight_out_valid (weight_out_valid),
+    .weight_out_data  (weight_out_data),
+    .p0_tx_clk        (tx_clk[0]),
+    .p0_tx_rst_n      (tx_rst_n[0]),
+    .p0_tx0_data      (tx_data[0][0]),
+    .p0_tx1_data      (tx_data[0][1]),
+    .p0_rx0_clk       (rx_clk[0][0]),
+    .p0_rx0_rst_n     (rx_rst_n[0][0]),
+    .p0_rx0_data      (rx_data[0][0]),
+    .p0_rx1_clk       (rx_clk[0][1]),
+    .p0_rx1_rst_n     (rx_rst_n[0][1]),
+    .p0_rx1_data      (rx_data[0][1]),
+    .p1_tx_clk        (tx_clk[1]),
+    .p1_tx_rst_n      (tx_rst_n[1]),
+    .p1_tx0_data      (tx_data[1][0]),
+    .p1_tx1_data      (tx_data[1][1]),
+    .p1_rx0_clk       (rx_clk[1][0]),
+    .p1_rx0_rst_n     (rx_rst_n[1][0]),
+    .p1_rx0_data      (rx_data[1][0]),
+    .p1_rx1_clk       (rx_clk[1][1]),
+    .p1_rx1_rst_n     (rx_rst_n[1][1]),
+    .p1_rx1_data      (rx_data[1][1]),
+    .p2_tx_clk        (tx_clk[2]),
+    .p2_tx_rst_n      (tx_rst_n[2]),
+    .p2_tx0_data      (tx_data[2][0]),
+    .p2_tx1_data      (tx_data[2][1]),
+    .p2_rx0_clk       (rx_clk[2][0]),
+    .p2_rx0_rst_n     (rx_rst_n[2][0]),
+    .p2_rx0_data      (rx_data[2][0]),
+    .p2_rx1_clk       (rx_clk[2][1]),
+    .p2_rx1_rst_n     (rx_rst_n[2][1]),
+    .p2_rx1_data      (rx_data[2][1]),
+    .p3_tx_clk        (tx_clk[3]),
+    .p3_tx_rst_n      (tx_rst_n[3]),
+    .p3_tx0_data      (tx_data[3][0]),
+    .p3_tx1_data      (tx_data[3][1]),
+    .p3_rx0_clk       (rx_clk[3][0]),
+    .p3_rx0_rst_n     (rx_rst_n[3][0]),
+    .p3_rx0_data      (rx_data[3][0]),
+    .p3_rx1_clk       (rx_clk[3][1]),
+    .p3_rx1_rst_n     (rx_rst_n[3][1]),
+    .p3_rx1_data      (rx_data[3][1]),
+    .scan_clk         (scan_clk),
+    .scan_mode        (1'b0),
+    .scan_enable      (1'b0),
+    .scan_in          (20'h0),
+    .scan_out         (scan_out)
+  );
+
+  // stimulus, peers and checkers
+  ct_tb_ingest u_ingest (
+    .core_clk      (core_clk),
+    .frame_pulse   (frame_pulse),
+    .ingest_valid  (ingest_valid),
+    .ingest_config (ingest_config),
+    .ingest_data   (ingest_data)
+  );
+
+  ct_tb_weight u_weight (
+    .core_clk         (core_clk),
+    .weight_in_valid  (weight_in_valid),
+    .weight_in_data   (weight_in_data),
+    .weight_out_valid (weight_out_valid),
+    .weight_out_data  (weight_out_data)
+  );
+
+  ct_tb_scoreboard u_scoreboard (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .beam_valid (beam_valid),
+    .beam_sof   (beam_sof),
+    .beam_eof   (beam_eof),
+    .beam_error (beam_error),
+    .beam_data  (beam_data)
+  );
+
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    ct_tb_peer #(
+      .PORT (port)
+    ) u_peer (
+      .rx0_clk  (rx_clk[port][0]),
+      .rx1_clk  (rx_clk[port][1]),
+      .rx0_data (rx_data[port][0]),
+      .rx1_data (rx_data[port][1])
+    );
+
+    ct_tb_link_monitor #(
+      .PORT (port)
+    ) u_monitor (
+      .tx_clk     (tx_clk[port]),
+      .tx0_data   (tx_data[port][0]),
+      .tx1_data   (tx_data[port][1]),
+      .tx_rst_n   (tx_rst_n[port]),
+      .core_rst_n (core_rst_n)
+    );
+
+    // lane clocks at the core frequency, each with its own fixed phase behind core_clk
+    initial begin
+      tx_clk[port] = 1'b0;
+      wait (clocks_ready);
+      #(tx_phase[port] * period);
+      forever begin
+        #(period / 2.0);
+        tx_clk[port] = 1'b1;
+        #(period / 2.0);
+        tx_clk[port] = 1'b0;
+      end
+    end
+
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      initial begin
+        rx_clk[port][lane] = 1'b0;
+        wait (clocks_ready);
+        #(rx_phase[port][lane] * period);
+        forever begin
+          #(period / 2.0);
+          rx_clk[port][lane] = 1'b1;
+          #(period / 2.0);
+          rx_clk[port][lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // the cycle count steps just before each core edge, so every process at that edge sees it
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(period / 2.0);
+      cycle = cycle + 1;
+      core_clk = 1'b1;
+      #(period / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(5.0 * period);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // scheduling helpers
+  function automatic void put(logic [15:0] address, logic [31:0] data);
+    config_address[cursor] = address;
+    config_data[cursor] = data;
+    cursor++;
+  endfunction
+
+  function automatic void put_port(int port, int register, logic [31:0] data);
+    put(16'(256 * (port + 1) + register), data);
+  endfunction
+
+  function automatic void put_map(map_t map_bits);
+    for (int word = 0; word < 10; word++) begin
+      put(16'(16 + word), {8'h0, map_bits[24*word +: 24]});
+    end
+  endfunction
+
+  function automatic void put_tx_slots(int port, slots_t slots);
+    for (int word = 0; word < 3; word++) begin
+      put_port(port, 16 + word, slots[32*word +: 32]);
+    end
+  endfunction
+
+  function automatic void put_rx_slots(int port, slots_t slots);
+    for (int word = 0; word < 3; word++) begin
+      put_port(port, 32 + word, slots[32*word +: 32]);
+    end
+  endfunction
+
+  function automatic void put_commit();
+    put(16'h0000, 32'h0);
+  endfunction
+
+  function automatic void at_frame(int shelf, int position);
+    cursor = shelf_start(shelf) + position;
+  endfunction
+
+  function automatic void gap(int shelf, int position, bit configuration);
+    gap_config[shelf_start(shelf) + position] = configuration;
+  endfunction
+
+  function automatic void enable_ports(logic [3:0] mask);
+    for (int port = 0; port < 4; port++) begin
+      put_port(port, 0, {31'h0, mask[port]});
+    end
+  endfunction
+
+  // frames near a lane reset may be flagged, and a frame whose beat 0 enters while the lane is in
+  // reset or before it can lock again on two patterns must be flagged
+  function automatic void relax_port(int port, int lane, int assert_cycle, int release_cycle);
+    int release_at;
+    int entry;
+    for (int shelf = 0; shelf < MAX_FRAMES; shelf++) begin
+      release_at = shelf_start(shelf) + peer_delay[port];
+      entry = release_at - peer_lead[port][lane];
+      if (release_at >= assert_cycle - 340 && release_at <= release_cycle + 1310
+          && out_override[port + 1][shelf] != EXPECT_BAD) begin
+        out_override[port + 1][shelf] = EXPECT_EITHER;
+      end
+      if (entry >= assert_cycle + 2 && entry <= release_cycle + FRAME_CYCLES - 2) begin
+        out_override[port + 1][shelf] = EXPECT_BAD;
+      end
+    end
+  endfunction
+
+  function automatic map_t map_from(int destinations [80]);
+    map_t map_bits;
+    for (int channel = 0; channel < 80; channel++) begin
+      map_bits[3*channel +: 3] = 3'(destinations[channel]);
+    end
+    return map_bits;
+  endfunction
+
+  // timing helpers
+  task automatic wait_cycle(int at_cycle);
+    while (cycle < at_cycle) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic core_reset(int at_cycle, int length, real fraction);
+    wait_cycle(at_cycle);
+    #(fraction * period);
+    core_rst_n = 1'b0;
+    model_core_reset_assert(cycle);
+    #(length * period);
+    core_rst_n = 1'b1;
+    model_core_reset_release(cycle);
+  endtask
+
+  task automatic lane_reset(int port, int lane, int at_cycle, int length, real fraction);
+    int assert_cycle;
+    wait_cycle(at_cycle);
+    #(fraction * period);
+    assert_cycle = cycle;
+    if (lane < 0) begin
+      tx_rst_n[port] = 1'b0;
+    end else begin
+      rx_rst_n[port][lane] = 1'b0;
+      relax_port(port, lane, assert_cycle, assert_cycle + length);
+    end
+    #(length * period);
+    if (lane < 0) begin
+      tx_rst_n[port] = 1'b1;
+    end else begin
+      rx_rst_n[port][lane] = 1'b1;
+    end
+  endtask
+
+  task automatic all_resets(int at_cycle, int length, real fraction);
+    wait_cycle(at_cycle);
+    #(fraction * period);
+    core_rst_n = 1'b0;
+    model_core_reset_assert(cycle);
+    for (int port = 0; port < 4; port++) begin
+      tx_rst_n[port] = 1'b0;
+      rx_rst_n[port][0] = 1'b0;
+      rx_rst_n[port][1] = 1'b0;
+      relax_port(port, 0, cycle, cycle + length);
+      relax_port(port, 1, cycle, cycle + length);
+    end
+    #(length * period);
+    core_rst_n = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      tx_rst_n[port] = 1'b1;
+      rx_rst_n[port][0] = 1'b1;
+      rx_rst_n[port][1] = 1'b1;
+    end
+    model_core_reset_release(cycle);
+  endtask
+
+  // power-up: every reset low from the start, the lanes released first, the core within cycle 20
+  task automatic power_up();
+    model_core_reset_assert(0);
+    wait_cycle(17);
+    for (int port = 0; port < 4; port++) begin
+      #(0.07 * period);
+      tx_rst_n[port] = 1'b1;
+      #(0.07 * period);
+      rx_rst_n[port][0] = 1'b1;
+      #(0.07 * period);
+      rx_rst_n[port][1] = 1'b1;
+    end
+    wait_cycle(20);
+    #(0.3 * period);
+    core_rst_n = 1'b1;
+    model_core_reset_release(cycle);
+  endtask
+
+  // test scenarios
+  function automatic void setup_workload();
+    cursor = 22;
+    enable_ports(4'b1111);
+    put_commit();
+    end_cycle = shelf_start(13) + 320 + 330;
+  endfunction
+
+  function automatic void setup_config_midframe();
+    cursor = 22;
+    enable_ports(4'b1111);
+    put_commit();
+
+    // a packet in mid-frame with writes to unused addresses, and later writes before the boundaries
+    // that the boundaries must take
+    at_frame(3, 100);
+    put(16'h0001, 32'd340);
+    put_port(1, 1, 32'd24);
+    put(16'h0500, 32'hFFFFFFFF);
+    put(16'h001A, 32'h00FFFFFF);
+    put(16'h0103, 32'h1);
+    put_commit();
+    at_frame(3, 200);
+    put(16'h0001, 32'd330);
+    put_port(1, 1, 32'd20);
+
+    // empty positions
+    gap(5, 5, 1'b0);
+    gap(5, 7, 1'b0);
+
+    // a packet across a frame boundary that stays in the shadow registers until a later commit
+    at_frame(6, 316);
+    put_tx_slots(2, default_slots());
+    put_rx_slots(2, default_slots());
+    put_port(2, 2, 32'd64);
+    for (int port = 0; port < 4; port++) begin
+      put_port(port, 1, 32'd40);
+    end
+    put(16'h0001, 32'd300);
+
+    // a configuration flag without a valid word is no write
+    gap(8, 42, 1'b1);
+    gap(8, 43, 1'b1);
+    at_frame(9, 201);
+    for (int port = 0; port < 4; port++) begin
+      put_port(port, 1, (port == 1) ? 32'd20 : 32'd16);
+    end
+    put(16'h0001, 32'd330);
+    put_commit();
+    end_cycle = shelf_start(11) + 330 + 330;
+  endfunction
+
+  function automatic void setup_tx_late();
+    int destinations [80];
+    int names [4] = '{4, 1, 2, 3};
+    int next = 0;
+    slots_t late_slots;
+    int slot = 0;
+    int position;
+    int required;
+
+    // port 0 takes every fourth channel up to 56 and channel 79, and the rest are dealt out in turn
+    for (int channel = 0; channel < 80; channel++) begin
+      if ((channel % 4 == 0 && channel <= 56) || channel == 79) begin
+        destinations[channel] = 0;
+      end else begin
+        destinations[channel] = names[next % 4];
+        next++;
+      end
+    end
+
+    // slots as early as the arrivals allow, which puts word 63 ahead of its channel
+    late_slots = '0;
+    for (int index = 0; index < 64; index++) begin
+      position = 80 * (index / 16) + ((index % 16 == 15) ? 79 : 4 * (index % 16));
+      required = (position + ON_TIME_SLACK + 1 - 16 + 3) / 4;
+      slot = (index == 63 || required <= slot) ? slot + 1 : required;
+      late_slots[slot] = 1'b1;
+    end
+
+    cursor = 22;
+    put_map(map_from(destinations));
+    put_port(0, 1, 32'd16);
+    put_port(1, 1, 32'd38);
+    put_port(2, 1, 32'd40);
+    put_port(3, 1, 32'd20);
+    enable_ports(4'b1111);
+    put_commit();
+
+    // one link frame with a late word on port 0
+    at_frame(2, 150);
+    put_tx_slots(0, late_slots);
+    put_commit();
+
+    // one link frame that overruns the word FIFO on port 1
+    at_frame(3, 150);
+    put_tx_slots(0, default_slots());
+    put_tx_slots(1, slot_range(16, 79));
+    put_commit();
+    link_force_set[1][4] = 5'b01100;
+    link_force_clear[1][4] = 5'b00010;
+    at_frame(4, 150);
+    put_tx_slots(1, default_slots());
+    put_commit();
+
+    // port 2 disabled after its frame start, so the words of that frame wait in its FIFO,
+    // and enabled again for a link frame of the same parity
+    at_frame(6, 8);
+    put_port(2, 0, 32'h0);
+    put_commit();
+    at_frame(7, 150);
+    put_port(2, 0, 32'h1);
+    put_commit();
+    end_cycle = shelf_start(12) + 320 + 330;
+  endfunction
+
+  function automatic void setup_tx_offset();
+    int destinations [80];
+    cursor = 22;
+    enable_ports(4'b1111);
+    put_commit();
+
+    // a block map: port 3 takes channels 64 to 79 at the smallest offset that serves them
+    for (int channel = 0; channel < 80; channel++) begin
+      destinations[channel] = (channel >= 64) ? 3 : ((channel % 4 == 0) ? 4 : (channel % 4) - 1);
+    end
+    at_frame(3, 200);
+    put_map(map_from(destinations));
+    put_port(3, 1, 32'd72);
+    put_commit();
+    end_cycle = shelf_start(10) + 320 + 330;
+  endfunction
+
+  function automatic void setup_local_window();
+    int destinations [80];
+    for (int channel = 0; channel < 80; channel++) begin
+      destinations[channel] = (channel < 16) ? 4 : (channel - 16) % 4;
+    end
+    for (int port = 0; port < 4; port++) begin
+      peer_delay[port] = 16;
+      for (int entry = 0; entry < MAX_FRAMES + PEER_BASE; entry++) begin
+        peer_slots[port][entry] = slot_range(1, 64);
+      end
+    end
+    cursor = 22;
+    put_map(map_from(destinations));
+    put(16'h0001, 32'd241);
+    for (int port = 0; port < 4; port++) begin
+      put_port(port, 1, 32'd28);
+      put_port(port, 2, 32'd16);
+      put_rx_slots(port, slot_range(1, 64));
+    end
+    enable_ports(4'b1111);
+    put_commit();
+
+    // read offsets up to the other end of the window, one for each phase of the five-source rotation
+    at_frame(3, 100);
+    put(16'h0001, 32'd262);
+    put_commit();
+    at_frame(5, 100);
+    put(16'h0001, 32'd283);
+    put_commit();
+    at_frame(7, 100);
+    put(16'h0001, 32'd300);
+    put_commit();
+    at_frame(9, 100);
+    put(16'h0001, 32'd339);
+    put_commit();
+    end_cycle = shelf_start(12) + 339 + 330;
+  endfunction
+
+  function automatic void setup_elastic_skew();
+    int delays [4] = '{16, 40, 64, 72};
+    int early = 14;
+    int late = ELASTIC_DEPTH - 4;
+    peer_lead[0][0] = early;
+    peer_lead[0][1] = late;
+    peer_lead[1][0] = late;
+    peer_lead[1][1] = early;
+    peer_lead[2][0] = early;
+    peer_lead[2][1] = early;
+    peer_lead[3][0] = late;
+    peer_lead[3][1] = late;
+    cursor = 22;
+    for (int port = 0; port < 4; port++) begin
+      peer_delay[port] = delays[port];
+      put_port(port, 2, 32'(delays[port]));
+    end
+    enable_ports(4'b1111);
+    put_commit();
+    end_cycle = shelf_start(10) + 320 + 330;
+  endfunction
+
+  function automatic void setup_port_enable();
+    // the first cycle after core reset writes a register of a disabled port
+    cursor = 22;
+    put_port(1, 1, 32'd24);
+    enable_ports(4'b1011);
+    put_commit();
+
+    // port 3 disabled in traffic
+    at_frame(4, 150);
+    put_port(3, 0, 32'h0);
+    put_commit();
+
+    // after a core reset in mid-frame, again a write to a disabled port first
+    cursor = shelf_start(6) + 100 + 20 + 2;
+    put_port(2, 1, 32'd28);
+    enable_ports(4'b0111);
+    put_commit();
+    end_cycle = shelf_start(12) + 320 + 330;
+  endfunction
+
+  function automatic void setup_crc_frame();
+    cursor = 22;
+    put(16'h0001, 32'd399);
+    for (int port = 0; port < 4; port++) begin
+      peer_delay[port] = 60;
+      put_port(port, 2, 32'd60);
+    end
+    enable_ports(4'b1111);
+    put_commit();
+    peer_crc_error[0][peer_entry(5)] = 32'h00000001;
+    peer_flags[1][peer_entry(6)] = 8'h04;
+    peer_flip[2][peer_entry(7)] = 10;
+    peer_flags[3][peer_entry(5)] = 8'h02;
+    peer_crc_error[3][peer_entry(8)] = 32'h80000000;
+    end_cycle = shelf_start(10) + 399 + 330;
+  endfunction
+
+  function automatic void setup_resets();
+    cursor = 22;
+    enable_ports(4'b1111);
+    put_commit();
+    cursor = shelf_start(3) + 150 + 40 + 2;
+    enable_ports(4'b1111);
+    put_commit();
+    cursor = shelf_start(12) + 77 + 16 + 2;
+    enable_ports(4'b1111);
+    put_commit();
+    cursor = shelf_start(19) + 250 + 16 + 2;
+    enable_ports(4'b1111);
+    put_commit();
+    end_cycle = shelf_start(23) + 320 + 330;
+  endfunction
+
+  function automatic void setup_frame_step();
+    int delays [4] = '{210, 260, 300, 350};
+    peer_number_base[0] = 1000;
+    peer_number_base[1] = 65531;
+    peer_number_base[2] = 7;
+    peer_number_jump[2][peer_entry(6)] = -3;
+    peer_number_base[3] = 300;
+    peer_number_jump[3][peer_entry(5)] = 4;
+    peer_number_jump[3][peer_entry(9)] = 1;
+    peer_lead[1][0] = 16;
+    peer_lead[1][1] = 24;
+
+    // link delays and a read offset past 256 and 512, and a TX offset so long that the FIFO overflows
+    for (int port = 0; port < 4; port++) begin
+      peer_delay[port] = delays[port];
+    end
+
+    // a missing frame pulse changes nothing, since the frame count goes on
+    pulse_missing[5] = 1'b1;
+
+    // one sync pattern missed on one lane keeps the lock
+    peer_sync_break[0][peer_entry(7)] = 2'b10;
+    for (int shelf = 6; shelf <= 8; shelf++) begin
+      out_override[1][shelf] = EXPECT_EITHER;
+    end
+
+    // two in a row unlock the lane, which locks again on the next two
+    peer_sync_break[1][peer_entry(9)] = 2'b01;
+    peer_sync_break[1][peer_entry(10)] = 2'b01;
+    for (int shelf = 8; shelf <= 13; shelf++) begin
+      out_override[2][shelf] = EXPECT_EITHER;
+    end
+    cursor = 22;
+    put(16'h0001, 32'd600);
+    for (int port = 0; port < 4; port++) begin
+      put_port(port, 2, 32'(delays[port]));
+    end
+    put_port(2, 1, 32'd300);
+    enable_ports(4'b1111);
+    put_commit();
+    end_cycle = shelf_start(15) + 600 + 330;
+  endfunction
+
+  function automatic void setup_reconfig();
+    int destinations [80];
+    slots_t moved;
+    for (int channel = 0; channel < 80; channel++) begin
+      destinations[channel] = (channel % 5 == 4) ? 4 : channel % 5;
+    end
+    moved = default_slots();
+    moved[75] = 1'b1;
+    moved[79] = 1'b0;
+    cursor = 22;
+    put_map(map_from(destinations));
+    put(16'h0001, 32'd400);
+    enable_ports(4'b1111);
+    put_commit();
+
+    // an empty local position while the read offset is above one frame
+    gap(2, 84, 1'b0);
+
+    at_frame(3, 150);
+    put_tx_slots(0, moved);
+    put_commit();
+    at_frame(4, 150);
+    put_port(1, 1, 32'd48);
+    put_commit();
+    at_frame(5, 150);
+    put(16'h0001, 32'd350);
+    put_commit();
+    at_frame(6, 150);
+    put_rx_slots(1, moved);
+    put_commit();
+    for (int shelf = 7; shelf < MAX_FRAMES; shelf++) begin
+      peer_slots[1][peer_entry(shelf)] = moved;
+    end
+    at_frame(7, 150);
+    put_port(3, 0, 32'h0);
+    put_commit();
+    gap(8, 9, 1'b0);
+    end_cycle = shelf_start(11) + 350 + 330;
+  endfunction
+
+  function automatic void setup_lane_reset_disabled();
+    cursor = 22;
+    enable_ports(4'b1101);
+    put_commit();
+    at_frame(2, 150);
+    put_port(2, 0, 32'h0);
+    put_commit();
+    at_frame(5, 150);
+    put_port(1, 0, 32'h1);
+    put_commit();
+    at_frame(6, 150);
+    put_port(2, 0, 32'h1);
+    put_commit();
+    end_cycle = shelf_start(11) + 320 + 330;
+  endfunction
+
+  // resets in traffic, with lane resets 49 cycles apart so that the eight TX resets meet each
+  // phase of the 8-entry crossing FIFO once
+  task automatic run_resets();
+    int order_port [12] = '{0, 1, 1, 2, 3, 3, 0, 0, 1, 2, 2, 3};
+    int order_lane [12] = '{0, -1, 1, 0, -1, 1, 1, -1, 0, 1, -1, 0};
+    core_reset(shelf_start(3) + 150, 40, 0.25);
+    for (int step = 0; step < 12; step++) begin
+      lane_reset(order_port[step], order_lane[step], shelf_start(6) + 10 + 49 * step,
+                 (step % 2 == 0) ? 16 : 16 + 2 * step, 0.1 + 0.07 * step);
+    end
+    all_resets(shelf_start(12) + 77, 16, 0.45);
+    for (int step = 0; step < 12; step++) begin
+      lane_reset(order_port[11 - step], order_lane[11 - step], shelf_start(16) + 6 + 49 * step, 16,
+                 0.95 - 0.08 * step);
+    end
+
+    // lane resets on beats 0 and 2 of a sync slot
+    lane_reset(1, 0, shelf_start(18) + 44, 16, 0.55);
+    lane_reset(2, 1, shelf_start(19) + 46, 16, 0.2);
+    core_reset(shelf_start(19) + 250, 16, 0.6);
+  endtask
+
+  task automatic run_lane_reset_disabled();
+    lane_reset(1, 0, shelf_start(3) + 100, 20, 0.3);
+    lane_reset(1, 1, shelf_start(3) + 130, 16, 0.6);
+    lane_reset(1, -1, shelf_start(3) + 160, 16, 0.2);
+    lane_reset(2, 0, shelf_start(4) + 100, 16, 0.4);
+    lane_reset(2, 1, shelf_start(4) + 120, 24, 0.7);
+    lane_reset(2, -1, shelf_start(4) + 150, 16, 0.55);
+  endtask
+
+  // lane clock phases, distinct per lane
+  function automatic void set_phases(int variant);
+    real base [12] = '{0.13, 0.87, 0.41, 0.66, 0.05, 0.95, 0.29, 0.52, 0.74, 0.21, 0.58, 0.36};
+    for (int port = 0; port < 4; port++) begin
+      tx_phase[port] = base[(3 * port + variant) % 12];
+      rx_phase[port][0] = base[(3 * port + 1 + variant) % 12];
+      rx_phase[port][1] = base[(3 * port + 2 + variant) % 12];
+    end
+  endfunction
+
+  // watchdog
+  initial begin
+    wait (clocks_ready);
+    #((end_cycle + 500) * period);
+    fail($sformatf("watchdog: the run did not finish by cycle %0d", cycle));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    int minimum_words;
+    int words;
+    real period_ns;
+
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period = period_ns;
+    end
+    for (int port = 0; port < 4; port++) begin
+      tx_rst_n[port] = 1'b0;
+      rx_rst_n[port][0] = 1'b0;
+      rx_rst_n[port][1] = 1'b0;
+    end
+    model_init();
+    set_phases(int'(seed % 12));
+    case (test_name)
+      "workload": setup_workload();
+      "config_midframe": setup_config_midframe();
+      "tx_late": setup_tx_late();
+      "tx_offset": setup_tx_offset();
+      "local_window": setup_local_window();
+      "elastic_skew": setup_elastic_skew();
+      "port_enable": setup_port_enable();
+      "crc_frame": setup_crc_frame();
+      "resets": setup_resets();
+      "frame_step": setup_frame_step();
+      "reconfig": setup_reconfig();
+      "lane_reset_disabled": setup_lane_reset_disabled();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    $display("note: test %s seed %0d period %0.3f ns", test_name, seed, period);
+    clocks_ready = 1'b1;
+
+    power_up();
+    case (test_name)
+      "resets": run_resets();
+      "port_enable": core_reset(shelf_start(6) + 100, 20, 0.4);
+      "lane_reset_disabled": run_lane_reset_disabled();
+      default: ;
+    endcase
+    wait_cycle(end_cycle);
+
+    // results
+    $display("note: %0d output frames checked, flagged per source %0d %0d %0d %0d %0d", u_scoreboard.frames_checked,
+             u_scoreboard.frames_flagged[0], u_scoreboard.frames_flagged[1], u_scoreboard.frames_flagged[2],
+             u_scoreboard.frames_flagged[3], u_scoreboard.frames_flagged[4]);
+    $display("note: source frames expected good %0d, flagged %0d, flagged with exact words %0d, either %0d",
+             u_scoreboard.mode_count[EXPECT_GOOD], u_scoreboard.mode_count[EXPECT_BAD],
+             u_scoreboard.mode_count[EXPECT_BAD_EXACT], u_scoreboard.mode_count[EXPECT_EITHER]);
+    if (u_scoreboard.frames_checked < 5) begin
+      fail($sformatf("only %0d output frames were checked", u_scoreboard.frames_checked));
+    end
+    minimum_words = 1000000;
+    for (int port = 0; port < 4; port++) begin
+      case (port)
+        0: words = g_port[0].u_monitor.whole_frames == 0 ? 0 : 1000 * g_port[0].u_monitor.data_words / (FRAME_CYCLES * g_port[0].u_monitor.whole_frames);
+        1: words = g_port[1].u_monitor.whole_frames == 0 ? 0 : 1000 * g_port[1].u_monitor.data_words / (FRAME_CYCLES * g_port[1].u_monitor.whole_frames);
+        2: words = g_port[2].u_monitor.whole_frames == 0 ? 0 : 1000 * g_port[2].u_monitor.data_words / (FRAME_CYCLES * g_port[2].u_monitor.whole_frames);
+        default: words = g_port[3].u_monitor.whole_frames == 0 ? 0 : 1000 * g_port[3].u_monitor.data_words / (FRAME_CYCLES * g_port[3].u_monitor.whole_frames);
+      endcase
+      if (words < minimum_words) begin
+        minimum_words = words;
+      end
+    end
+    if (test_name == "workload") begin
+      $display("FIGURE beam_words_per_kcycle %0d", (u_scoreboard.last_eof > u_scoreboard.first_sof)
+               ? 1000 * u_scoreboard.whole_words / (u_scoreboard.last_eof - u_scoreboard.first_sof + 1) : 0);
+      $display("FIGURE port_words_per_kcycle %0d", minimum_words);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed in test %s", failures, test_name);
+    end
+    $finish;
+  end
+
+endmodule
