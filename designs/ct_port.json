@@ -114,7 +114,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/skara_ct_model.py",
-  "macros": [],
+  "macros": ["fakeram7_64x256"],
   "platform": "asap7",
   "flow": {
     "config": "flow/ct_port/config.mk",

@@ -6,6 +6,12 @@ synth = "build/ct_port/results/asap7/ct_port/base/1_2_yosys.v"
 odb = "build/ct_port/results/asap7/ct_port/base/6_final.odb"
 gds = "build/ct_port/results/asap7/ct_port/base/6_final.gds"
 
+# The partition is tested where it stands, in the top's bench, which needs the
+# top's SRAM model.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
 # port budgets
 # The core side is registered on both sides of the boundary, so each side
 # takes half the cycle. The lanes keep the top's 400 ps at its pins plus 50 ps

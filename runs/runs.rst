@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one run that reached a stage and decided something.
+Slacks are at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
+corner for hold, with the 5% derate and the 30 ps and 8 ps uncertainties, in
+picoseconds.
+Before the clock tree the clocks are ideal and the parasitics are estimated
+from placement.
+Area counts standard cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+   * - `ct_port placement, first synthesis <place_ct_port.rst>`_
+     - before 75c09e3
+     - ct_port
+     - placement
+     - -101
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+   * - `ct_port placement <place_ct_port.rst>`_
+     - 75c09e3
+     - ct_port
+     - placement
+     - +110.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,173
+   * - `skara_ct placement <place_skara_ct.rst>`_
+     - 223fcea
+     - skara_ct
+     - placement
+     - +220.9
+     - 0
+     - -46 (before CTS)
+     - not run
+     - not run
+     - 57,612

@@ -1,0 +1,108 @@
+# Skara-CT
+
+Skara-CT is the backplane corner-turn block of the tied-array beamformer chip,
+one per node card in a five-card shelf.
+It takes the card's channelized samples on a 256-bit ingest bus, sends each of
+the four peer cards the channels that the peer beamforms over two 32-bit SerDes
+lanes per port, keeps its own channels, receives its own channels from every
+peer, and delivers them to the local beamformer in channel-major order through
+ten 64 x 256 SRAMs.
+It also carries the weight store's 512-bit bus across the die.
+The implementation targets ASAP7 at a 1.0 GHz core clock, with four copies of
+the hardened port partition `ct_port` under the top `skara_ct`.
+
+![skara_ct after placement](runs/skara_ct_placed.png)
+
+The design is **not signed off**.
+Both levels are placed at 1.0 GHz; clock trees, routing and the whole sign-off
+run are open (see below).
+
+## Targets and results
+
+Figures are from commit 805120e and the runs named in the last column, unless
+a row says otherwise.
+Setup is read at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
+corner, with the 5% derate and 30 ps and 8 ps uncertainty.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 1.0 GHz | 1.0 GHz in every run | all |
+| setup, ct_port placed | met | WNS +110.2 ps, TNS 0 | runs/place_ct_port.rst |
+| setup, skara_ct placed | met | WNS +220.9 ps func, +757.9 ps shift | runs/place_skara_ct.rst |
+| hold, both levels, both modes | met at SS and FF | not measured after repair | open |
+| core_clk insertion, top and partitions | 595 ps or less | not measured | open |
+| core_clk skew, top and partitions | 100 ps or less | not measured | open |
+| trunk arrivals at the regional gates | within 30 ps | not measured | open |
+| tx and rx insertion / skew | 350 ps / 80 ps | not measured | open |
+| SLVT share | 25% or less | not measured yet | open |
+| utilization, ct_port | 58% | 58.9% placed | runs/place_ct_port.rst |
+| utilization, skara_ct | 52% | 52.6% placed | runs/place_skara_ct.rst |
+| placed cells, ct_port | about 27,000 | 25,113 before the clock tree | runs/place_ct_port.rst |
+| placed cells, skara_ct | about 18,000 | 38,014 | runs/place_skara_ct.rst |
+| static IR drop | 0.5% partition, 2.5% top | not measured by sign-off | open |
+| output throughput | 1000 words per kcycle | 1000 | bench, +test=workload |
+| port throughput | 200 words per kcycle | 200 | bench, +test=workload |
+| bench, coverage, mutants | pass | bench and coverage pass, mutants see signoff/pending | signoff --only |
+
+## What is closed and what is open
+
+Closed:
+- the specification (doc/interface.rst), the plan (doc/plan.rst), the review
+  table (doc/design_review.rst) and the Python reference model (model/);
+- the RTL of both levels at full size, and the self-checking testbench with
+  twelve runs that pass on the RTL, with line and branch coverage over 90%;
+- constraints by level and mode, and both levels placed at 1.0 GHz on their
+  floorplans, with the partition's placement, the floorplan check and both
+  levels' early sign-off in CI.
+
+Open, each with its reason in signoff/pending where the command reports it:
+- clock trees, routing, GDS and a whole `signoff run` at both levels;
+- scan chain stitching and the own scripts for scan shift, flat timing, the
+  trunk figures and the cell and threshold counts;
+- RTL freeze;
+- the top holds about twice its planned 18,000 cells (runs/place_skara_ct.rst).
+
+Known weaknesses:
+- Verilator 5.046 misreads a partly out-of-range part-select in the Verilog
+  that Yosys writes for a variable indexed part-select. The RTL avoids that
+  construct, but the sign-off compile hides Verilator's warning for it.
+- A port word dropped because the channel map gives a port more than 16
+  channels in one time sample is not flagged to the peer, because the
+  partition interface carries only the empty mark.
+- The top takes a received frame's tag (frame number bit 1) from the latest
+  ingest frame of the bank's parity, which holds while D plus the first data
+  slot's offset stays under 640 cycles.
+- Synthesis merges the enable flops of the memory and local regional gates,
+  whose logic is the same.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | RTL: rtl/lib wrappers and package, rtl/port the partition, rtl/top the top's units |
+| tb/ | the top-level testbench and the SRAM model |
+| model/ | the Python reference model |
+| doc/ | interface, plan and design review |
+| constraints/ | SDC of each level, both modes |
+| flow/ | ORFS configurations and hooks, by level, and flow/flow.mk |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configurations, the specification's limits and pending items |
+| runs/ | run table, run records and layout pictures |
+| tests/cases/ | inputs that the project's own checks must refuse |
+
+## Tools and commands
+
+The project needs the machine's `signoff` command, which is its sign-off, and
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
+read_slang, Verilator 5, Icarus Verilog, OpenROAD and KLayout.
+Only SIGNOFF PASS at every level is sign-off.
+
+| command | does |
+|---|---|
+| `bash .ci/run` | the landing checks; it runs `make ci` |
+| `make bench` | lock, design, bench, coverage and mutants at both levels |
+| `make ci-place` | ct_port from a clean folder through global placement, with its checks |
+| `make place-ct_port`, `make place-skara_ct` | each level through placement |
+| `make signoff` | every level to GDS, then `signoff run` on each |
+
+`build/` is a link to a folder outside the checkout and is not committed.
