@@ -1,4 +1,5 @@
 include flow/flow.mk
+include scripts/checks.mk
 
 CHECKS := lock,design,bench
 
