@@ -1,7 +1,7 @@
 include flow/flow.mk
 include scripts/checks.mk
 
-CHECKS := lock,design,bench
+CHECKS := lock,design,bench,mutants
 
 .PHONY: ci bench top-early flow signoff clean
 
