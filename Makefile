@@ -3,19 +3,32 @@ include scripts/checks.mk
 
 CHECKS := lock,design,bench,mutants
 
-.PHONY: ci bench top-early flow signoff clean
+.PHONY: ci bench ci-abstract ci-top-early flow signoff clean
 
 # landing checks: the bench at both levels, the partition through global
 # placement with its own checks and sign-off's early run, and the top's early
 # run on its synthesized netlist
-ci: bench ci-place top-early
+ci: bench ci-place ci-top-early
 
 bench:
 	signoff run signoff/ct_port.toml --only $(CHECKS)
 	signoff run signoff/skara_ct.toml --only $(CHECKS)
 
-top-early: synth-skara_ct
-	$(MAKE) early-skara_ct
+# The top is synthesized against views of the partition's CI placement, one
+# timing corner a session, and judged early on its netlist.
+CI_VIEWS := $(BUILD_DIR)/ci/abstract
+CI_TOP := $(BUILD_DIR)/ci_top
+CORNER_NAMES := slow typical fast
+
+ci-abstract:
+	$(foreach corner,$(CORNER_NAMES),$(call orfs_run,ct_port,$(BUILD_DIR)/ci,flow/common/abstract.tcl,abstract_$(corner)) \
+	  CORNERS=$(corner) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' ABSTRACT_SOURCE=3_3_place_gp ABSTRACT_DIR=$(CI_VIEWS) &&) true
+
+ci-top-early: ci-abstract
+	rm -rf $(CI_TOP)
+	$(call orfs,skara_ct,$(CI_TOP)) synth PORT_VIEWS=$(CI_VIEWS)
+	signoff run signoff/skara_ct.toml -D port_views=build/ci/abstract \
+	  --early $(call results,skara_ct,$(CI_TOP))/1_2_yosys.v
 
 # whole flow and sign-off of every level, partition first
 flow: final-ct_port abstract-ct_port final-skara_ct

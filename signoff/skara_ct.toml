@@ -2,6 +2,10 @@ include = "signoff/skara_ct.limits.toml"
 design = "design.json"
 patience = 4
 
+# the partition's views; CI points this at the views of its own placement
+[vars]
+port_views = "build/ct_port/abstract"
+
 [files]
 synth = "build/skara_ct/results/asap7/skara_ct/base/1_2_yosys.v"
 odb = "build/skara_ct/results/asap7/skara_ct/base/6_final.odb"
@@ -13,9 +17,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "ct_port"
-lef = "build/ct_port/abstract/ct_port.lef"
+lef = "$port_views/ct_port.lef"
 gds = "build/ct_port/results/asap7/ct_port/base/6_final.gds"
-lib = { slow = "build/ct_port/abstract/ct_port_slow.lib", typical = "build/ct_port/abstract/ct_port_typical.lib", fast = "build/ct_port/abstract/ct_port_fast.lib" }
+lib = { slow = "$port_views/ct_port_slow.lib", typical = "$port_views/ct_port_typical.lib", fast = "$port_views/ct_port_fast.lib" }
 
 [[mode]]
 name = "func"
