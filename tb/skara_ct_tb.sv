@@ -243,19 +243,26 @@ module skara_ct_tb;
     end
   endfunction
 
-  // frames near a lane reset may be flagged, and a frame whose beat 0 enters while the lane is in
-  // reset or before it can lock again on two patterns must be flagged
+  // a lane locks again on the second sync pattern after its reset, so the frame of the first
+  // pattern is flagged, the next one may be, and every later frame is exact; a pattern that meets
+  // the reset synchronizer may be missed, which moves the lock one frame later
   function automatic void relax_port(int port, int lane, int assert_cycle, int release_cycle);
-    int release_at;
-    int entry;
+    int entry [MAX_FRAMES];
+    int first = MAX_FRAMES;
+    int either_last;
+    for (int shelf = MAX_FRAMES - 1; shelf >= 0; shelf--) begin
+      entry[shelf] = shelf_start(shelf) + peer_delay[port] - peer_lead[port][lane];
+      if (entry[shelf] >= release_cycle - 2) begin
+        first = shelf;
+      end
+    end
+    either_last = (first < MAX_FRAMES && entry[first] >= release_cycle + 6) ? first + 1 : first + 2;
     for (int shelf = 0; shelf < MAX_FRAMES; shelf++) begin
-      release_at = shelf_start(shelf) + peer_delay[port];
-      entry = release_at - peer_lead[port][lane];
-      if (release_at >= assert_cycle - 340 && release_at <= release_cycle + 1310
+      if (shelf_start(shelf) + peer_delay[port] >= assert_cycle - 340 && shelf <= either_last
           && out_override[port + 1][shelf] != EXPECT_BAD) begin
         out_override[port + 1][shelf] = EXPECT_EITHER;
       end
-      if (entry >= assert_cycle + 2 && entry <= release_cycle + FRAME_CYCLES - 2) begin
+      if (entry[shelf] >= assert_cycle + 2 && shelf <= first) begin
         out_override[port + 1][shelf] = EXPECT_BAD;
       end
     end
@@ -518,14 +525,14 @@ module skara_ct_tb;
 
   function automatic void setup_elastic_skew();
     int delays [4] = '{16, 40, 64, 72};
-    int early = 14;
-    int late = ELASTIC_DEPTH - 4;
+    int early = EARLY_LEAD;
+    int late = LATE_LEAD;
     peer_lead[0][0] = early;
     peer_lead[0][1] = late;
     peer_lead[1][0] = late;
     peer_lead[1][1] = early;
     peer_lead[2][0] = early;
-    peer_lead[2][1] = early;
+    peer_lead[2][1] = FULL_LEAD;
     peer_lead[3][0] = late;
     peer_lead[3][1] = late;
     cursor = 22;
@@ -593,6 +600,7 @@ module skara_ct_tb;
 
   function automatic void setup_frame_step();
     int delays [4] = '{210, 260, 300, 350};
+    int destinations [80];
     peer_number_base[0] = 1000;
     peer_number_base[1] = 65531;
     peer_number_base[2] = 7;
@@ -623,12 +631,22 @@ module skara_ct_tb;
     for (int shelf = 8; shelf <= 13; shelf++) begin
       out_override[2][shelf] = EXPECT_EITHER;
     end
+    // port 3 keeps two channels per time sample, so that an odd TX offset of more than a frame fits
+    // its FIFO, and each link frame takes its parity from the count after the wrap
+    for (int channel = 0; channel < 80; channel++) begin
+      destinations[channel] = (channel % 5 == 0) ? 4 : (channel % 5) - 1;
+      if (channel % 5 == 4 && channel >= 10) begin
+        destinations[channel] = 5;
+      end
+    end
     cursor = 22;
+    put_map(map_from(destinations));
     put(16'h0001, 32'd600);
     for (int port = 0; port < 4; port++) begin
       put_port(port, 2, 32'(delays[port]));
     end
     put_port(2, 1, 32'd300);
+    put_port(3, 1, 32'd325);
     enable_ports(4'b1111);
     put_commit();
     end_cycle = shelf_start(15) + 600 + 330;

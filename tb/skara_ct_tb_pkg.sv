@@ -12,6 +12,14 @@ package skara_ct_tb_pkg;
   localparam int ON_TIME_SLACK  = 12;
   localparam int LATE_SLACK     = -3;
   localparam int FIFO_WORDS     = 16;
+
+  // a beat chosen for cycle c enters the lane pins at the lane edge of cycle c + 1, so a lead of
+  // n puts beat 0 at the pins n - 1 cycles before the release
+  localparam int EARLY_LEAD     = 13;
+  localparam int LATE_LEAD      = ELASTIC_DEPTH - 3;
+
+  // beat 0 held for ELASTIC_DEPTH cycles or more before its release has run the buffer full
+  localparam int FULL_LEAD      = ELASTIC_DEPTH + 1;
   localparam logic [31:0] SYNC_PATTERN   = 32'h1ACFFC1D;
   localparam logic [31:0] CRC_POLYNOMIAL = 32'h04C11DB7;
 
@@ -697,6 +705,10 @@ package skara_ct_tb_pkg;
     int position;
     int port;
     int entry;
+    int lead;
+    bit lead_early;
+    bit lead_late;
+    bit lead_full;
 
     // local source
     bad = destination_dropped(shelf, 4);
@@ -730,7 +742,19 @@ package skara_ct_tb_pkg;
         if (outside) begin
           note($sformatf("port %0d words of shelf %0d lie outside the read window", port, shelf));
         end
-        if (outside || rx_first[port][shelf] || usable_slots(peer_slots[port][entry]) != rx_slots[port][shelf]
+        lead_early = 1'b0;
+        lead_late = 1'b0;
+        lead_full = 1'b0;
+        for (int lane = 0; lane < 2; lane++) begin
+          lead = rx_delay[port][shelf] - peer_delay[port] + peer_lead[port][lane];
+          lead_early |= lead < EARLY_LEAD;
+          lead_late |= lead > LATE_LEAD;
+          lead_full |= lead >= FULL_LEAD;
+        end
+        if (lead_full) begin
+          out_mode[source] = EXPECT_BAD;
+        end else if (outside || lead_early || lead_late || rx_first[port][shelf]
+            || usable_slots(peer_slots[port][entry]) != rx_slots[port][shelf]
             || shelf + 1 >= MAX_FRAMES || rx_start[port][shelf + 1] < 0 || !frame_run[shelf + 1]) begin
           out_mode[source] = EXPECT_EITHER;
         end else if (peer_number(port, shelf) != peer_number(port, shelf - 1) + 16'd1
