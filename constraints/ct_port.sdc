@@ -1,4 +1,8 @@
+# The flow picks a mode with ::timing_mode, sign-off with SIGNOFF_MODE.
 set mode func
+if {[info exists ::timing_mode]} {
+  set mode $::timing_mode
+}
 set signoff [info exists ::env(SIGNOFF_MODE)]
 if {$signoff} {
   set mode $::env(SIGNOFF_MODE)
@@ -9,8 +13,8 @@ if {$mode ni {func shift}} {
 source /opt/signoff/sdc.tcl
 
 set lane_reset_ports [get_ports {tx_rst_n rx0_rst_n rx1_rst_n}]
-set core_inputs [get_ports {core_rst_n txw_* cfg_* frame_* scan_in*}]
-set core_outputs [get_ports {rxw_* status_* scan_out*}]
+set core_inputs [get_ports {core_rst_n txw_* cfg_* frame_* scan_in[0]}]
+set core_outputs [get_ports {rxw_* status_* scan_out[0]}]
 
 if {$mode eq "func"} {
 
@@ -34,9 +38,13 @@ if {$mode eq "func"} {
   # clocks
   create_clock -name scan_clk -period 10000 [get_ports core_clk]
 
-  # shift mode: the lane muxes pass scan_clk from core_clk, and every flop shifts
+  # shift mode: the lane muxes pass scan_clk from core_clk
   set_case_analysis 1 [get_ports scan_mode]
-  set_case_analysis 1 [get_ports scan_enable]
+
+  # Sign-off holds scan_enable high. The flow leaves it free, as in function.
+  if {$signoff} {
+    set_case_analysis 1 [get_ports scan_enable]
+  }
 }
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -71,6 +79,15 @@ if {$mode eq "func"} {
     set_input_delay {*}$core_arrival 0 [get_ports scan_enable]
   }
 
+  # scan ports of the lane chains, on the chain's own clock
+  foreach {index clock} {1 tx_clk 2 rx0_clk 3 rx1_clk} {
+    set lane_arrival [at_mean_arrival $clock]
+    set_input_delay {*}$lane_arrival -max 500 [get_ports "scan_in\[$index\]"]
+    set_input_delay {*}$lane_arrival -min 0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$lane_arrival -max 500 [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$lane_arrival -min 0 [get_ports "scan_out\[$index\]"]
+  }
+
   # lanes: the top's 400 ps at its pins plus 50 ps of top wiring, against this pin
   set_input_delay -clock rx0_clk -max 450 [get_ports rx0_data*]
   set_input_delay -clock rx0_clk -min 0 [get_ports rx0_data*]
@@ -83,8 +100,8 @@ if {$mode eq "func"} {
 
   # every data port at 3.0 ns on scan_clk
   set shift_arrival [at_mean_arrival scan_clk]
-  set shift_inputs [concat $core_inputs [get_ports {rx0_data* rx1_data*}]]
-  set shift_outputs [concat $core_outputs [get_ports {tx0_data* tx1_data*}]]
+  set shift_inputs [concat $core_inputs [get_ports {rx0_data* rx1_data* scan_in[1] scan_in[2] scan_in[3]}]]
+  set shift_outputs [concat $core_outputs [get_ports {tx0_data* tx1_data* scan_out[1] scan_out[2] scan_out[3]}]]
   set_input_delay {*}$shift_arrival -max 3000 $shift_inputs
   set_input_delay {*}$shift_arrival -min 0 $shift_inputs
   set_output_delay {*}$shift_arrival -max 3000 $shift_outputs

@@ -6,8 +6,9 @@ BUILD_DIR := $(PROJECT_DIR)/build
 export TMPDIR ?= /tmp
 
 # The platform sets DONT_USE_CELLS with '=', so the extension must come from
-# the command line. DFFHQx4 has no scan twin.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# the command line. DFFHQx4 has no scan twin. SLVT is kept for the clock tree,
+# which names its cells itself.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
 # ORFS for one level: $(1) level, $(2) work folder
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -31,16 +32,42 @@ floorplan-%:
 	$(call orfs,$*,$(BUILD_DIR)/$*) floorplan
 place-%:
 	$(call orfs,$*,$(BUILD_DIR)/$*) place
+
+# The clock tree stage repairs function timing in the flow's own step. A level
+# whose SDC takes its mode from the flow gets hold repaired in shift in a
+# second session, whose database then becomes 4_cts.odb.
+SHIFT_HOLD_LEVELS := ct_port
+shift_hold = cd $(call results,$(1),$(BUILD_DIR)/$(1)) && \
+  { test 4_2_shift_hold.odb -nt 4_1_cts.odb || \
+    $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/common/shift_hold.tcl,4_2_shift_hold); } && \
+  cp -p 4_2_shift_hold.odb 4_cts.odb && touch -r 4_cts.odb 4_cts.sdc
+
 cts-%:
 	$(call orfs,$*,$(BUILD_DIR)/$*) cts
-route-%:
+	$(if $(filter $*,$(SHIFT_HOLD_LEVELS)),$(call shift_hold,$*))
+
+route-%: cts-%
 	$(call orfs,$*,$(BUILD_DIR)/$*) route
-final-%:
+final-%: route-%
 	$(call orfs,$*,$(BUILD_DIR)/$*) finish
 
-# cells, area, utilization and slow-corner timing of the placed level
+# cells, area, slack and clock latency of a stage's database, in both modes:
+# $(1) level, $(2) database stem
+report_stage = $(foreach mode,func shift,\
+  $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/common/report_stage.tcl,$(2)_report_$(mode)) \
+  REPORT_ODB=$(call results,$(1),$(BUILD_DIR)/$(1))/$(2).odb REPORT_MODE=$(mode) &&) true
+
 report-place-%: place-%
-	$(call orfs_run,$*,$(BUILD_DIR)/$*,flow/common/report_place.tcl,3_report_place)
+	$(call report_stage,$*,3_place)
+report-cts-%: cts-%
+	$(call report_stage,$*,4_cts)
+report-grt-%:
+	$(call orfs,$*,$(BUILD_DIR)/$*) $(call results,$*,$(BUILD_DIR)/$*)/5_1_grt.odb
+	$(call report_stage,$*,5_1_grt)
+report-route-%: route-%
+	$(call report_stage,$*,5_route)
+report-final-%: final-%
+	$(call report_stage,$*,6_final)
 
 # floorplan and scan targets on the placed level
 check-floorplan-%: place-%
@@ -53,12 +80,18 @@ early_input = $(firstword $(wildcard $(call results,$(1),$(BUILD_DIR)/$(1))/3_pl
 early-%:
 	cd $(PROJECT_DIR) && signoff run signoff/$*.toml --early $(call early_input,$*)
 
-# abstract of a hardened level from its placement, one timing corner a session
-abstract-%: place-%
-	$(call orfs_run,$*,$(BUILD_DIR)/$*,flow/common/abstract.tcl,abstract_slow) \
-	  CORNERS=slow ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$(BUILD_DIR)/$*/abstract
-	$(call orfs_run,$*,$(BUILD_DIR)/$*,flow/common/abstract.tcl,abstract_fast) \
-	  CORNERS=fast ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$(BUILD_DIR)/$*/abstract
+# abstract of a hardened level from its final database, one timing corner a
+# session
+abstract-%: final-%
+	$(foreach corner,slow typical fast,\
+	  $(call orfs_run,$*,$(BUILD_DIR)/$*,flow/common/abstract.tcl,abstract_$(corner)) \
+	  CORNERS=$(corner) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' ABSTRACT_SOURCE=6_final \
+	  ABSTRACT_DIR=$(BUILD_DIR)/$*/abstract &&) true
+
+# picture of a routed level from its GDS
+picture-%: final-%
+	PICTURE_GDS=$(call results,$*,$(BUILD_DIR)/$*)/6_final.gds PICTURE_PNG=$(BUILD_DIR)/$*/$*_routed.png \
+	  klayout -zz -r $(PROJECT_DIR)/flow/common/picture.py
 
 # continuous integration: ct_port from scratch through global placement, its
 # checks, the floorplan check refusing a moved pin, and sign-off's early run
@@ -80,3 +113,17 @@ ci-place:
 	  > $(CI_WORK)/cases/moved_pin.log 2>&1
 	grep -F -f $(PROJECT_DIR)/tests/cases/moved_pin.expect $(CI_WORK)/cases/moved_pin.log
 	cd $(PROJECT_DIR) && signoff run signoff/ct_port.toml --early $(CI_PLACED)
+
+# top level: hold in shift after its clock tree, the clock figures of a stage,
+# and a picture of the routed top
+SHIFT_HOLD_LEVELS += skara_ct
+
+report-clocks-skara_ct:
+	$(call orfs_run,skara_ct,$(BUILD_DIR)/skara_ct,flow/skara_ct/report_clocks.tcl,$(CLOCK_STAGE)_clocks) \
+	  REPORT_ODB=$(call results,skara_ct,$(BUILD_DIR)/skara_ct)/$(CLOCK_STAGE).odb
+CLOCK_STAGE ?= 6_final
+
+picture-skara_ct:
+	$(call orfs_run,skara_ct,$(BUILD_DIR)/skara_ct,flow/skara_ct/picture.tcl,picture) \
+	  PICTURE_ODB=$(call results,skara_ct,$(BUILD_DIR)/skara_ct)/6_final.odb \
+	  PICTURE_PNG=$(BUILD_DIR)/skara_ct/skara_ct_routed.png

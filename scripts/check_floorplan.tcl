@@ -10,6 +10,7 @@ set plans {
       south {core_clk core_rst_n txw_* rxw_* cfg_* frame_* status_* scan_*}
     }
     orientations {}
+    chains {0 core 1 tx 2 rx0 3 rx1}
   }
   skara_ct {
     utilization 52
@@ -248,6 +249,183 @@ if {!$barred} {
 }
 if {$scan_flops == 0} {
   fail "no scan flop found"
+}
+
+# scan chains
+# Each chain runs from scan_in to scan_out of its index through the SI and QN
+# pins of one clock domain's flops, with repeaters allowed on every link, and
+# passes each synchronizer's first stage straight on to its second.
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc is_repeater {inst} {
+  return [expr {[llength [signal_inputs $inst]] == 1 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]
+}
+
+proc clock_domain {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "core_clk"} {
+        return core
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_(tx|rx0|rx1)_clock_mux} [$inst getName] -> domain]} {
+      return $domain
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [[lindex [signal_inputs $inst] 0] getNet]
+    } else {
+      return "driven by [$inst getName]"
+    }
+    if {$net eq "NULL"} {
+      return "unconnected"
+    }
+  }
+  return "a loop"
+}
+
+# loads of a net through repeaters: {pins scan_outputs inverters}, with the
+# inverters counted on the way to the last load found
+proc loads_through_repeaters {net wanted_pin} {
+  set pins {}
+  set ports {}
+  set inverters 0
+  set nets [list $net 0]
+  while {[llength $nets]} {
+    set nets [lassign $nets net inverted]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend ports [$bterm getName]
+        set inverters $inverted
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq $wanted_pin && [string match SDF* [[$load getMaster] getName]]} {
+        lappend pins $iterm
+        set inverters $inverted
+      } elseif {[is_repeater $load]} {
+        set step [string match INV* [[$load getMaster] getName]]
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet] [expr {$inverted + $step}]
+          }
+        }
+      }
+    }
+  }
+  return [list $pins $ports $inverters]
+}
+
+if {[dict exists $plan chains]} {
+  set chained [dict create]
+  dict for {index domain} [dict get $plan chains] {
+    set scan_in [$placed findBTerm "scan_in\[$index\]"]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      fail "chain $index: no port scan_in\[$index\] with a net"
+      continue
+    }
+    set flops {}
+    set inverters 0
+    set net [$scan_in getNet]
+    set end ""
+    while {1} {
+      lassign [loads_through_repeaters $net SI] pins ports link_inverters
+      incr inverters $link_inverters
+      if {[llength $pins] + [llength $ports] != 1} {
+        set end "a link that reaches [llength $pins] scan inputs and the ports {$ports}"
+        break
+      }
+      if {[llength $ports]} {
+        set end [lindex $ports 0]
+        break
+      }
+      set flop [[lindex $pins 0] getInst]
+      if {[dict exists $chained $flop]} {
+        set end "[$flop getName], already on chain [dict get $chained $flop]"
+        break
+      }
+      dict set chained $flop $index
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set end "[$flop getName] with an open QN"
+        break
+      }
+    }
+    puts "chains: chain $index ($domain) [llength $flops] flops and $inverters inverters on its links, ends at $end"
+    if {$end ne "scan_out\[$index\]"} {
+      fail "chain $index ends at $end, not at scan_out\[$index\]"
+    }
+    if {![llength $flops]} {
+      fail "chain $index holds no flop"
+      continue
+    }
+    set strangers 0
+    foreach flop $flops {
+      set flop_domain [clock_domain [[$flop findITerm CLK] getNet]]
+      if {$flop_domain ne $domain} {
+        incr strangers
+        if {$strangers <= 5} {
+          fail "chain $index ($domain) holds [$flop getName] of the $flop_domain domain"
+        }
+      }
+    }
+    if {$strangers > 5} {
+      fail "chain $index ($domain) holds $strangers flops of other domains"
+    }
+    foreach flop $flops next [lrange $flops 1 end] {
+      if {![string match {*.meta*} [$flop getName]]} {
+        continue
+      }
+      if {$next eq ""} {
+        fail "chain $index ends on the synchronizer first stage [$flop getName]"
+        continue
+      }
+      lassign [loads_through_repeaters [[$flop findITerm QN] getNet] D] stages
+      set feeds_next 0
+      foreach pin $stages {
+        if {[$pin getInst] eq $next} {
+          set feeds_next 1
+        }
+      }
+      if {!$feeds_next} {
+        fail "chain $index passes the synchronizer first stage [$flop getName] to [$next getName], not to its second stage"
+      }
+    }
+  }
+  set unchained 0
+  foreach inst [$placed getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
+      incr unchained
+      if {$unchained <= 5} {
+        fail "scan flop [$inst getName] is on no chain"
+      }
+    }
+  }
+  if {$unchained > 5} {
+    fail "$unchained scan flops are on no chain"
+  }
+  puts "chains: [dict size $chained] scan flops on [dict size [dict get $plan chains]] chains"
+} else {
+  puts "chains: none planned for $design"
 }
 
 if {[llength $failures]} {

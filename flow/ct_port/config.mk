@@ -17,7 +17,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export CORNER = WC
-export ASAP7_USE_VT = LVT
+export ASAP7_USE_VT = LVT SLVT
 export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
@@ -38,22 +38,34 @@ export PORT_UTILIZATION = 58
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export CLOCK_PIN_LAYER = M5
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PDN_PIN_LAYERS = M6
 export MAX_ROUTING_LAYER = M6
 
 # placement
+# Repair keeps a fifth of the slew and capacitance limits in hand for the
+# routed wires, which run longer than the estimates on long scan links.
 export PLACE_DENSITY = 0.66
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 
 # clock tree and the repair after it
 export CONSTRAINTS_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export CTS_SHIFT_FEED_CELL = BUFx4_ASAP7_75t_SL
+export CTS_LANE_DELAY_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_LANE_BALANCE_PS = 10
 export HOLD_SLACK_MARGIN = 10
+export SHIFT_HOLD_MARGIN = 15
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -26,7 +26,7 @@ export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNER = WC
-export ASAP7_USE_VT = LVT
+export ASAP7_USE_VT = LVT SLVT
 export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
@@ -71,9 +71,27 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 
 # clock tree and the repair after it
 export CONSTRAINTS_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+export CTS_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+# subtrees are delayed to within 10 ps of the latest, and one whose registers
+# spread over 40 ps is split into the subtrees below it
+export CTS_BALANCE_CELL = BUFx2_ASAP7_75t_L
+export CTS_BALANCE_PS = 10
+export CTS_SPLIT_PS = 40
+export CTS_MAX_WIRE_UM = 60
+# the SRAM's 50 ps hold, 8 ps of uncertainty and about 10 ps of derate, less
+# the launching flop's 26 ps clock to output, all at the fast corner
+export CTS_SRAM_OFFSET_PS = 45
 export HOLD_SLACK_MARGIN = 10
+# shift hold is repaired in a session of its own, and nothing repairs it later
+export SHIFT_HOLD_MARGIN = 15
+
+# routing and the final layout
+PORT_GDS ?= $(PROJECT_DIR)/build/ct_port/results/asap7/ct_port/base/6_final.gds
+export ADDITIONAL_GDS = $(PORT_GDS)
 
 # reports
 export SKIP_REPORT_METRICS = 1

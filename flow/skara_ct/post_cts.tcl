@@ -1,0 +1,312 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+source /opt/signoff/sdc.tcl
+
+# partition core tree from its pin, from its Liberty views, in ps
+# The views give the earliest and latest register as min_clock_tree_path and
+# max_clock_tree_path arcs on core_clk, which the top's tree must allow for.
+set ::partition_tree {}
+set arc {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
+foreach lib_file [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+  if {![regexp {ct_port_(slow|fast)\.lib$} $lib_file -> corner]} {
+    continue
+  }
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("core_clk")} $text]
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  foreach side {min max} {
+    if {$start < 0 || ![regexp "${side}$arc" [string range $text $start $end] -> latency]} {
+      error "post cts: no core_clk tree latency in $lib_file"
+    }
+    dict set ::partition_tree $corner $side $latency
+  }
+}
+foreach corner {slow fast} {
+  if {![dict exists $::partition_tree $corner]} {
+    error "post cts: no partition view at $corner"
+  }
+  puts [format "post cts: partition core tree %s to %s ps at %s" \
+    [dict get $::partition_tree $corner min] [dict get $::partition_tree $corner max] $corner]
+}
+
+set_propagated_clock [all_clocks]
+
+# long tree wires buffered
+# A branch wire of 100 um runs about as long at the fast corner as at the slow
+# one, while the buffers shrink, so the registers behind it would be early at
+# one corner and late at the other.
+repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_UM)
+estimate_parasitics -placement
+
+# sinks below a clock net: register clock pins, partition pins, and the nets
+# reached through buffers alone
+proc clock_sinks {net} {
+  set registers {}
+  set partitions {}
+  set buffered [list $net]
+  set queue [list $net 1]
+  while {[llength $queue]} {
+    set queue [lassign $queue current plain]
+    foreach iterm [$current getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set cell [$master getName]
+      if {[$master isBlock]} {
+        lappend partitions $iterm
+      } elseif {[$master isSequential] && ![string match ICG* $cell]} {
+        lappend registers $iterm
+      } else {
+        set through [expr {$plain && [string match BUF* $cell]}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet] $through
+            if {$through} {
+              lappend buffered [$output getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [list $registers $partitions $buffered]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# rising arrival of core_clk at a pin, in ps
+proc arrival {iterm corner} {
+  set vertex [lindex [[get_pins [pin_name $iterm]] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times core_clk $corner]} {
+    error "post cts: core_clk does not reach [pin_name $iterm] at $corner"
+  }
+  return [sta::time_sta_ui [dict get $times core_clk $corner]]
+}
+
+# latency of every core_clk sink of a region at a corner: the registers at
+# their clock pins and the partitions' registers through their pins
+proc region_latencies {region corner} {
+  lassign $region registers partitions
+  set times {}
+  foreach iterm $registers {
+    lappend times [arrival $iterm $corner]
+  }
+  foreach iterm $partitions {
+    if {[[$iterm getMTerm] getName] eq "core_clk"} {
+      foreach side {min max} {
+        lappend times [expr {[arrival $iterm $corner] + [dict get $::partition_tree $corner $side]}]
+      }
+    }
+  }
+  return $times
+}
+
+proc middle {times} {
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# regions: the ungated branch and the six regional gates
+set roots [list [$block findNet ungated_clk]]
+foreach name {port0 port1 port2 port3 memory local} {
+  set gate [$block findInst u_clock_reset/u_gate_$name/u_icg]
+  if {$gate eq "NULL"} {
+    error "post cts: no regional gate u_clock_reset/u_gate_$name/u_icg"
+  }
+  lappend roots [[$gate findITerm GCLK] getNet]
+}
+if {[lsearch $roots NULL] >= 0} {
+  error "post cts: a region has no clock net"
+}
+set regions {}
+foreach root $roots {
+  dict set regions [$root getName] [clock_sinks $root]
+}
+
+# subtrees to a common latency
+# The tree builder balances each listed net alone, and below a gate it builds
+# separate trees for the partition pin and the registers. Each subtree is
+# delayed at its root until the middles of all subtrees agree at the slow
+# corner, the partition pins counted with their own tree.
+proc subtree_window {input} {
+  set inst [$input getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set sinks [list {} [list $input] {}]
+  } else {
+    set sinks [clock_sinks [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+  }
+  set times [region_latencies $sinks slow]
+  return [list $sinks $times]
+}
+
+# A subtree whose sinks spread wider than the limit is split into the
+# subtrees below its root, down to six levels.
+sta::worst_slack_cmd max
+set subtrees {}
+set queue {}
+foreach root $roots {
+  lappend queue $root 0
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net level]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal] || !([string match BUF* $cell] || [string match ICG* $cell] || [[$inst getMaster] isBlock])} {
+      continue
+    }
+    lassign [subtree_window $iterm] sinks times
+    if {![llength $times]} {
+      continue
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    set children 0
+    if {[string match BUF* $cell]} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        set load_cell [[[$load getInst] getMaster] getName]
+        if {![$load isOutputSignal] && ([string match BUF* $load_cell] || [string match ICG* $load_cell] || [[[$load getInst] getMaster] isBlock])} {
+          incr children
+        }
+      }
+    }
+    if {$spread > $::env(CTS_SPLIT_PS) && $level < 6 && $children > 0} {
+      lappend queue [[$inst findITerm Y] getNet] [expr {$level + 1}]
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    dict set subtrees $name [list $iterm $sinks]
+    dict set middles $name [middle $times]
+    puts [format "post cts: subtree %-40s %5d sinks, %.1f to %.1f ps at slow" $name [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+set target [tcl::mathfunc::max {*}[dict values $middles]]
+# a chain of delay buffers in front of a subtree's input pin
+proc add_delays {input count} {
+  set block [ord::get_db_block]
+  lassign [[$input getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set label balance_$::inserted
+    set delay [odb::dbInst_create $block $::delay_master $label]
+    set delay_net [odb::dbNet_create $block $label]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    [$delay findITerm Y] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+    set input [$delay findITerm A]
+    $delay setLocation [expr {$x - ($index + 1) * [$::delay_master getWidth]}] $y
+    $delay setPlacementStatus PLACED
+    incr ::inserted
+  }
+  return $input
+}
+
+# Each subtree gets most of the chain that its shortfall asks for at the delay
+# of one buffer measured so far, then is measured again, at most four times.
+# Stopping short keeps a subtree from passing the target, since the buffers
+# are not taken out again.
+set ::delay_master [$db findMaster $::env(CTS_BALANCE_CELL)]
+set ::inserted 0
+set step 20.0
+dict for {name subtree} $subtrees {
+  lassign $subtree input sinks
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set shortfall [expr {$target - [dict get $middles $name]}]
+    set count [expr {min(16 - $added, max(1, int(0.85 * $shortfall / $step)))}]
+    if {$shortfall <= $::env(CTS_BALANCE_PS) || $count < 1} {
+      break
+    }
+    set before [dict get $middles $name]
+    set input [add_delays $input $count]
+    incr added $count
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    dict set middles $name [middle [region_latencies $sinks slow]]
+    set step [expr {max(5.0, ([dict get $middles $name] - $before) / $count)}]
+  }
+  puts [format "post cts: subtree %-40s %2d delay buffers, middle %.1f ps against %.1f ps" $name $added \
+    [dict get $middles $name] $target]
+}
+puts "post cts: $::inserted delay buffers"
+
+# SRAM clock pins onto the memory tree
+# Each SRAM is clocked ahead of the registers that launch into it, so its
+# 50 ps hold is met at the fast corner without buffers on every input. It
+# takes the memory tree net nearest to it whose arrival lies closest to the
+# registers' middle less the offset.
+set memory_root [lindex $roots 5]
+lassign [dict get $regions [$memory_root getName]] memory_registers memory_partitions memory_nets
+sta::worst_slack_cmd max
+set memory_times {}
+foreach iterm $memory_registers {
+  lappend memory_times [arrival $iterm fast]
+}
+set sram_target [expr {[middle $memory_times] - $::env(CTS_SRAM_OFFSET_PS)}]
+set candidates {}
+foreach net $memory_nets {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    continue
+  }
+  lassign [[$output getInst] getLocation] x y
+  lappend candidates [list $net [arrival $output fast] $x $y]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+    continue
+  }
+  if {[odb::dbStringProperty_find $inst sram_clock_net] eq "NULL" ||
+      [[odb::dbStringProperty_find $inst sram_clock_net] getValue] ne [$memory_root getName]} {
+    error "post cts: SRAM [$inst getName] was not clocked by [$memory_root getName]"
+  }
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net time x y
+    # four microns of wire count as a picosecond of arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
+    set cost [expr {abs($time - $sram_target) + $distance / 4}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $net]
+    }
+  }
+  $clock_pin connect [lindex $best 1]
+}
+sta::worst_slack_cmd max
+foreach corner {slow fast} {
+  set times {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+      lappend times [arrival [$inst findITerm clk] $corner]
+    }
+  }
+  set registers {}
+  foreach iterm $memory_registers {
+    lappend registers [arrival $iterm $corner]
+  }
+  puts [format "post cts: SRAM clocks %.1f to %.1f ps at %s, memory registers' middle %.1f ps, offset %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $corner [middle $registers] \
+    [expr {[middle $registers] - [tcl::mathfunc::max {*}$times]}] [expr {[middle $registers] - [tcl::mathfunc::min {*}$times]}]]
+}
+global_connect
+detailed_placement
+
+# Port budgets count from the mean arrival at the registers, which exists only
+# once the tree is built, so the constraints are read again before repair.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

@@ -1,0 +1,72 @@
+skara_ct runs
+=============
+
+Each row is one run of the top that decided something.
+Slacks are at the slow corner for setup and at the fast corner for hold, in
+the function mode, with the 5% derate and the 30 ps and 8 ps uncertainties, in
+picoseconds.
+Parasitics are estimated from placement up to the clock tree.
+Area counts standard cells, taps, partitions and SRAMs.
+Every run used partition views written from ct_port's databases, so its
+figures at the partition boundary are estimates until the views of the signed
+partition are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+   * - `placement <../place_skara_ct.rst>`_
+     - placement
+     - +220.9
+     - 0
+     - -46 (before the tree)
+     - not run
+     - not run
+     - 57,612
+   * - `tree, placement view of ct_port <clock_tree.rst>`_
+     - clock tree, stopped in the post-tree script
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - `tree, unbalanced <clock_tree.rst>`_
+     - clock tree, hold repair stopped (RSZ-0060)
+     - not read
+     - not read
+     - -102 before repair
+     - not run
+     - not run
+     - not read
+   * - `tree, balanced <clock_tree.rst>`_
+     - clock tree
+     - -59.3
+     - -964.5
+     - +9.9
+     - not run
+     - not run
+     - 58,582
+   * - `tree, balanced, clock nets repaired <clock_tree.rst>`_
+     - `global route <global_route.rst>`_, stopped in its repair
+     - -60.8 (after the tree)
+     - -667.6 (after the tree)
+     - +14.6 (after the tree)
+     - 0 after 30 extra iterations (948 tiles after 5)
+     - not run
+     - 58,549
+   * - `tree, long clock wires buffered to 60 um <clock_tree.rst>`_
+     - clock tree
+     - +90.1
+     - 0
+     - +12.2 (shift +15.0)
+     - not run
+     - not run
+     - 58,625

@@ -42,7 +42,7 @@ corner, with the 5% derate and 30 ps and 8 ps uncertainty.
 | static IR drop | 0.5% partition, 2.5% top | not measured by sign-off | open |
 | output throughput | 1000 words per kcycle | 1000 | bench, +test=workload |
 | port throughput | 200 words per kcycle | 200 | bench, +test=workload |
-| bench, coverage, mutants | pass | bench and coverage pass, mutants see signoff/pending | signoff --only |
+| bench, coverage, mutants | pass | bench 12 of 12 runs, coverage pass (over 90% of lines and branches), mutants 26 of 31 at the top, 23 of 30 in ct_port (pending) | signoff --only, commit a8fe211 |
 
 ## What is closed and what is open
 
@@ -63,6 +63,16 @@ Open, each with its reason in signoff/pending where the command reports it:
 - the top holds about twice its planned 18,000 cells (runs/place_skara_ct.rst).
 
 Known weaknesses:
+- Open RTL fault: with a TX frame offset T of 327 or more (the specification
+  allows up to 639), the partition drops as late the words of frame k + 1 that
+  arrive while link frame k is still sent, and from 328 it sends a link frame
+  before frame 0 exists. The bench runs T up to 325.
+- Open RTL fault: the first received frame after a port enable is flagged,
+  because the top gates the port's clock between the partition's enable and
+  the top's own copy of it, which waits for the next frame start, while the
+  elastic buffers fill. The bench accepts that frame as good or flagged.
+- The partition's mutant score is 23 of 30 against 26; the survivors and their
+  causes are listed in signoff/pending.
 - Verilator 5.046 misreads a partly out-of-range part-select in the Verilog
   that Yosys writes for a variable indexed part-select. The RTL avoids that
   construct, but the sign-off compile hides Verilator's warning for it.
