@@ -79,6 +79,9 @@ Long clock wires buffered
   database.
   The weight bus inputs now pass with 10 cells, and setup and hold are met in
   both modes after the tree.
+  The balancing overshot on the memory tree, though: the flat skew rose to
+  136 ps and the insertion to 596 ps at the slow corner, against 82 and 521 ps
+  in the run before (`clocks.rst <clocks.rst>`_).
 
 Results
 -------

@@ -1,9 +1,10 @@
 skara_ct clock figures
 ======================
 
-Figures from ``make report-clocks-skara_ct CLOCK_STAGE=4_cts`` on the run with
-balanced trees and clock net repair by the tree builder, with placement
-parasitics.
+Figures from ``make report-clocks-skara_ct CLOCK_STAGE=4_cts`` with placement
+parasitics, on the run with balanced trees and clock net repair by the tree
+builder, and in the last section on the current run with long clock wires
+buffered.
 The partitions' registers are counted through their ``core_clk`` pins and the
 earliest and latest register of the partition view (145 to 180 ps at the slow
 corner, 97 to 129 ps at the fast one), so the flat figures are estimates.
@@ -102,3 +103,46 @@ SRAM only and falls to 16 ps on the latest.
 The post clock tree script picks the tree net by its driver's arrival, and the
 wire from there to the SRAM pin is not counted.
 Hold at the SRAM inputs was closed by the hold repair.
+
+Current run
+-----------
+
+Buffering the long clock wires met setup, but the balancing that followed
+overshot on the memory tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow (ps)
+     - fast (ps)
+     - limit
+   * - trunk at the cluster
+     - 147.9 to 149.0
+     - 96.7 to 98.0
+     - 30 spread
+   * - top registers
+     - 460.5 to 596.3
+     - 295.8 to 386.3
+     -
+   * - partition registers through their pins
+     - 478.2 to 519.0
+     - 310.1 to 345.1
+     -
+   * - ``core_clk`` insertion, flat
+     - 596.3
+     - 386.3
+     - 595 at SS, missed by 1.3
+   * - ``core_clk`` skew, flat
+     - 135.8
+     - 90.5
+     - 100 at SS, missed
+   * - SRAM offset ahead of the memory registers' middle
+     - 7.9 to 68.6
+     - -1.0 to 48.7
+     - 45 planned at FF
+
+The latest registers are memory registers, and one SRAM no longer leads its
+registers at the fast corner.
+This run is the next one to be worked on: the balancing should stop at the
+latest register of a subtree rather than at its middle.

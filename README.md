@@ -14,13 +14,15 @@ the hardened port partition `ct_port` under the top `skara_ct`.
 ![skara_ct after placement](runs/skara_ct_placed.png)
 
 The design is **not signed off**.
-Both levels are placed at 1.0 GHz; clock trees, routing and the whole sign-off
-run are open (see below).
+Both levels are placed at 1.0 GHz, the partition has been routed in trial runs
+and the top has a clock tree; the top's routing and the whole sign-off run are
+open (see below).
 
 ## Targets and results
 
-Figures are from commit 805120e and the runs named in the last column, unless
-a row says otherwise.
+Placement figures are from commit 223fcea (top) and 75c09e3 (partition), the
+bench figures from a8fe211, and the top's clock-tree figures from the flow as
+committed in 9c9d6e4, each in the run named in the last column.
 Setup is read at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
 corner, with the 5% derate and 30 ps and 8 ps uncertainty.
 
@@ -29,12 +31,13 @@ corner, with the 5% derate and 30 ps and 8 ps uncertainty.
 | core clock | 1.0 GHz | 1.0 GHz in every run | all |
 | setup, ct_port placed | met | WNS +110.2 ps, TNS 0 | runs/place_ct_port.rst |
 | setup, skara_ct placed | met | WNS +220.9 ps func, +757.9 ps shift | runs/place_skara_ct.rst |
-| hold, both levels, both modes | met at SS and FF | not measured after repair | open |
-| core_clk insertion, top and partitions | 595 ps or less | not measured | open |
-| core_clk skew, top and partitions | 100 ps or less | not measured | open |
-| trunk arrivals at the regional gates | within 30 ps | not measured | open |
-| tx and rx insertion / skew | 350 ps / 80 ps | not measured | open |
-| SLVT share | 25% or less | not measured yet | open |
+| setup, skara_ct after the clock tree | met | WNS +90.1 ps func | runs/skara_ct/clocks.rst |
+| hold, skara_ct after the clock tree | met at FF | +12.2 ps func, +15.0 ps shift | runs/skara_ct/clocks.rst |
+| core_clk insertion, top and partitions | 595 ps or less | 596.3 ps (estimate: partitions read from their views) | runs/skara_ct/clocks.rst |
+| core_clk skew, top and partitions | 100 ps or less | 135.8 ps at SS (82.1 ps on the tree before, which missed setup by 61 ps) | runs/skara_ct/clocks.rst |
+| trunk arrivals at the regional gates | within 30 ps | 147.9 to 149.0 ps, 1.2 ps apart | runs/skara_ct/clocks.rst |
+| tx and rx insertion / skew | 350 ps / 80 ps | 139.6 to 178.3 ps / 21 to 30 ps at the top | runs/skara_ct/clocks.rst |
+| SLVT share | 25% or less | 0% placed (both levels), 1.3% in the top after its tree | scripts/check_cells.tcl, runs/skara_ct/clocks.rst |
 | utilization, ct_port | 58% | 58.9% placed | runs/place_ct_port.rst |
 | utilization, skara_ct | 52% | 52.6% placed | runs/place_skara_ct.rst |
 | placed cells, ct_port | about 27,000 | 25,113 before the clock tree | runs/place_ct_port.rst |
@@ -56,9 +59,11 @@ Closed:
   levels' early sign-off in CI.
 
 Open, each with its reason in signoff/pending where the command reports it:
-- clock trees, routing, GDS and a whole `signoff run` at both levels;
-- scan chain stitching and the own scripts for scan shift, flat timing, the
-  trunk figures and the cell and threshold counts;
+- the top's detailed routing and GDS, and a whole `signoff run` at both levels;
+  the top's last tree misses the core_clk skew limit (135.8 ps) and is 1.3 ps
+  over the insertion limit;
+- the top's scan chains; flat timing and scan shift run only once both levels
+  are routed and stitched (the scripts are in scripts/checks.mk);
 - RTL freeze;
 - the top holds about twice its planned 18,000 cells (runs/place_skara_ct.rst).
 
