@@ -8,6 +8,9 @@ picoseconds.
 Before the clock tree the clocks are ideal and the parasitics are estimated
 from placement.
 Area counts standard cells, taps and macros.
+The top's clock-tree and routing runs are listed in `skara_ct/runs.rst
+<skara_ct/runs.rst>`_, and the partition's runs after placement under
+``ct_port/``.
 
 .. list-table::
    :header-rows: 1
