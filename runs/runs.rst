@@ -55,3 +55,13 @@ The top's clock-tree and routing runs are listed in `skara_ct/runs.rst
      - not run
      - not run
      - 57,612
+   * - `ct_port clock tree and global route <ct_port/clock_tree_and_route.rst>`_
+     - 9c9d6e4
+     - ct_port
+     - global route (detailed route not finished)
+     - +64.7
+     - 0
+     - +2.1
+     - 0
+     - not run
+     - not read

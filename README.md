@@ -14,9 +14,9 @@ the hardened port partition `ct_port` under the top `skara_ct`.
 ![skara_ct after placement](runs/skara_ct_placed.png)
 
 The design is **not signed off**.
-Both levels are placed at 1.0 GHz, the partition has been routed in trial runs
-and the top has a clock tree; the top's routing and the whole sign-off run are
-open (see below).
+Both levels are placed at 1.0 GHz and have clock trees, and the partition has a
+global route without overflow; detailed routing, GDS and the whole sign-off run
+are open (see below).
 
 ## Targets and results
 
@@ -30,6 +30,7 @@ corner, with the 5% derate and 30 ps and 8 ps uncertainty.
 |---|---|---|---|
 | core clock | 1.0 GHz | 1.0 GHz in every run | all |
 | setup, ct_port placed | met | WNS +110.2 ps, TNS 0 | runs/place_ct_port.rst |
+| setup / hold, ct_port at global route | met | +64.7 ps at SS / +2.1 ps at FF, both modes met, 0 overflow | runs/ct_port/clock_tree_and_route.rst |
 | setup, skara_ct placed | met | WNS +220.9 ps func, +757.9 ps shift | runs/place_skara_ct.rst |
 | setup, skara_ct after the clock tree | met | WNS +90.1 ps func | runs/skara_ct/clocks.rst |
 | hold, skara_ct after the clock tree | met at FF | +12.2 ps func, +15.0 ps shift | runs/skara_ct/clocks.rst |
@@ -59,7 +60,8 @@ Closed:
   levels' early sign-off in CI.
 
 Open, each with its reason in signoff/pending where the command reports it:
-- the top's detailed routing and GDS, and a whole `signoff run` at both levels;
+- detailed routing and GDS of both levels, and a whole `signoff run` at both
+  levels;
   the top's last tree misses the core_clk skew limit (135.8 ps) and is 1.3 ps
   over the insertion limit;
 - the top's scan chains; flat timing and scan shift run only once both levels
