@@ -41,8 +41,8 @@ corner, with the 5% derate and 30 ps and 8 ps uncertainty.
 | SLVT share | 25% or less | 0% placed (both levels), 1.3% in the top after its tree | scripts/check_cells.tcl, runs/skara_ct/clocks.rst |
 | utilization, ct_port | 58% | 58.9% placed | runs/place_ct_port.rst |
 | utilization, skara_ct | 52% | 52.6% placed | runs/place_skara_ct.rst |
-| placed cells, ct_port | about 27,000 | 25,113 before the clock tree | runs/place_ct_port.rst |
-| placed cells, skara_ct | about 18,000 | 38,014 | runs/place_skara_ct.rst |
+| placed cells, ct_port | about 27,000 | 25,113 placed, 28,660 after the clock tree | runs/place_ct_port.rst, runs/ct_port/clock_tree_and_route.rst |
+| placed cells, skara_ct | about 18,000 | 38,014 placed, 49,574 after the clock tree | runs/place_skara_ct.rst, runs/skara_ct/clocks.rst |
 | static IR drop | 0.5% partition, 2.5% top | not measured by sign-off | open |
 | output throughput | 1000 words per kcycle | 1000 | bench, +test=workload |
 | port throughput | 200 words per kcycle | 200 | bench, +test=workload |
