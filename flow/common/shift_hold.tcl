@@ -6,8 +6,7 @@ source $::env(LAYER_PARASITICS_FILE)
 
 # hold in shift, after the function repair of the clock tree stage
 # The flow times one mode a session, and in shift the core and lane trees
-# meet on scan_clk, so paths between them get their hold repair here. The
-# margin is wider than in function, since nothing repairs shift after routing.
+# meet on scan_clk, so paths between them get their hold repair here.
 set ::timing_mode shift
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_FILE)

@@ -38,7 +38,7 @@ export PORT_UTILIZATION = 58
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
-export CLOCK_PIN_LAYER = M5
+export CLOCK_PIN_WINDOW = 2
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PDN_PIN_LAYERS = M6
@@ -65,7 +65,6 @@ export CTS_SHIFT_FEED_CELL = BUFx4_ASAP7_75t_SL
 export CTS_LANE_DELAY_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CTS_LANE_BALANCE_PS = 10
 export HOLD_SLACK_MARGIN = 10
-export SHIFT_HOLD_MARGIN = 15
 
 # reports
 export SKIP_REPORT_METRICS = 1
