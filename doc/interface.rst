@@ -185,9 +185,10 @@ Top-level ports
      - chain outputs
 
 Ports 0 and 1 face the north edge and ports 2 and 3 the south edge.
-``scan_in`` and ``scan_out`` are declared in the RTL and tied low there.
 Chains 0 to 3 belong to the top and chains 4 + 4k to 7 + 4k to partition
 ``u_port{k}`` (core, TX, RX lane 0, RX lane 1).
+The RTL wires the partitions' chains to their ports and ties ``scan_out[3:0]``
+low, since the top's own chains are stitched after placement.
 
 Frames
 ------
@@ -391,6 +392,10 @@ A disabled port sends zero beats.
 When a port is disabled, the link frame in progress is finished first.
 When a port is enabled, its FIFO and its word register at the top are emptied,
 and its first link frame carries flag bit 4.
+The port's framer starts counting at the first frame start after the enable is
+applied, so its first link frame is the first one that starts after that frame
+start, and a link frame whose start falls between the enable and that frame
+start is not sent.
 
 RX timing
 ~~~~~~~~~

@@ -207,9 +207,10 @@ within 30 ps.
      - gate enabled while
    * - port k (four gates)
      - core side of ``u_port{k}`` and its word registers at the top
-     - the port is enabled, or its ``status_busy`` is set, or a configuration write
-       to it is in flight, or a lane reset of the port is active or ended less than
-       16 cycles ago
+     - the port is enabled or an enable for it waits for the next frame start, or
+       its ``status_busy`` is set, or a configuration write to it is in flight, or a
+       lane reset of the port is active or ended less than 16 cycles ago, or frame 0
+       has not started since the core reset
    * - memory
      - ``ct_memory``, SRAM clocks, read chain and output stage
      - frames run, or a write register or queue holds a word
@@ -228,6 +229,11 @@ A configuration write opens its region's gate from the cycle in which it enters
 the configuration bus until one cycle after it has landed.
 A disabled port keeps its clock through ``status_busy`` until its link frame and
 received frame have finished and its crossing FIFOs are empty.
+An enable opens the port's gate as soon as it is written, not when the top applies
+it at the next frame start, because the partition applies it at once and its
+elastic buffers fill from then on.
+Every port gate stays open from the core reset until the strobe of frame 0, so that
+each partition's time base sees frame 0 whenever it is enabled later.
 The lane resets are synchronized into ``core_clk`` in ungated logic of the
 scheduler, because the port's own logic may be stopped when they arrive.
 

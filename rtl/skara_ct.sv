@@ -86,6 +86,7 @@ module skara_ct (
   logic [23:0]         word_map;
   logic [3:0]          word_enable;
   logic [3:0]          port_enable;
+  logic [3:0]          enable_pending;
   logic [9:0]          read_offset;
   logic [3:0]          port_write;
   logic [3:0]          cfg_valid;
@@ -197,6 +198,7 @@ module skara_ct (
     .word_map        (word_map),
     .word_enable     (word_enable),
     .port_enable     (port_enable),
+    .enable_pending  (enable_pending),
     .read_offset     (read_offset),
     .port_write      (port_write),
     .cfg_valid       (cfg_valid),
@@ -214,6 +216,7 @@ module skara_ct (
     .boundary      (boundary),
     .read_offset   (read_offset),
     .port_enable   (port_enable),
+    .enable_pending (enable_pending),
     .port_write    (port_write),
     .port_busy     (port_busy),
     .lane_rst_n    (lane_rst_n),
@@ -374,7 +377,7 @@ module skara_ct (
     .status_busy   (status_busy[0]),
     .scan_mode     (scan_mode),
     .scan_enable   (scan_enable),
-    .scan_in       (4'd0),
+    .scan_in       (scan_in[4 +: 4]),
     .scan_out      (port_scan_out[0])
   );
 
@@ -412,7 +415,7 @@ module skara_ct (
     .status_busy   (status_busy[1]),
     .scan_mode     (scan_mode),
     .scan_enable   (scan_enable),
-    .scan_in       (4'd0),
+    .scan_in       (scan_in[8 +: 4]),
     .scan_out      (port_scan_out[1])
   );
 
@@ -450,7 +453,7 @@ module skara_ct (
     .status_busy   (status_busy[2]),
     .scan_mode     (scan_mode),
     .scan_enable   (scan_enable),
-    .scan_in       (4'd0),
+    .scan_in       (scan_in[12 +: 4]),
     .scan_out      (port_scan_out[2])
   );
 
@@ -488,11 +491,11 @@ module skara_ct (
     .status_busy   (status_busy[3]),
     .scan_mode     (scan_mode),
     .scan_enable   (scan_enable),
-    .scan_in       (4'd0),
+    .scan_in       (scan_in[16 +: 4]),
     .scan_out      (port_scan_out[3])
   );
 
-  // scan chains are stitched after synthesis
-  assign scan_out = '0;
+  // the top's own chains 0 to 3 are stitched after placement
+  assign scan_out = {port_scan_out, 4'b0};
 
 endmodule

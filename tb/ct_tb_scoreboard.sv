@@ -57,6 +57,10 @@ module ct_tb_scoreboard
     end
   endfunction
 
+  function automatic string first_after_enable(int source);
+    return (source > 0 && rx_first[source - 1][shelf]) ? " (first received frame after the enable)" : "";
+  endfunction
+
   function automatic void close_frame(int at_cycle, logic [4:0] error_bits);
     bit pass;
     int mode;
@@ -75,11 +79,11 @@ module ct_tb_scoreboard
       end
       if (!pass) begin
         if (mismatches[source] == 0) begin
-          fail($sformatf("output frame %0d (shelf %0d, cycle %0d) source %0d: error bit %0d, expected %s", frame_number[shelf],
-                         shelf, at_cycle, source, error_bits[source], mode_name(mode)));
+          fail($sformatf("output frame %0d (shelf %0d, cycle %0d) source %0d%s: error bit %0d, expected %s", frame_number[shelf],
+                         shelf, at_cycle, source, first_after_enable(source), error_bits[source], mode_name(mode)));
         end else begin
-          fail({$sformatf("output frame %0d (shelf %0d) source %0d: error bit %0d, expected %s; ", frame_number[shelf], shelf,
-                          source, error_bits[source], mode_name(mode)),
+          fail({$sformatf("output frame %0d (shelf %0d) source %0d%s: error bit %0d, expected %s; ", frame_number[shelf], shelf,
+                          source, first_after_enable(source), error_bits[source], mode_name(mode)),
                 $sformatf("%0d words differ, first at position %0d (address %0d): expected %h actual %h", mismatches[source],
                           first_position[source], 16 * ((first_position[source] % 20) / 5) + first_position[source] / 20,
                           first_expected[source], first_actual[source])});

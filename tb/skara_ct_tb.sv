@@ -482,7 +482,36 @@ module skara_ct_tb;
     put_map(map_from(destinations));
     put_port(3, 1, 32'd72);
     put_commit();
-    end_cycle = shelf_start(10) + 320 + 330;
+
+    // TX offsets of 8, 327, 328 and 639 after a core reset, with so few channels on each port that
+    // its FIFO never fills. At T = 8 the first four words of port 3 in each time sample arrive exactly
+    // 12 cycles ahead of their slots. Ports 0 to 2 receive words of a later frame while a link frame
+    // is still being sent.
+    for (int channel = 0; channel < 80; channel++) begin
+      destinations[channel] = 5;
+      if (channel % 4 == 0 && channel <= 60) begin
+        destinations[channel] = 3;
+      end
+    end
+    destinations[1] = 0;
+    destinations[77] = 0;
+    destinations[2] = 1;
+    destinations[78] = 1;
+    destinations[3] = 2;
+    for (int channel = 5; channel <= 25; channel++) begin
+      if (channel % 4 != 0) begin
+        destinations[channel] = 4;
+      end
+    end
+    cursor = shelf_start(12) + 20 + 20 + 2;
+    put_map(map_from(destinations));
+    put_port(0, 1, 32'd327);
+    put_port(1, 1, 32'd328);
+    put_port(2, 1, 32'd639);
+    put_port(3, 1, 32'd8);
+    enable_ports(4'b1111);
+    put_commit();
+    end_cycle = shelf_start(18) + 320 + 330;
   endfunction
 
   function automatic void setup_local_window();
@@ -551,6 +580,17 @@ module skara_ct_tb;
     put_port(1, 1, 32'd24);
     enable_ports(4'b1011);
     put_commit();
+
+    // the peers start their links together with the ports, so the sync slot ahead of each first frame
+    // carries flag bit 4
+    for (int port = 0; port < 4; port++) begin
+      if (port != 2) begin
+        peer_flags[port][peer_entry(-1)] = 8'h10;
+      end
+      if (port != 3) begin
+        peer_flags[port][peer_entry(6)] = 8'h10;
+      end
+    end
 
     // port 3 disabled in traffic
     at_frame(4, 150);
@@ -802,6 +842,7 @@ module skara_ct_tb;
     case (test_name)
       "resets": run_resets();
       "port_enable": core_reset(shelf_start(6) + 100, 20, 0.4);
+      "tx_offset": core_reset(shelf_start(12) + 20, 20, 0.4);
       "lane_reset_disabled": run_lane_reset_disabled();
       default: ;
     endcase

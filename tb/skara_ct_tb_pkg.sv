@@ -753,7 +753,7 @@ package skara_ct_tb_pkg;
         end
         if (lead_full) begin
           out_mode[source] = EXPECT_BAD;
-        end else if (outside || lead_early || lead_late || rx_first[port][shelf]
+        end else if (outside || lead_early || lead_late
             || usable_slots(peer_slots[port][entry]) != rx_slots[port][shelf]
             || shelf + 1 >= MAX_FRAMES || rx_start[port][shelf + 1] < 0 || !frame_run[shelf + 1]) begin
           out_mode[source] = EXPECT_EITHER;

@@ -72,6 +72,8 @@ module ct_port #(
   logic         time_valid;
   logic [8:0]   tx_count;
   logic         tx_parity;
+  logic         tx_high;
+  logic         tx_previous;
   logic [8:0]   rx_count;
   logic         rx_parity;
 
@@ -80,6 +82,7 @@ module ct_port #(
   logic         tx_offset_high;
   logic [79:1]  tx_slots;
   logic         rx_enable;
+  logic         port_enabled;
   logic [8:0]   rx_delay_low;
   logic         rx_delay_high;
   logic [79:1]  rx_slots;
@@ -90,9 +93,9 @@ module ct_port #(
 
   logic         fifo_flush;
   logic         accept_valid;
-  logic [6:0]   accept_sequence;
+  logic [7:0]   accept_sequence;
   logic         head_valid;
-  logic [6:0]   head_sequence;
+  logic [7:0]   head_sequence;
   logic         head_empty;
   logic [255:0] head_word;
   logic         head_pop;
@@ -247,14 +250,19 @@ module ct_port #(
   end
 
   // frame timing and configuration
+  assign port_enabled = tx_enable || rx_enable;
+
   port_timebase u_timebase (
     .clk          (core_clk),
     .reset        (core_reset),
+    .enable       (port_enabled),
     .frame_strobe (frame_strobe),
     .frame_parity (frame_parity),
     .time_valid   (time_valid),
     .tx_count     (tx_count),
     .tx_parity    (tx_parity),
+    .tx_high      (tx_high),
+    .tx_previous  (tx_previous),
     .rx_count     (rx_count),
     .rx_parity    (rx_parity)
   );
@@ -295,6 +303,9 @@ module ct_port #(
     .txw_index       (txw_index),
     .txw_parity      (txw_parity),
     .txw_empty       (txw_empty),
+    .time_valid      (time_valid),
+    .time_parity     (tx_parity),
+    .time_high       (tx_high),
     .accept_valid    (accept_valid),
     .accept_sequence (accept_sequence),
     .head_valid      (head_valid),
@@ -313,6 +324,8 @@ module ct_port #(
     .time_valid      (time_valid),
     .time_count      (tx_count),
     .time_parity     (tx_parity),
+    .time_high       (tx_high),
+    .time_previous   (tx_previous),
     .enable          (tx_enable),
     .offset_low      (tx_offset_low),
     .offset_high     (tx_offset_high),

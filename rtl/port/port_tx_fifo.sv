@@ -10,11 +10,15 @@ module port_tx_fifo (
   input  logic         txw_parity,
   input  logic         txw_empty,
 
+  input  logic         time_valid,
+  input  logic         time_parity,
+  input  logic         time_high,
+
   input  logic         accept_valid,
-  input  logic [6:0]   accept_sequence,
+  input  logic [7:0]   accept_sequence,
 
   output logic         head_valid,
-  output logic [6:0]   head_sequence,
+  output logic [7:0]   head_sequence,
   output logic         head_empty,
   output logic [255:0] head_word,
   input  logic         pop,
@@ -31,16 +35,23 @@ module port_tx_fifo (
   logic         empty_q;
 
   logic [255:0] word_store [DEPTH];
-  logic [6:0]   sequence_store [DEPTH];
+  logic [7:0]   sequence_store [DEPTH];
   logic         empty_store [DEPTH];
 
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
   logic [4:0]       count;
   logic             full;
+  logic             high_even_q;
+  logic             high_odd_q;
+  logic             word_high;
+  logic [7:0]       tagged_sequence;
+  logic             index_behind;
+  logic             same_frame;
+  logic             frame_behind;
   logic             too_late;
   logic             push;
-  logic [6:0]       read_sequence;
+  logic [7:0]       read_sequence;
   logic             read_empty;
 
   // boundary registers
@@ -51,8 +62,23 @@ module port_tx_fifo (
     empty_q    <= txw_empty;
   end
 
-  // a word whose input deadline has passed never enters
-  assign too_late        = accept_valid && (7'(sequence_q - accept_sequence) >= 7'd64);
+  // the word belongs to the current TX frame or to the one before it, and ahead of the
+  // first strobe to the frame that the strobe starts; both choices are registered with the
+  // word, which keeps the frame bit off the compare path
+  always_ff @(posedge clk) begin
+    high_even_q <= time_valid && time_high;
+    high_odd_q  <= time_valid && (time_high ^ !time_parity);
+  end
+
+  assign word_high       = sequence_q[6] ? high_odd_q : high_even_q;
+  assign tagged_sequence = {word_high, sequence_q};
+
+  // a word whose input deadline has passed never enters: its index is behind in the same
+  // frame, or it belongs to the frame before
+  assign index_behind    = sequence_q[5:0] < accept_sequence[5:0];
+  assign same_frame      = tagged_sequence[7:6] == accept_sequence[7:6];
+  assign frame_behind    = tagged_sequence[7:6] == 2'(accept_sequence[7:6] - 2'd1);
+  assign too_late        = accept_valid && (index_behind ? same_frame : frame_behind);
   assign full            = count[4];
   assign push            = valid_q && !too_late && !full && !reset && !flush;
   assign late            = valid_q && too_late && !reset && !flush;
@@ -70,12 +96,12 @@ module port_tx_fifo (
     );
 
     logic [255:0] word;
-    logic [6:0]   word_sequence;
+    logic [7:0]   word_sequence;
     logic         word_empty;
 
     always_ff @(posedge entry_clock) begin
       word          <= data_q;
-      word_sequence <= sequence_q;
+      word_sequence <= tagged_sequence;
       word_empty    <= empty_q;
     end
 
@@ -119,7 +145,7 @@ module port_tx_fifo (
     read_empty    = 1'b0;
     head_word     = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      read_sequence = read_sequence | (sequence_store[entry] & {7{read_select[entry]}});
+      read_sequence = read_sequence | (sequence_store[entry] & {8{read_select[entry]}});
       read_empty    = read_empty | (empty_store[entry] & read_select[entry]);
       head_word     = head_word | (word_store[entry] & {256{read_select[entry]}});
     end

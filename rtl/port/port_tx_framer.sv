@@ -8,6 +8,8 @@ module port_tx_framer
   input  logic         time_valid,
   input  logic [8:0]   time_count,
   input  logic         time_parity,
+  input  logic         time_high,
+  input  logic         time_previous,
 
   input  logic         enable,
   input  logic [8:0]   offset_low,
@@ -18,9 +20,9 @@ module port_tx_framer
   output logic         flush,
 
   output logic         accept_valid,
-  output logic [6:0]   accept_sequence,
+  output logic [7:0]   accept_sequence,
   input  logic         head_valid,
-  input  logic [6:0]   head_sequence,
+  input  logic [7:0]   head_sequence,
   input  logic         head_empty,
   input  logic [255:0] head_word,
   output logic         pop,
@@ -36,7 +38,7 @@ module port_tx_framer
 
   logic [127:0] slot_table;
   logic         start_hit;
-  logic         start_parity;
+  logic [1:0]   start_frame;
   logic         start;
   logic         clear;
 
@@ -54,10 +56,13 @@ module port_tx_framer
   logic         dec_data;
   logic [1:0]   dec_beat;
   logic         decide_valid;
-  logic [6:0]   decide_sequence;
+  logic [7:0]   decide_sequence;
   logic         decide;
   logic         head_match;
   logic         head_late;
+  logic         head_index_behind;
+  logic         head_same_frame;
+  logic         head_frame_behind;
   logic         take;
   logic         missing;
 
@@ -91,8 +96,8 @@ module port_tx_framer
 
   // link frame start at T, seen three cycles ahead
   assign slot_table   = {48'b0, slots, 1'b0};
-  assign start_hit    = time_valid && enable && (time_count == offset_low);
-  assign start_parity = time_parity ^ offset_high;
+  assign start_hit    = time_valid && enable && (time_count == offset_low) && (time_previous || !offset_high);
+  assign start_frame  = {time_high ^ (offset_high && !time_parity), time_parity ^ offset_high};
   assign seq_last     = seq_valid && (seq_slot == LAST_SLOT) && (seq_beat == 2'd3);
   assign start        = start_hit && (!seq_valid || seq_last);
   assign clear        = !enable && !seq_valid;
@@ -148,9 +153,9 @@ module port_tx_framer
 
   always_ff @(posedge clk) begin
     if (start) begin
-      accept_sequence <= {start_parity, 6'd0};
+      accept_sequence <= {start_frame, 6'd0};
     end else if (seq_valid && (seq_beat == 2'd3) && next_data) begin
-      accept_sequence <= accept_sequence + 7'd1;
+      accept_sequence <= accept_sequence + 8'd1;
     end
   end
 
@@ -179,15 +184,20 @@ module port_tx_framer
 
   always_ff @(posedge clk) begin
     if (start) begin
-      decide_sequence <= {start_parity, 6'd0};
+      decide_sequence <= {start_frame, 6'd0};
     end else if (decide) begin
-      decide_sequence <= decide_sequence + 7'd1;
+      decide_sequence <= decide_sequence + 8'd1;
     end
   end
 
+  // a head word up to one frame behind the slot is late, and one up to two frames ahead waits
+  assign head_index_behind = head_sequence[5:0] < decide_sequence[5:0];
+  assign head_same_frame   = head_sequence[7:6] == decide_sequence[7:6];
+  assign head_frame_behind = head_sequence[7:6] == 2'(decide_sequence[7:6] - 2'd1);
+
   assign decide        = dec_valid && dec_data && (dec_beat == 2'd0);
   assign head_match    = head_valid && (head_sequence == decide_sequence);
-  assign head_late     = head_valid && decide_valid && (7'(head_sequence - decide_sequence) >= 7'd64);
+  assign head_late     = head_valid && decide_valid && (head_index_behind ? head_same_frame : head_frame_behind);
   assign take          = decide && head_match;
   assign missing       = decide && !head_match;
   assign pop           = take || head_late;

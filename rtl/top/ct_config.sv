@@ -11,6 +11,7 @@ module ct_config
   output logic [23:0]  word_map,
   output logic [3:0]   word_enable,
   output logic [3:0]   port_enable,
+  output logic [3:0]   enable_pending,
   output logic [9:0]   read_offset,
   output logic [3:0]   port_write,
   output logic [3:0]   cfg_valid,
@@ -112,6 +113,9 @@ module ct_config
       end
     end
   end
+
+  // the partitions apply a committed enable before this copy, so its gate opens from the commit
+  assign enable_pending = enable_shadow & {PORTS{ingest_pending}};
 
   // the map word is looked up one word ahead, and position 0 takes it from the shadow when
   // the group is applied, so that the whole frame sees the new map

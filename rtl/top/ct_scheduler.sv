@@ -9,6 +9,7 @@ module ct_scheduler
   input  logic        boundary,
   input  logic [9:0]  read_offset,
   input  logic [3:0]  port_enable,
+  input  logic [3:0]  enable_pending,
   input  logic [3:0]  port_write,
   input  logic [3:0]  port_busy,
   input  logic [11:0] lane_rst_n,
@@ -64,6 +65,7 @@ module ct_scheduler
   logic [3:0]       reset_count;
   logic [3:0][4:0]  lane_count;
   logic [3:0][2:0]  hold_count;
+  logic             strobe_sent;
 
   // frame count
   assign next_parity = word_run && !frame[0];
@@ -201,7 +203,17 @@ module ct_scheduler
     end
   end
 
-  assign port_active = port_enable | port_write | port_busy;
+  assign port_active = port_enable | enable_pending | port_write | port_busy;
+
+  // every partition sees the strobe of frame 0, so that a port enabled later knows that
+  // the frame before its first one exists
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe_sent <= 1'b0;
+    end else if (frame_strobe[0]) begin
+      strobe_sent <= 1'b1;
+    end
+  end
 
   // the synchronous reset opens every gate, and each enable comes from its own flop
   always_ff @(posedge clk) begin
@@ -228,7 +240,7 @@ module ct_scheduler
           hold_count[port] <= hold_count[port] - 3'd1;
         end
         gate_port[port] <= reset_count != '0 || port_active[port] || hold_count[port] != '0
-                           || lane_reset[port] || lane_count[port] != '0;
+                           || lane_reset[port] || lane_count[port] != '0 || !strobe_sent;
       end
       gate_memory <= reset_count != '0 || word_run || word_pulse;
       gate_local  <= reset_count != '0 || word_run || word_pulse;
