@@ -1,3 +1,4 @@
+.DEFAULT_GOAL := signoff
 include flow/flow.mk
 include scripts/checks.mk
 

@@ -77,6 +77,31 @@ proc chains_of {report cells inverting} {
   return $chains
 }
 
+# every scan flop of a netlist on exactly one chain
+proc check_coverage {report cells} {
+  set listed [dict create]
+  foreach line [split [read_text $report] \n] {
+    if {[regexp {^\d+ \d+ \S+ (\S+)$} $line -> instance]} {
+      dict incr listed [string map {\\ {}} $instance]
+    }
+  }
+  dict for {instance count} $listed {
+    if {$count > 1} {
+      fail "$report lists $instance $count times"
+    }
+  }
+  set missing {}
+  dict for {instance cell} $cells {
+    if {[string match SDF* $cell] && ![dict exists $listed $instance]} {
+      lappend missing $instance
+    }
+  }
+  if {[llength $missing]} {
+    fail "[llength $missing] scan flops are on no chain of $report, first [lindex $missing 0]"
+  }
+  puts "scan_shift: every scan flop is on a chain of $report, [dict size $listed] flops"
+}
+
 file mkdir $work
 set port_cells [cells_of $port_netlist]
 set netlists [list $port_netlist]
@@ -110,6 +135,7 @@ foreach {match cell ports} [regexp -all -inline {module (\S+) \(([^)]*)\);} [rea
 
 # expected length and polarity of each chain at the level's pins
 set port_chain_list [chains_of $port_chains $port_cells $inverting]
+check_coverage $port_chains $port_cells
 if {[dict size $port_chain_list] != 4} {
   fail "$port_chains has [dict size $port_chain_list] chains, not 4"
 }
@@ -120,6 +146,7 @@ if {$level eq "ct_port"} {
   }
 } else {
   set top_chain_list [chains_of $top_chains $top_cells $inverting]
+  check_coverage $top_chains $top_cells
   if {[dict size $top_chain_list] != 4} {
     fail "$top_chains has [dict size $top_chain_list] chains, not 4"
   }

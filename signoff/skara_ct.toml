@@ -1,4 +1,4 @@
-include = "signoff/skara_ct.limits.toml"
+include = ["signoff/skara_ct.limits.toml", "signoff/skara_ct.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -35,4 +35,4 @@ vars = { SIGNOFF_MODE = "shift" }
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL declares the ports and ties the outputs low"
+reason = "the top's own chains (0 to 3) are stitched after global placement, and the RTL ties their outputs low"

@@ -39,6 +39,8 @@ export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export CLOCK_PIN_WINDOW = 2
+export PORT_PIN_PLAN = $(LEVEL_DIR)/pin_plan.tcl
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/io_placement.tcl
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PDN_PIN_LAYERS = M6
@@ -64,7 +66,9 @@ export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export CTS_SHIFT_FEED_CELL = BUFx4_ASAP7_75t_SL
 export CTS_LANE_DELAY_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CTS_LANE_BALANCE_PS = 10
-export HOLD_SLACK_MARGIN = 10
+# Flat timing reads hold inside the partition a few picoseconds worse than the
+# partition alone, and routing takes a few more, so repair keeps 15 ps in hand.
+export HOLD_SLACK_MARGIN = 15
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -29,3 +29,18 @@ foreach port [get_ports *] {
   }
 }
 puts "pins: [llength $lane_ports] lane ports on the north edge, [llength $core_ports] core ports and core_clk on the south edge"
+
+# frozen pin plan
+# The top routes to the partition's pins in four placements, so once the top
+# is built on the partition's views the pins stay where the plan puts them.
+# The plan holds every signal port, or the run stops.
+if {[info exists ::env(PORT_PIN_PLAN)] && $::env(PORT_PIN_PLAN) ne ""} {
+  source $::env(PORT_PIN_PLAN)
+  foreach name $grouped {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      error "pins: port $name is not in the pin plan $::env(PORT_PIN_PLAN)"
+    }
+  }
+  puts "pins: [llength $grouped] ports placed from [file tail $::env(PORT_PIN_PLAN)]"
+}

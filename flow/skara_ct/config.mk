@@ -65,7 +65,8 @@ export MAX_ROUTING_LAYER = M7
 # at global route instead.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 
@@ -85,6 +86,8 @@ export CTS_MAX_WIRE_UM = 60
 # the SRAM's 50 ps hold, 8 ps of uncertainty and about 10 ps of derate, less
 # the launching flop's 26 ps clock to output, all at the fast corner
 export CTS_SRAM_OFFSET_PS = 45
+# delay of the SRAM clock buffer at the fast corner
+export CTS_SRAM_BUFFER_PS = 20
 export HOLD_SLACK_MARGIN = 10
 # shift hold is repaired in a session of its own, and nothing repairs it later
 export SHIFT_HOLD_MARGIN = 15

@@ -147,7 +147,7 @@ proc subtree_window {input} {
 }
 
 # A subtree whose sinks spread wider than the limit is split into the
-# subtrees below its root, down to six levels.
+# subtrees below its root, down to ten levels.
 sta::worst_slack_cmd max
 set subtrees {}
 set queue {}
@@ -167,16 +167,24 @@ while {[llength $queue]} {
       continue
     }
     set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    # A net that also clocks registers directly is kept whole, since those
+    # registers would belong to no subtree once it is split.
     set children 0
+    set direct 0
     if {[string match BUF* $cell]} {
       foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
         set load_cell [[[$load getInst] getMaster] getName]
-        if {![$load isOutputSignal] && ([string match BUF* $load_cell] || [string match ICG* $load_cell] || [[[$load getInst] getMaster] isBlock])} {
+        if {[string match BUF* $load_cell] || [string match ICG* $load_cell] || [[[$load getInst] getMaster] isBlock]} {
           incr children
+        } else {
+          incr direct
         }
       }
     }
-    if {$spread > $::env(CTS_SPLIT_PS) && $level < 6 && $children > 0} {
+    if {$spread > $::env(CTS_SPLIT_PS) && $level < 10 && $children > 0 && $direct == 0} {
       lappend queue [[$inst findITerm Y] getNet] [expr {$level + 1}]
       continue
     }
@@ -260,6 +268,8 @@ foreach net $memory_nets {
   lassign [[$output getInst] getLocation] x y
   lappend candidates [list $net [arrival $output fast] $x $y]
 }
+set sram_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set ::sram_buffers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
     continue
@@ -275,13 +285,27 @@ foreach inst [$block getInsts] {
     lassign $candidate net time x y
     # four microns of wire count as a picosecond of arrival
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
-    set cost [expr {abs($time - $sram_target) + $distance / 4}]
+    set cost [expr {abs($time + $::env(CTS_SRAM_BUFFER_PS) - $sram_target) + $distance / 4}]
     if {$best eq {} || $cost < [lindex $best 0]} {
-      set best [list $cost $net]
+      set best [list $cost $net $x $y]
     }
   }
-  $clock_pin connect [lindex $best 1]
+
+  # Each SRAM gets a buffer of its own beside the tree net's driver. Hung
+  # straight on the net, the wire to four SRAMs made the registers below it
+  # 50 ps later than the balance had left them.
+  lassign $best cost net x y
+  set label sram_clock_[incr ::sram_buffers]
+  set buffer [odb::dbInst_create $block $sram_master $label]
+  set buffer_net [odb::dbNet_create $block $label]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $clock_pin connect $buffer_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
+puts "post cts: $::sram_buffers SRAM clock buffers"
 sta::worst_slack_cmd max
 foreach corner {slow fast} {
   set times {}
