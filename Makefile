@@ -34,9 +34,14 @@ ci-top-early: ci-abstract
 # whole flow and sign-off of every level, partition first
 flow: final-ct_port abstract-ct_port final-skara_ct
 
+# Every level is judged and every own check runs, whatever failed before it,
+# and the target fails if any of them did.
 signoff: flow
-	signoff run signoff/ct_port.toml
-	signoff run signoff/skara_ct.toml
+	status=0; \
+	signoff run signoff/ct_port.toml --record || status=1; \
+	signoff run signoff/skara_ct.toml --record || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	test $$status = 0
 
 clean:
 	rm -rf build/ct_port build/skara_ct build/ci build/signoff

@@ -97,6 +97,22 @@ foreach iterm $ungated_pins {
 }
 puts "pre cts: trunk of $stages buffers from the entry mux to the gate cluster, [llength $ungated_pins] ungated loads"
 
+# core reset synchronizer beside the ungated driver
+# Placed by its reset pin near the west entry, it was clustered into a far
+# leaf of the ungated tree and arrived 50 ps after every other register. Its
+# output feeds the reset pipelines, which fan out from the die centre anyway.
+set synchronizer 0
+foreach inst [$block getInsts] {
+  if {[string match u_clock_reset/u_reset_sync/* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    place_near $inst [expr {$cluster_x + $synchronizer * 2 * [[$inst getMaster] getWidth]}] \
+      [expr {$cluster_y + 2 * [$trunk_master getHeight]}]
+    incr synchronizer
+  }
+}
+if {$synchronizer != 2} {
+  error "pre cts: found $synchronizer core reset synchronizer stages, not 2"
+}
+
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own. They are
 # hung on the register tree after it is built, at an offset sized for hold.
