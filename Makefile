@@ -2,7 +2,7 @@
 include flow/flow.mk
 include scripts/checks.mk
 
-CHECKS := lock,design,bench,mutants
+CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci bench ci-abstract ci-top-early flow signoff clean
 

@@ -858,3 +858,12 @@ Each figure of this plan that a run will measure is listed below with its check.
 The project's own scripts also cover a scan shift simulation through every chain and
 a four-state reset simulation in Icarus in which no control output is unknown after
 reset.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 55a3152, in which the TX word tags
+gained a two-bit frame count and the port clock gates open from a pending enable.
+From then on an RTL change is made only for a failing test, a sign-off report or
+a review finding, which its commit names.
+Line and branch coverage of the bench runs in CI from the freeze on.
