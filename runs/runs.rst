@@ -65,3 +65,33 @@ The top's clock-tree and routing runs are listed in `skara_ct/runs.rst
      - 0
      - not run
      - not read
+   * - `ct_port first routed run <ct_port/route_r1.rst>`_
+     - 5723233
+     - ct_port
+     - GDS and whole sign-off
+     - +108.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 5,646
+   * - `ct_port second routed run <ct_port/route_r2.rst>`_
+     - 813fec9
+     - ct_port
+     - GDS and whole sign-off (fails max slew at FF)
+     - +131.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5,818
+   * - `skara_ct tree on the fixed RTL <skara_ct/tree_r3.rst>`_
+     - e23bd48
+     - skara_ct
+     - clock tree
+     - +50.2
+     - 0
+     - +14.2
+     - not run
+     - not run
+     - 58,530

@@ -1,0 +1,82 @@
+skara_ct clock tree on the fixed RTL
+====================================
+
+The top was synthesized and placed again with the RTL of commit 55a3152 and
+the scan stitching of its own chains (four chains of 2,207 and 2,208 flops,
+24,535 um of chain wire), on the partition views of the first routed
+partition, whose pins the pin plan keeps.
+The clock tree was then built three times on that placement, each time with
+one cause of skew removed.
+Figures are from ``flow/skara_ct/report_clocks.tcl`` with placement
+parasitics, at SS unless marked.
+
+SRAM clock buffers
+  In the run before, the four SRAMs of two pairs hung on one net of the memory
+  tree after the balancing, and its wire made every register below that net
+  about 50 ps later than balanced (flat insertion 596.3 ps, skew 135.8 ps).
+  Each SRAM now has a buffer of its own beside the tree net that it takes its
+  clock from.
+  On the earlier placement this alone brought the insertion to 529.4 ps.
+
+Nets with registers and child buffers
+  The post-tree script splits a subtree whose registers spread over 40 ps
+  into the subtrees below it.
+  A net that also clocked registers directly lost them in the split, so they
+  were never delayed (five local registers at 386.7 ps).
+  Such a net is now kept whole.
+
+Core reset synchronizer
+  With both fixes the tree read 448.8 to 557.6 ps, a skew of 108.8 ps.
+  The two latest registers were the core reset synchronizer's stages, placed
+  by the reset pin near the west entry and clustered into a far leaf of the
+  ungated tree behind three wire-repair buffers.
+  Moving registers to an earlier tree net after the tree was tried and made
+  it worse (416.5 to 562.1 ps), because a register hung above the balance
+  points is not delayed with the rest and a new wire repair appears behind
+  it.
+  The pre-tree script now places the synchronizer beside the ungated driver
+  at the gate cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SRAM buffers and kept nets
+     - synchronizer at the cluster
+   * - top registers, SS (ps)
+     - 448.8 to 557.6
+     - 448.8 to 526.8
+   * - flat core_clk insertion, SS and FF (ps)
+     - 557.6, 360.6
+     - 526.8, 343.2
+   * - flat core_clk skew, SS and FF (ps)
+     - 108.8, 78.8
+     - 78.0, 61.4
+   * - trunk arrivals at the gate cluster, SS (ps)
+     - 147.4 to 148.6
+     - 147.4 to 148.6
+   * - SRAM offset ahead of the memory registers' middle, FF (ps)
+     - 5.6 to 48.3
+     - 5.8 to 48.6
+   * - hold buffers in function
+     - 6,712
+     - 6,618
+   * - setup and hold WNS after the tree, func (ps)
+     - not read
+     - +50.2 at SS, +14.2 at FF
+   * - setup and hold WNS after the tree, shift (ps)
+     - not read
+     - +783.6 at SS, +14.2 at FF
+
+Global route of the first of these trees
+  The flow's global route cleared its overflow in 30 extra passes (27
+  minutes), and the repair that follows it then found 2,815 hold endpoints,
+  the worst at -264.9 ps on ``u_pair_local/chain_data[165]``, and did not
+  move it in 90 rounds, so the run was stopped.
+  A separate session routed the same database globally with three passes and
+  read -115 ps of setup (the weight pipe's stage 1) and -36 ps of hold at FF,
+  and -100 ps and -30 ps with the clock nets held to M5 to M7; on that path the
+  hold was +8.8 ps.
+  The repair at global route was therefore left out of the top's flow, which
+  routes the tree stage's result as it stands; the misses that remain after
+  routing are the next ECO's work.

@@ -14,72 +14,82 @@ the hardened port partition `ct_port` under the top `skara_ct`.
 ![skara_ct after placement](runs/skara_ct_placed.png)
 
 The design is **not signed off**.
-Both levels are placed at 1.0 GHz and have clock trees, and the partition has a
-global route without overflow; detailed routing, GDS and the whole sign-off run
-are open (see below).
+The partition `ct_port` is routed to GDS and has had a whole `signoff run`,
+which fails on one slew item at the fast corner and leaves the mutant score
+open; the top `skara_ct` has its clock tree and is being routed (see below).
+The RTL is frozen at commit 55a3152 (doc/plan.rst, "RTL freeze").
 
 ## Targets and results
 
-Placement figures are from commit 223fcea (top) and 75c09e3 (partition), the
-bench figures from a8fe211, and the top's clock-tree figures from the flow as
-committed in 9c9d6e4, each in the run named in the last column.
 Setup is read at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
-corner, with the 5% derate and 30 ps and 8 ps uncertainty.
+corner (FF), with the 5% derate and 30 ps and 8 ps uncertainty.
+The partition's figures are sign-off's, from its whole run on the layout built
+by the flow of commit 813fec9 (runs/ct_port/route_r2.rst, runs/signoff.csv).
+The top's figures are from the database after its clock tree, flow of commit
+e23bd48 (runs/skara_ct/tree_r3.rst), with placement parasitics, and read the
+partitions through their views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz | 1.0 GHz in every run | all |
-| setup, ct_port placed | met | WNS +110.2 ps, TNS 0 | runs/place_ct_port.rst |
-| setup / hold, ct_port at global route | met | +64.7 ps at SS / +2.1 ps at FF, both modes met, 0 overflow | runs/ct_port/clock_tree_and_route.rst |
-| setup, skara_ct placed | met | WNS +220.9 ps func, +757.9 ps shift | runs/place_skara_ct.rst |
-| setup, skara_ct after the clock tree | met | WNS +90.1 ps func | runs/skara_ct/clocks.rst |
-| hold, skara_ct after the clock tree | met at FF | +12.2 ps func, +15.0 ps shift | runs/skara_ct/clocks.rst |
-| core_clk insertion, top and partitions | 595 ps or less | 596.3 ps (estimate: partitions read from their views) | runs/skara_ct/clocks.rst |
-| core_clk skew, top and partitions | 100 ps or less | 135.8 ps at SS (82.1 ps on the tree before, which missed setup by 61 ps) | runs/skara_ct/clocks.rst |
-| trunk arrivals at the regional gates | within 30 ps | 147.9 to 149.0 ps, 1.2 ps apart | runs/skara_ct/clocks.rst |
-| tx and rx insertion / skew | 350 ps / 80 ps | 139.6 to 178.3 ps / 21 to 30 ps at the top | runs/skara_ct/clocks.rst |
-| SLVT share | 25% or less | 0% placed (both levels), 1.3% in the top after its tree | scripts/check_cells.tcl, runs/skara_ct/clocks.rst |
-| utilization, ct_port | 58% | 58.9% placed | runs/place_ct_port.rst |
-| utilization, skara_ct | 52% | 52.6% placed | runs/place_skara_ct.rst |
-| placed cells, ct_port | about 27,000 | 25,113 placed, 28,660 after the clock tree | runs/place_ct_port.rst, runs/ct_port/clock_tree_and_route.rst |
-| placed cells, skara_ct | about 18,000 | 38,014 placed, 49,574 after the clock tree | runs/place_skara_ct.rst, runs/skara_ct/clocks.rst |
-| static IR drop | 0.5% partition, 2.5% top | not measured by sign-off | open |
+| setup / hold, ct_port routed | met | +131.4 ps at SS / +10.6 ps func and +9.9 ps shift at FF | runs/ct_port/route_r2.rst |
+| DRC, LVS, antenna, IR, ct_port | pass | 0 router and DRC violations, LVS pass (metal traced to pins), static drop 0.20% | runs/ct_port/route_r2.rst |
+| max slew, ct_port | Liberty limits | 23 pins over at FF, worst 328.6 ps against 320 (pending) | runs/ct_port/route_r2.rst |
+| setup / hold, skara_ct after the clock tree | met | +50.2 ps at SS / +14.2 ps at FF, both modes met | runs/skara_ct/tree_r3.rst |
+| core_clk insertion, top and partitions | 595 ps or less | 526.8 ps at SS (estimate) | runs/skara_ct/tree_r3.rst |
+| core_clk skew, top and partitions | 100 ps or less | 78.0 ps at SS, 61.4 ps at FF (estimate) | runs/skara_ct/tree_r3.rst |
+| trunk arrivals at the regional gates | within 30 ps | 147.4 to 148.6 ps at SS, 1.2 ps apart | doc/trunk.rst |
+| tx and rx insertion / skew | 350 ps / 80 ps | 140.1 to 183.5 ps / 22 to 31 ps at the top | runs/skara_ct/tree_r3.rst |
+| SRAM clock offset | about 45 ps ahead at FF | 5.8 to 48.6 ps ahead of the memory registers' middle | doc/trunk.rst |
+| SLVT share | 25% or less | 1.3% in the top after its tree | runs/skara_ct/tree_r3.rst |
+| utilization, ct_port | 58% | 58.9% placed, 65.9% routed with the tree and hold buffers | runs/place_ct_port.rst, runs/ct_port/route_r2.rst |
+| utilization, skara_ct | 52% | 52.6% placed, 53.4% after the tree | runs/place_skara_ct.rst, runs/skara_ct/tree_r3.rst |
+| placed cells, ct_port | about 27,000 | 31,281 routed, taps and hold buffers included | runs/ct_port/route_r2.rst |
+| placed cells, skara_ct | about 18,000 | 48,372 after the tree, 9,138 taps not counted | runs/skara_ct/tree_r3.rst |
+| static IR drop | 0.5% partition, 2.5% top | 0.20% partition; top not yet run | runs/ct_port/route_r2.rst |
 | output throughput | 1000 words per kcycle | 1000 | bench, +test=workload |
 | port throughput | 200 words per kcycle | 200 | bench, +test=workload |
-| bench, coverage, mutants | pass | bench 12 of 12 runs, coverage pass (over 90% of lines and branches), mutants 26 of 31 at the top, 23 of 30 in ct_port (pending) | signoff --only, commit a8fe211 |
+| bench, coverage, mutants | pass | bench 12 of 12 runs at both levels, lines 99.7% and branches 99.6% in ct_port, mutants pass at the top, 22 of 30 in ct_port (pending) | sign-off run of ct_port, CI |
 
 ## What is closed and what is open
 
 Closed:
-- the specification (doc/interface.rst), the plan (doc/plan.rst), the review
-  table (doc/design_review.rst) and the Python reference model (model/);
-- the RTL of both levels at full size, and the self-checking testbench with
-  twelve runs that pass on the RTL, with line and branch coverage over 90%;
-- constraints by level and mode, and both levels placed at 1.0 GHz on their
-  floorplans, with the partition's placement, the floorplan check and both
-  levels' early sign-off in CI.
+- the specification (doc/interface.rst), the plan (doc/plan.rst), the trunk
+  plan (doc/trunk.rst), the review table (doc/design_review.rst) and the
+  Python reference model (model/);
+- the RTL of both levels, frozen, and the self-checking testbench with twelve
+  runs that pass on the RTL and on the partition's netlists, with coverage in
+  CI;
+- the two RTL faults that the bench found (TX offsets from 327, the flagged
+  first frame after an enable), each with the run that now covers it;
+- the partition routed to GDS with zero DRC violations, its views written one
+  corner a session, and its whole sign-off run (runs/ct_port/route_r2.rst);
+- scan chains at both levels (four per partition, four of the top's own),
+  with the partitions' chains wired to the top's ports;
+- the top's clock trunk, gate cluster and balanced trees within the insertion
+  and skew limits after the tree (doc/trunk.rst).
 
 Open, each with its reason in signoff/pending where the command reports it:
-- detailed routing and GDS of both levels, and a whole `signoff run` at both
-  levels;
-  the top's last tree misses the core_clk skew limit (135.8 ps) and is 1.3 ps
-  over the insertion limit;
-- the top's scan chains; flat timing and scan shift run only once both levels
-  are routed and stitched (the scripts are in scripts/checks.mk);
-- RTL freeze;
-- the top holds about twice its planned 18,000 cells (runs/place_skara_ct.rst).
+- the partition's max slew at FF on one net of its TX crossing FIFO, for an
+  ECO on the routed database;
+- the partition's mutant score (22 of 30 against 26);
+- the top's detailed route, GDS and whole `signoff run`, and with them the
+  flat timing, scan shift and clock scripts on the routed top
+  (`make checks`);
+- the repair after global routing is left out of the top's flow, so misses
+  after routing are the next ECO's work (runs/skara_ct/tree_r3.rst);
+- the top holds about 48,000 cells against the planned 18,000
+  (runs/place_skara_ct.rst); nothing was padded or cut.
 
 Known weaknesses:
-- Open RTL fault: with a TX frame offset T of 327 or more (the specification
-  allows up to 639), the partition drops as late the words of frame k + 1 that
-  arrive while link frame k is still sent, and from 328 it sends a link frame
-  before frame 0 exists. The bench runs T up to 325.
-- Open RTL fault: the first received frame after a port enable is flagged,
-  because the top gates the port's clock between the partition's enable and
-  the top's own copy of it, which waits for the next frame start, while the
-  elastic buffers fill. The bench accepts that frame as good or flagged.
-- The partition's mutant score is 23 of 30 against 26; the survivors and their
-  causes are listed in signoff/pending.
+- With a link delay D of 320 or more, a port releases a link frame before
+  frame 0 and writes its words to bank 1 (seen in the bench's frame_step run
+  by a monitor that was not kept); the specification does not define that
+  frame, and no run checks it.
+- A link frame whose start falls between a port enable and the next frame
+  start is not sent; doc/interface.rst now states this.
+- The partition's mutants 18, 23, 29 and 96 change only its own receive status
+  and word ports, which the top's bench sees as one error bit per frame.
 - Verilator 5.046 misreads a partly out-of-range part-select in the Verilog
   that Yosys writes for a variable indexed part-select. The RTL avoids that
   construct, but the sign-off compile hides Verilator's warning for it.
@@ -120,6 +130,7 @@ Only SIGNOFF PASS at every level is sign-off.
 | `make bench` | lock, design, bench, coverage and mutants at both levels |
 | `make ci-place` | ct_port from a clean folder through global placement, with its checks |
 | `make place-ct_port`, `make place-skara_ct` | each level through placement |
-| `make signoff` | every level to GDS, then `signoff run` on each |
+| `make signoff` (or `make`) | every level to GDS, `signoff run --record` on each, then the own checks (`make checks`) |
+| `make pin-plan-ct_port`, `make power-sources-skara_ct` | write again the generated pin plan and feed points |
 
 `build/` is a link to a folder outside the checkout and is not committed.
