@@ -21,7 +21,10 @@ All clocks on the shelf are derived from one shelf reference.
 ``core_clk``, every ``p{k}_tx_clk`` and every ``p{k}_rx{l}_clk`` run at exactly
 1.0 GHz with an unknown, fixed phase to each other.
 The design relies on the equal frequency: each crossing FIFO has a constant
-occupancy once it has started, and a change of occupancy is reported as a slip.
+occupancy once it has started.
+A change of occupancy that moves a lane's sync pattern off the cycle in which it
+is expected is reported as a slip, and one that loses no beat and leaves the
+pattern in place is absorbed by the elastic buffer and not reported.
 
 .. list-table::
    :header-rows: 1

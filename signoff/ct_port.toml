@@ -12,6 +12,14 @@ gds = "build/ct_port/results/asap7/ct_port/base/6_final.gds"
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The partition bench drives the core side and loops the TX lanes back into the RX
+# lanes, so the receive word and status ports are checked frame by frame.
+[[extra_bench]]
+top = "ct_port_tb"
+files = ["tb/ct_port_tb.sv"]
+plusargs = ["+test=loopback", "+test=link_errors", "+test=alignment", "+test=lane_resets", "+test=core_reset",
+            "+test=config"]
+
 # port budgets
 # The core side is registered on both sides of the boundary, so each side
 # takes half the cycle. The lanes keep the top's 400 ps at its pins plus 50 ps
