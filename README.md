@@ -49,7 +49,7 @@ partitions through their views, so they are estimates.
 | static IR drop | 0.5% partition, 2.5% top | 0.20% partition; top not yet run | runs/ct_port/route_r2.rst |
 | output throughput | 1000 words per kcycle | 1000 | bench, +test=workload |
 | port throughput | 200 words per kcycle | 200 | bench, +test=workload |
-| bench, coverage, mutants | pass | bench 12 of 12 runs at both levels, lines 99.7% and branches 99.6% in ct_port, mutants pass at the top, 22 of 30 in ct_port (pending) | sign-off run of ct_port, CI |
+| bench, coverage, mutants | pass | top bench 12 of 12 runs at both levels and the partition bench 6 of 6, lines 99.7% and branches 99.6% in ct_port, mutants pass at both levels (ct_port 26 of 30 with the partition bench, 22 of 30 with the top's bench alone) | sign-off run of ct_port, CI at dccd9bd |
 
 ## What is closed and what is open
 
@@ -57,9 +57,9 @@ Closed:
 - the specification (doc/interface.rst), the plan (doc/plan.rst), the trunk
   plan (doc/trunk.rst), the review table (doc/design_review.rst) and the
   Python reference model (model/);
-- the RTL of both levels, frozen, and the self-checking testbench with twelve
-  runs that pass on the RTL and on the partition's netlists, with coverage in
-  CI;
+- the RTL of both levels, frozen, the self-checking testbench with twelve
+  runs that pass on the RTL and on the partition's netlists, and a partition
+  bench of six runs with the lanes looped back, with coverage in CI;
 - the two RTL faults that the bench found (TX offsets from 327, the flagged
   first frame after an enable), each with the run that now covers it;
 - the partition routed to GDS with zero DRC violations, its views written one
@@ -72,7 +72,6 @@ Closed:
 Open, each with its reason in signoff/pending where the command reports it:
 - the partition's max slew at FF on one net of its TX crossing FIFO, for an
   ECO on the routed database;
-- the partition's mutant score (22 of 30 against 26);
 - the top's detailed route, GDS and whole `signoff run`, and with them the
   flat timing, scan shift and clock scripts on the routed top
   (`make checks`);
@@ -88,8 +87,11 @@ Known weaknesses:
   frame, and no run checks it.
 - A link frame whose start falls between a port enable and the next frame
   start is not sent; doc/interface.rst now states this.
-- The partition's mutants 18, 23, 29 and 96 change only its own receive status
-  and word ports, which the top's bench sees as one error bit per frame.
+- The partition's mutant score passes only with the partition bench, which
+  sign-off does not count at a release; the top's bench alone catches 22 of 30
+  (survivors 4, 18, 23, 29 and 96 change only the partition's receive status
+  and word ports). Mutant 23 is caught by one lane reset that happens to fall
+  on a data beat.
 - Verilator 5.046 misreads a partly out-of-range part-select in the Verilog
   that Yosys writes for a variable indexed part-select. The RTL avoids that
   construct, but the sign-off compile hides Verilator's warning for it.
