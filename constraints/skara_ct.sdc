@@ -116,6 +116,29 @@ if {$mode eq "func"} {
     }
   }
 
+  # scan chain ports
+  # In function scan_enable is low and the chains carry no data. Each chain's
+  # ports still get the budget of the clock that shifts it in function's
+  # trees, so that every endpoint is timed: chains 0 to 3 and each partition's
+  # core chain on core_clk, and a partition's lane chains on its lane clocks.
+  set core_chains {0 1 2 3 4 8 12 16}
+  foreach index $core_chains {
+    set_input_delay {*}$core -max 500 [get_ports "scan_in\[$index\]"]
+    set_input_delay {*}$core -min 0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$core -max 500 [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$core -min 0 [get_ports "scan_out\[$index\]"]
+  }
+  foreach port {0 1 2 3} {
+    foreach offset {1 2 3} clock [list p${port}_tx_clk p${port}_rx0_clk p${port}_rx1_clk] {
+      set index [expr {4 + 4 * $port + $offset}]
+      set lane [at_mean_arrival $clock]
+      set_input_delay {*}$lane -max 500 [get_ports "scan_in\[$index\]"]
+      set_input_delay {*}$lane -min 0 [get_ports "scan_in\[$index\]"]
+      set_output_delay {*}$lane -max 500 [get_ports "scan_out\[$index\]"]
+      set_output_delay {*}$lane -min 0 [get_ports "scan_out\[$index\]"]
+    }
+  }
+
   # test ports
   if {!$signoff} {
     # scan_enable switches only in test, and the shift mode times it on scan_clk. The flow leaves it

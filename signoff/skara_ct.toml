@@ -21,6 +21,18 @@ lef = "$port_views/ct_port.lef"
 gds = "build/ct_port/results/asap7/ct_port/base/6_final.gds"
 lib = { slow = "$port_views/ct_port_slow.lib", typical = "$port_views/ct_port_typical.lib", fast = "$port_views/ct_port_fast.lib" }
 
+# scan chain ports in function, where scan_enable is low, each on the clock
+# that shifts its flops in function's trees
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/skara_ct.sdc"]
