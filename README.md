@@ -70,8 +70,9 @@ Closed:
   and skew limits after the tree (doc/trunk.rst).
 
 Open, each with its reason in signoff/pending where the command reports it:
-- the partition's max slew at FF on one net of its TX crossing FIFO, for an
-  ECO on the routed database;
+- the partition's max slew at FF on one net of its TX crossing FIFO: an ECO
+  split of the net could not be routed incrementally (runs/ct_port/eco_slew.rst),
+  so the split goes into the flow ahead of the next route;
 - the top's detailed route, GDS and whole `signoff run`, and with them the
   flat timing, scan shift and clock scripts on the routed top
   (`make checks`);
