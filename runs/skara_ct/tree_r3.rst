@@ -80,3 +80,22 @@ Global route of the first of these trees
   The repair at global route was therefore left out of the top's flow, which
   routes the tree stage's result as it stands; the misses that remain after
   routing are the next ECO's work.
+
+Own checks on this database
+  ``make check-clocks-skara_ct CLOCKS_STAGE=4_cts`` passed in both modes with
+  placement parasitics (top registers only: 448.8 to 526.8 ps at SS, skew
+  78.0 ps; gate arrivals 0.9 ps apart; every gate enable with over 450 ps of
+  setup and 230 ps of hold slack).
+  It also reads each SRAM's clock against the registers that launch into it:
+  the SRAMs of ``u_pair_port1`` lead them by only -2.0 to +1.3 ps at FF
+  against the planned 45 ps, and those of the other pairs by 15.6 to 38.3 ps,
+  so hold at their inputs rests on hold buffers.
+  ``make check-cells`` with this database and the partition's routed one
+  failed on the total::
+
+      all levels: 173482 standard cells (top and 4 x ct_port), target about 126000, +47482 (+37.7%)
+      check_cells FAIL: 173482 cells are 37.7% over the target of 126000, more than 10%
+
+  The top holds 48,358 cells against 18,000 planned (16,959 buffers, of them
+  6,618 hold buffers, and 8,406 inverters), the partition 31,281 against
+  27,000. SLVT is 3.0% of all cells.
