@@ -46,6 +46,7 @@ partitions through their views, so they are estimates.
 | utilization, skara_ct | 52% | 52.6% placed, 53.4% after the tree | runs/place_skara_ct.rst, runs/skara_ct/tree_r3.rst |
 | placed cells, ct_port | about 27,000 | 31,281 routed, taps and hold buffers included | runs/ct_port/route_r2.rst |
 | placed cells, skara_ct | about 18,000 | 48,372 after the tree, 9,138 taps not counted | runs/skara_ct/tree_r3.rst |
+| placed cells, all levels | about 126,000 | 173,482 (top after its tree and 4 x the routed partition), 37.7% over: `make check-cells` fails | runs/skara_ct/tree_r3.rst |
 | static IR drop | 0.5% partition, 2.5% top | 0.20% partition; top not yet run | runs/ct_port/route_r2.rst |
 | output throughput | 1000 words per kcycle | 1000 | bench, +test=workload |
 | port throughput | 200 words per kcycle | 200 | bench, +test=workload |
@@ -78,8 +79,11 @@ Open, each with its reason in signoff/pending where the command reports it:
   (`make checks`);
 - the repair after global routing is left out of the top's flow, so misses
   after routing are the next ECO's work (runs/skara_ct/tree_r3.rst);
-- the top holds about 48,000 cells against the planned 18,000
-  (runs/place_skara_ct.rst); nothing was padded or cut.
+- the top holds about 48,000 cells against the planned 18,000 and all levels
+  173,482 against about 126,000 (runs/skara_ct/tree_r3.rst); nothing was
+  padded or cut;
+- the SRAMs of `u_pair_port1` are clocked with almost no lead on the
+  registers that write them (-2.0 to +1.3 ps at FF against 45 ps planned).
 
 Known weaknesses:
 - With a link delay D of 320 or more, a port releases a link frame before
