@@ -98,10 +98,8 @@ export SHIFT_HOLD_MARGIN = 15
 # while a separate session read the tree stage's hold at global route within
 # 36 ps at FF. The router is left to route the repaired tree as it stands.
 export SKIP_INCREMENTAL_REPAIR = 1
-# After its 30 extra passes the router left 2 of 9.2 million tracks over
-# capacity, in the pin channels west of the SRAM columns, and stopped
-# (GRT-0116). Detailed routing takes such a remainder locally.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 PORT_GDS ?= $(PROJECT_DIR)/build/ct_port/results/asap7/ct_port/base/6_final.gds
 export ADDITIONAL_GDS = $(PORT_GDS)
 

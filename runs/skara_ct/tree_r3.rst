@@ -99,3 +99,18 @@ Own checks on this database
   The top holds 48,358 cells against 18,000 planned (16,959 buffers, of them
   6,618 hold buffers, and 8,406 inverters), the partition 31,281 against
   27,000. SLVT is 3.0% of all cells.
+
+Global route of the tree with the synchronizer at the cluster
+  With the repair after global routing left out, the router ended its 30
+  extra passes with 2 overflowed tiles (one on M2, one on M6) and stopped the
+  stage (GRT-0116)::
+
+      Total          9204834       2162437           23.49%             2 /  0 /  2
+      [INFO GRT-0018] Total wirelength: 1361209 um
+      [ERROR GRT-0116] Global routing finished with congestion.
+
+  Allowing the router to end with congestion let the first route through, but
+  the incremental route after power recovery, which the flow runs without that
+  option, then stopped on the same two tiles, after 28 minutes.
+  The next run lowers the layer adjustment from the platform's 0.25 to 0.22, as
+  the router suggested (GRT-0704), and allows 50 extra passes.
