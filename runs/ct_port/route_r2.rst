@@ -54,3 +54,12 @@ than the placement estimate that the slew repair used.
 It is listed in ``signoff/pending`` and is the subject of an ECO on the routed
 database.
 The mutant survivors and their causes are listed there too.
+
+The project's own checks on this layout passed: ``make check-clocks-ct_port``
+in both modes with extracted parasitics (core_clk 166.7 to 197.3 ps at SS, skew
+30.6 ps; tx_clk 126.6 to 137.7 ps; rx0_clk and rx1_clk 146.7 to 181.1 ps, skew
+at most 21.8 ps), and ``make check-scan-shift-ct_port`` through its four
+chains (6,985, 151, 1,155 and 1,155 flops, 7,113 shift cycles)::
+
+    scan_shift: chain 0 shifts through 6985 flops, inverted, as stitched
+    scan_shift PASS
