@@ -95,3 +95,13 @@ The top's clock-tree and routing runs are listed in `skara_ct/runs.rst
      - not run
      - not run
      - 58,530
+   * - `skara_ct global route <skara_ct/tree_r3.rst>`_
+     - d4d2ee8
+     - skara_ct
+     - global route (detailed route not finished)
+     - -247.6
+     - -1,411.3
+     - -87.0
+     - 0
+     - not run
+     - 58,530

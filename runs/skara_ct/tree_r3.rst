@@ -114,3 +114,39 @@ Global route of the tree with the synchronizer at the cluster
   option, then stopped on the same two tiles, after 28 minutes.
   The next run lowers the layer adjustment from the platform's 0.25 to 0.22, as
   the router suggested (GRT-0704), and allows 50 extra passes.
+
+  With 0.22 and up to 50 passes the global route cleared its overflow in
+  11 minutes 51 seconds (1,271,755 um of wire), and detailed routing started::
+
+      Total          9648785       2032818           21.07%             0 /  0 /  0
+      [INFO GRT-0018] Total wirelength: 1271755 um
+
+  ``flow/common/report_stage.tcl`` on that database, with global-route
+  parasitics and the SDC of commit d7d3e8b, which the top's placement and tree
+  had not yet seen:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - func
+       - shift
+     * - setup WNS at SS, failing endpoints (ps)
+       - -247.6, 11
+       - +603.7, 0
+     * - hold WNS at SS and at FF (ps)
+       - -52.3, -87.0
+       - -52.3, -87.0
+     * - hold endpoints failing at FF, hold TNS at FF (ps)
+       - 546, -10,171
+       - 542, -10,089
+
+  Ten of the eleven setup misses are the partitions' lane chain outputs, from
+  a lane clock through the partition to the top's ``scan_out`` pins, which got
+  their function budget only in d7d3e8b (worst ``u_port3`` RX1 to
+  ``scan_out[19]``, -247.6 ps); the eleventh is one weight bus input at
+  -2.3 ps.
+  Hold at global route is the work of an ECO after detailed routing, since
+  the repair at this stage is left out.
+  Detailed routing was still in its first pass when the work stopped, so the
+  top has no routed database, GDS or sign-off run yet.

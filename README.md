@@ -16,8 +16,8 @@ the hardened port partition `ct_port` under the top `skara_ct`.
 The design is **not signed off**.
 The partition `ct_port` is routed to GDS and has had a whole `signoff run`,
 which fails on one slew item at the fast corner and leaves the mutant score
-open; the top `skara_ct` has its clock tree and stops at global routing, so
-it has no GDS and no sign-off run yet (see below).
+open; the top `skara_ct` is routed globally without overflow, and has no
+detailed route, GDS or sign-off run yet (see below).
 The RTL is frozen at commit 55a3152 (doc/plan.rst, "RTL freeze").
 
 ## Targets and results
@@ -75,8 +75,9 @@ Open, each with its reason in signoff/pending where the command reports it:
 - the partition's max slew at FF on one net of its TX crossing FIFO: an ECO
   split of the net could not be routed incrementally (runs/ct_port/eco_slew.rst),
   so the split goes into the flow ahead of the next route;
-- the top's global route without overflow (runs/skara_ct/tree_r3.rst), its
-  detailed route, GDS and whole `signoff run`, and with them the flat timing,
+- the top's timing at global route (-247.6 ps of setup on lane chain scan
+  outputs, -87.0 ps of hold at FF on 546 endpoints; runs/skara_ct/tree_r3.rst),
+  its detailed route, GDS and whole `signoff run`, and with them the flat timing,
   scan shift and clock scripts on the routed top (`make checks`); the own
   checks of the partition pass on its routed layout (clocks in both modes,
   scan shift through its four chains) and the four-state check passes on the
