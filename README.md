@@ -13,6 +13,8 @@ the hardened port partition `ct_port` under the top `skara_ct`.
 
 ![skara_ct after placement](runs/skara_ct_placed.png)
 
+![ct_port routed, second run](runs/ct_port_routed.png)
+
 The design is **not signed off**.
 The partition `ct_port` is routed to GDS and has had a whole `signoff run`,
 which fails on one slew item at the fast corner and leaves the mutant score
