@@ -17,8 +17,8 @@ the hardened port partition `ct_port` under the top `skara_ct`.
 
 The design is **not signed off**.
 The partition `ct_port` is routed to GDS and has had a whole `signoff run`,
-which fails on one slew item at the fast corner and leaves the mutant score
-open; the top `skara_ct` is routed globally without overflow, and has no
+which fails on one slew item at the fast corner (its mutant score, open in
+that run, passes since the partition bench of dccd9bd); the top `skara_ct` is routed globally without overflow, and has no
 detailed route, GDS or sign-off run yet (see below).
 The RTL is frozen at commit 55a3152 (doc/plan.rst, "RTL freeze").
 
