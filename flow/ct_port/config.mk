@@ -54,6 +54,9 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+# high-fanout nets are split before the first repair (flow/ct_port/resize.tcl)
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/resize.tcl
+export PORT_MAX_FANOUT = 32
 export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 
