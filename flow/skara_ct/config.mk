@@ -93,11 +93,14 @@ export HOLD_SLACK_MARGIN = 10
 export SHIFT_HOLD_MARGIN = 15
 
 # routing and the final layout
-# The repair that follows global routing stalled in hold repair on the top
-# (2,815 endpoints, the worst at -265 ps and not moving after 90 rounds),
-# while a separate session read the tree stage's hold at global route within
-# 36 ps at FF. The router is left to route the repaired tree as it stands.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair that follows global routing runs. On the first tree it stalled
+# in hold repair (2,815 endpoints, the worst at -265 ps, after 30 extra
+# passes of congestion), and the run without it read -87 ps of hold at FF on
+# 546 endpoints at global route: the tree's leaf nets, which the router keeps
+# on M1 to M3 like signal nets while the tree was balanced with M5 wire, clock
+# some registers up to 140 ps after their neighbours
+# (runs/skara_ct/tree_r3.rst). Only global-route parasitics show that skew.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 PORT_GDS ?= $(PROJECT_DIR)/build/ct_port/results/asap7/ct_port/base/6_final.gds

@@ -162,6 +162,13 @@ while {[llength $queue]} {
     if {[$iterm isOutputSignal] || !([string match BUF* $cell] || [string match ICG* $cell] || [[$inst getMaster] isBlock])} {
       continue
     }
+    if {![[$inst getMaster] isBlock]} {
+      set output [$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        puts "post cts: [$inst getName] drives no net and is left out"
+        continue
+      }
+    }
     lassign [subtree_window $iterm] sinks times
     if {![llength $times]} {
       continue
