@@ -22,7 +22,10 @@ gds = "build/ct_port/results/asap7/ct_port/base/6_final.gds"
 lib = { slow = "$port_views/ct_port_slow.lib", typical = "$port_views/ct_port_typical.lib", fast = "$port_views/ct_port_fast.lib" }
 
 # scan chain ports in function, where scan_enable is low, each on the clock
-# that shifts its flops in function's trees
+# that shifts its flops in function's trees; the partitions' lane chains end
+# at the end of their lane trees, which the top's mean arrival does not
+# include, so their outputs are timed with the whole period (output delay 0)
+# and the core chains' outputs with 0.5 ns (constraints/skara_ct.sdc)
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
@@ -31,7 +34,7 @@ input_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.0]
 
 [[mode]]
 name = "func"
