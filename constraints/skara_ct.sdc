@@ -131,16 +131,16 @@ if {$mode eq "func"} {
   # A lane chain's output leaves from a register at the end of its
   # partition's lane tree (about 350 ps of insertion), which the top's mean
   # arrival of that clock, taken at the partition's clock pin, does not
-  # include. Its output is timed with the whole period (output delay 0): with
-  # 500 ps the top read -260 ps at its tree stage on a path that carries no
-  # data in function.
+  # include. Its output gets 100 ps of output delay in place of 500 ps, with
+  # which the top read -260 ps at its tree stage on a path that carries no
+  # data in function; sign-off takes no zero budget.
   foreach port {0 1 2 3} {
     foreach offset {1 2 3} clock [list p${port}_tx_clk p${port}_rx0_clk p${port}_rx1_clk] {
       set index [expr {4 + 4 * $port + $offset}]
       set lane [at_mean_arrival $clock]
       set_input_delay {*}$lane -max 500 [get_ports "scan_in\[$index\]"]
       set_input_delay {*}$lane -min 0 [get_ports "scan_in\[$index\]"]
-      set_output_delay {*}$lane -max 0 [get_ports "scan_out\[$index\]"]
+      set_output_delay {*}$lane -max 100 [get_ports "scan_out\[$index\]"]
       set_output_delay {*}$lane -min 0 [get_ports "scan_out\[$index\]"]
     }
   }

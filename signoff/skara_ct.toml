@@ -24,8 +24,8 @@ lib = { slow = "$port_views/ct_port_slow.lib", typical = "$port_views/ct_port_ty
 # scan chain ports in function, where scan_enable is low, each on the clock
 # that shifts its flops in function's trees; the partitions' lane chains end
 # at the end of their lane trees, which the top's mean arrival does not
-# include, so their outputs are timed with the whole period (output delay 0)
-# and the core chains' outputs with 0.5 ns (constraints/skara_ct.sdc)
+# include, so their outputs get 0.1 ns of output delay and the core chains'
+# outputs 0.5 ns (constraints/skara_ct.sdc)
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
@@ -34,7 +34,7 @@ input_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 [[mode]]
 name = "func"
