@@ -210,7 +210,7 @@ proc add_delays {input count} {
   for {set index 0} {$index < $count} {incr index} {
     set label balance_$::inserted
     set delay [odb::dbInst_create $block $::delay_master $label]
-    set delay_net [odb::dbNet_create $block $label]
+    set delay_net [odb::dbNet_create $block ${label}_out]
     $delay_net setSigType CLOCK
     [$delay findITerm A] connect [$input getNet]
     [$delay findITerm Y] connect $delay_net
@@ -304,7 +304,7 @@ foreach inst [$block getInsts] {
   lassign $best cost net x y
   set label sram_clock_[incr ::sram_buffers]
   set buffer [odb::dbInst_create $block $sram_master $label]
-  set buffer_net [odb::dbNet_create $block $label]
+  set buffer_net [odb::dbNet_create $block ${label}_out]
   $buffer_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
@@ -341,3 +341,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
+
+# no net named like an instance
+source [file join [file dirname [info script]] .. common net_names.tcl]

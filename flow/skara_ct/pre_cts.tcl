@@ -71,7 +71,7 @@ set trunk {}
 for {set stage 0} {$stage < $stages} {incr stage} {
   set buffer [odb::dbInst_create $block $trunk_master trunk_$stage]
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block [expr {$stage == $stages - 1 ? "trunk_cluster" : "trunk_$stage"}]]
+  set net [odb::dbNet_create $block [expr {$stage == $stages - 1 ? "trunk_cluster" : "trunk_${stage}_out"}]]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   set x [expr {[$mux_box xMax] + round(($stage + 1) * double($span) / $stages) - [$trunk_master getWidth] * 2}]
