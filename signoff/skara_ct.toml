@@ -51,3 +51,25 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains (0 to 3) are stitched after global placement, and the RTL ties their outputs low"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_reset_sync.meta", "u_clock_reset.u_reset_sync.sync"]
+modes = ["func"]
+reason = "the core reset from its pin, asserted asynchronously and released through the core reset synchronizer (ct_reset_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["p*_tx_rst_n", "p*_rx*_rst_n"]
+to = ["u_scheduler.u_lane_sync.meta"]
+modes = ["func"]
+reason = "each lane reset's level reaches the scheduler through ct_sync2, which holds that port's slots while any of its lanes is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["p*_tx_rst_n", "p*_rx*_rst_n"]
+to = ["u_port*.tx_rst_n", "u_port*.rx*_rst_n"]
+modes = ["func"]
+reason = "lane resets to the partitions' pins, which release them through ct_reset_sync in the lane and core domains; the partition's own sign-off checks that crossing as a reset, and the top's check stops at the macro's pin"
