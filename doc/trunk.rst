@@ -97,3 +97,50 @@ On the same database the ``core_clk`` registers of the top and of the four
 partitions (these through their views) arrive between 448.8 and 526.8 ps at SS,
 an insertion of 526.8 ps and a skew of 78.0 ps against 595 and 100 ps, and the
 SRAM clock pins lead the memory registers' middle by 5.8 to 48.6 ps at FF.
+
+Routed top
+----------
+
+On the first routed top (`runs/skara_ct/route_r4.rst
+<../runs/skara_ct/route_r4.rst>`_, flow of commits 7de7d93 and d572831),
+``scripts/check_clocks.tcl`` (``make check-clocks-skara_ct``) read these
+arrivals at the regional gates' clock pins in the function mode, with
+parasitics extracted from the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - SS (ps)
+     - FF (ps)
+   * - ``u_gate_port0``
+     - 108.3
+     - 68.1
+   * - ``u_gate_port1``
+     - 110.0
+     - 69.9
+   * - ``u_gate_port2``
+     - 108.9
+     - 68.8
+   * - ``u_gate_port3``
+     - 110.2
+     - 70.1
+   * - ``u_gate_memory``
+     - 109.8
+     - 69.7
+   * - ``u_gate_local``
+     - 109.6
+     - 69.6
+   * - spread
+     - 1.8
+     - 1.9
+
+The trunk holds on the routed layout: the arrivals agree within 1.9 ps.
+These figures come from a different script and a different run from the
+table above, so the two sets are not compared here.
+The registers below the gates do not: the top's ``core_clk`` registers arrive
+between 404.4 and 538.6 ps at SS, a skew of 134.2 ps against 100 ps, because
+the tree was balanced with M5 wire while the router keeps leaf clock nets on
+M1 to M3.
+The SRAM clock pins lead the mean of the registers that launch into them by
+15.9 to 49.0 ps at FF.

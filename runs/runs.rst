@@ -105,3 +105,23 @@ The top's clock-tree and routing runs are listed in `skara_ct/runs.rst
      - 0
      - not run
      - 58,530
+   * - `ct_port third routed run <ct_port/route_r3.rst>`_
+     - ba9da71
+     - ct_port
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +121.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 5,917
+   * - `skara_ct first routed run <skara_ct/route_r4.rst>`_
+     - d572831
+     - skara_ct
+     - GDS and whole sign-off (fails routing, drc, lvs, ir, slack, clocks, electrical)
+     - -35.9
+     - -373.6
+     - -0.6
+     - 0
+     - 1,961 router violations after eight passes
+     - 6,699 (sign-off's cell_area; 53.5% utilization)

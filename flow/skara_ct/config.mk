@@ -103,6 +103,12 @@ export SHIFT_HOLD_MARGIN = 15
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# The detailed route ends after eight passes. Without an end it cut its
+# violations only by about a tenth a pass (1,144 after 13 passes and 118
+# minutes), all but a few in the crowded box at the west edge's ingest pins
+# (runs/skara_ct/route_r4.rst), and the stage writes its database only at its
+# end. The violations left are listed in signoff/pending.
+export DETAILED_ROUTE_END_ITERATION = 8
 PORT_GDS ?= $(PROJECT_DIR)/build/ct_port/results/asap7/ct_port/base/6_final.gds
 export ADDITIONAL_GDS = $(PORT_GDS)
 

@@ -70,3 +70,11 @@ partition are used.
      - not run
      - not run
      - 58,625
+   * - `first routed run <route_r4.rst>`_
+     - GDS and whole sign-off; detailed route ended after eight passes
+     - -35.9 (sign-off)
+     - -373.6 (sign-off)
+     - -0.6 (sign-off)
+     - 0 after 21 extra iterations
+     - 1,961 router violations
+     - 53.5% utilization

@@ -11,49 +11,56 @@ It also carries the weight store's 512-bit bus across the die.
 The implementation targets ASAP7 at a 1.0 GHz core clock, with four copies of
 the hardened port partition `ct_port` under the top `skara_ct`.
 
-![skara_ct after placement](runs/skara_ct_placed.png)
+![skara_ct routed, first routed run](runs/skara_ct_routed.png)
 
-![ct_port routed, second run](runs/ct_port_routed.png)
+![ct_port routed, third run](runs/ct_port_routed.png)
 
 The design is **not signed off**.
-The partition `ct_port` is routed to GDS and has had a whole `signoff run`,
-which fails on one slew item at the fast corner (its mutant score, open in
-that run, passes since the partition bench of dccd9bd); the top `skara_ct` is routed globally without overflow, and has no
-detailed route, GDS or sign-off run yet (see below).
+The partition `ct_port` is signed off: its whole `signoff run` on the layout
+of its third routed run (flow of commit ba9da71) ends in SIGNOFF PASS
+(runs/ct_port/route_r3.rst, runs/signoff.csv).
+The top `skara_ct` is routed to GDS for the first time (flow of commits
+7de7d93 and d572831, runs/skara_ct/route_r4.rst) and its whole `signoff run`
+ends in SIGNOFF FAIL on seven checks, each listed in signoff/pending: the
+detailed route was ended after eight passes with 1,961 violations at a crowded
+box by the west edge's input pins, and the drop, clock, slack and slew items
+below are unmet.
 The RTL is frozen at commit 55a3152 (doc/plan.rst, "RTL freeze").
 
 ## Targets and results
 
 Setup is read at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
 corner (FF), with the 5% derate and 30 ps and 8 ps uncertainty.
-The partition's figures are sign-off's, from its whole run on the layout built
-by the flow of commit 813fec9 (runs/ct_port/route_r2.rst, runs/signoff.csv).
-The top's figures are from the database after its clock tree, flow of commit
-e23bd48 (runs/skara_ct/tree_r3.rst), with placement parasitics, and read the
-partitions through their views, so they are estimates.
+All figures are sign-off's unless the run column names an own check: the
+partition's from its whole run on its third routed run (commit fa22cc7
+records it), the top's from its whole runs on its first routed run (this
+commit's records, runs/skara_ct/route_r4.rst). The own checks ran on the same
+layouts.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz | 1.0 GHz in every run | all |
-| setup / hold, ct_port routed | met | +131.4 ps at SS / +10.6 ps func and +9.9 ps shift at FF | runs/ct_port/route_r2.rst |
-| DRC, LVS, antenna, IR, ct_port | pass | 0 router and DRC violations, LVS pass (metal traced to pins), static drop 0.20% | runs/ct_port/route_r2.rst |
-| max slew, ct_port | Liberty limits | 23 pins over at FF, worst 328.6 ps against 320 (pending) | runs/ct_port/route_r2.rst |
-| setup / hold, skara_ct after the clock tree | met | +50.2 ps at SS / +14.2 ps at FF, both modes met | runs/skara_ct/tree_r3.rst |
-| core_clk insertion, top and partitions | 595 ps or less | 526.8 ps at SS (estimate) | runs/skara_ct/tree_r3.rst |
-| core_clk skew, top and partitions | 100 ps or less | 78.0 ps at SS, 61.4 ps at FF (estimate) | runs/skara_ct/tree_r3.rst |
-| trunk arrivals at the regional gates | within 30 ps | 147.4 to 148.6 ps at SS, 1.2 ps apart | doc/trunk.rst |
-| tx and rx insertion / skew | 350 ps / 80 ps | 140.1 to 183.5 ps / 22 to 31 ps at the top | runs/skara_ct/tree_r3.rst |
-| SRAM clock offset | about 45 ps ahead at FF | 5.8 to 48.6 ps ahead of the memory registers' middle | doc/trunk.rst |
-| SLVT share | 25% or less | 1.3% in the top after its tree | runs/skara_ct/tree_r3.rst |
-| utilization, ct_port | 58% | 58.9% placed, 65.9% routed with the tree and hold buffers | runs/place_ct_port.rst, runs/ct_port/route_r2.rst |
-| utilization, skara_ct | 52% | 52.6% placed, 53.4% after the tree | runs/place_skara_ct.rst, runs/skara_ct/tree_r3.rst |
-| placed cells, ct_port | about 27,000 | 31,281 routed, taps and hold buffers included | runs/ct_port/route_r2.rst |
-| placed cells, skara_ct | about 18,000 | 48,372 after the tree, 9,138 taps not counted | runs/skara_ct/tree_r3.rst |
-| placed cells, all levels | about 126,000 | 173,482 (top after its tree and 4 x the routed partition), 37.7% over: `make check-cells` fails | runs/skara_ct/tree_r3.rst |
-| static IR drop | 0.5% partition, 2.5% top | 0.20% partition; top not yet run | runs/ct_port/route_r2.rst |
+| sign-off, ct_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | runs/ct_port/route_r3.rst |
+| setup / hold, ct_port | met | +121.8 ps at SS / +10.5 ps at FF, both modes | runs/ct_port/route_r3.rst |
+| DRC, LVS, IR, slew, ct_port | pass | 0 router and DRC violations, LVS pass (metal traced to pins), static drop 0.18%, no pin over the slew limit | runs/ct_port/route_r3.rst |
+| sign-off, skara_ct | SIGNOFF PASS | 22 checks pass; routing, drc, lvs, ir, slack, clocks and electrical fail (all in signoff/pending) | runs/skara_ct/route_r4.rst |
+| setup / hold, skara_ct | met | -35.9 ps at SS on 20 endpoints / -0.6 ps at FF on one; shift +809.5 ps / -0.6 ps | runs/skara_ct/route_r4.rst |
+| routing and DRC, skara_ct | clean | 1,961 router violations after eight passes, 79 shorts, DRC markers, all at the west edge's input pins | runs/skara_ct/route_r4.rst |
+| core_clk insertion, top registers | 595 ps or less | 404.4 to 538.6 ps at SS (own check, extracted) | `make check-clocks-skara_ct` |
+| core_clk skew, top registers | 100 ps or less | 134.2 ps at SS, 121.0 ps at FF (own check); sign-off's clock_skew 137.8 ps | `make check-clocks-skara_ct` |
+| core_clk insertion and skew, top and partitions flat | 595 ps / 100 ps | 375.8 to 515.8 ps, skew 139.9 ps at SS, from a flat run in which 229,758 loads had no parasitics (see open items) | `make check-flat-timing` |
+| trunk arrivals at the regional gates | within 30 ps | 108.3 to 110.2 ps at SS, 1.9 ps apart at FF (routed) | `make check-clocks-skara_ct` |
+| tx and rx insertion / skew | 350 ps / 80 ps | 125.3 to 179.9 ps / 10.4 to 21.1 ps in ct_port | `make check-clocks-ct_port` |
+| SRAM clock offset | about 45 ps ahead at FF | 15.9 to 49.0 ps ahead of the mean of the registers that launch into each SRAM | `make check-clocks-skara_ct` |
+| SLVT share | 25% or less | 3.0% of all cells | `make check-cells` |
+| utilization, ct_port | 58% | 58.2% at the floorplan, 67.0% routed | `make check-cells` |
+| utilization, skara_ct | 52% | 52.2% at the floorplan, 53.5% routed | `make check-cells` |
+| placed cells, all levels | about 126,000 | sign-off's all_levels_cells (logic cells: top 30,743 and 4 x 22,900) 122,343; the own count of placed standard cells with buffers, 177,372 (top 49,712, ct_port 31,915), 40.8% over: `make check-cells` fails | both |
+| static IR drop | 0.5% partition, 2.5% top | 0.18% partition; top 34.3% on VSS and 7.7% on VDD | runs/ct_port/route_r3.rst, runs/skara_ct/route_r4.rst |
+| power at TT, workload | none set | ct_port 13.2 mW; skara_ct 169.0 mW, of it 128.0 mW in the SRAMs and partitions | both records |
 | output throughput | 1000 words per kcycle | 1000 | bench, +test=workload |
 | port throughput | 200 words per kcycle | 200 | bench, +test=workload |
-| bench, coverage, mutants | pass | top bench 12 of 12 runs at both levels and the partition bench 6 of 6, lines 99.7% and branches 99.6% in ct_port, mutants pass at both levels (ct_port 26 of 30 with the partition bench, 22 of 30 with the top's bench alone) | sign-off run of ct_port, CI at dccd9bd |
+| bench, coverage, mutants | pass | top bench and partition bench pass at both levels, lines 99.7% and branches 99.6% in ct_port, mutants pass at both levels (ct_port 26 of 30 with the partition bench) | sign-off runs of both levels |
 
 ## What is closed and what is open
 
@@ -62,38 +69,55 @@ Closed:
   plan (doc/trunk.rst), the review table (doc/design_review.rst) and the
   Python reference model (model/);
 - the RTL of both levels, frozen, the self-checking testbench with twelve
-  runs that pass on the RTL and on the partition's netlists, and a partition
-  bench of six runs with the lanes looped back, with coverage in CI;
-- the two RTL faults that the bench found (TX offsets from 327, the flagged
-  first frame after an enable), each with the run that now covers it;
-- the partition routed to GDS with zero DRC violations, its views written one
-  corner a session, and its whole sign-off run (runs/ct_port/route_r2.rst);
-- scan chains at both levels (four per partition, four of the top's own),
-  with the partitions' chains wired to the top's ports;
-- the top's clock trunk, gate cluster and balanced trees within the insertion
-  and skew limits after the tree (doc/trunk.rst).
+  runs that pass on the RTL and on the netlists, and a partition bench of six
+  runs with the lanes looped back, with coverage in CI;
+- the partition: routed to GDS with zero DRC violations, its views written one
+  corner a session, and SIGNOFF PASS on its whole run; the max slew miss of
+  its second run is closed by a fanout limit of 32 in its first repair
+  (runs/ct_port/route_r3.rst); its own clock and scan checks pass;
+- the top routed to GDS by `make` (runs/skara_ct/route_r4.rst), with its
+  whole `signoff run` recorded; 22 of its checks pass, among them bench,
+  coverage, mutants, gate-level simulation, equivalence, RTL, crossings (the
+  reset crossings now have entries), power, grid, sdc and exceptions;
+- scan: all 20 chains of the routed top (its own four and the partitions'
+  sixteen) shift through in `make check-scan-shift-skara_ct`, and the
+  partition's four in its own check;
+- the clock trunk: arrivals at the six regional gates 1.8 ps apart at SS on
+  the routed top, and every gate enable with over 340 ps of setup and 228 ps
+  of hold slack (`make check-clocks-skara_ct`);
+- nets named like an instance: 344 such nets (trunk, balance and SRAM clock
+  buffers) stopped Yosys and Icarus on the top's netlist; the scripts now
+  name their nets with the suffix _out, the tree stage stops on any such
+  net (flow/common/net_names.tcl), and the routed top's nets were renamed
+  with the same script.
 
 Open, each with its reason in signoff/pending where the command reports it:
-- the partition's max slew at FF on one net of its TX crossing FIFO: an ECO
-  split of the net could not be routed incrementally (runs/ct_port/eco_slew.rst),
-  so the split goes into the flow ahead of the next route;
-- the top's timing at global route (-247.6 ps of setup on lane chain scan
-  outputs, -87.0 ps of hold at FF on 546 endpoints; runs/skara_ct/tree_r3.rst),
-  its detailed route, GDS and whole `signoff run`, and with them the flat timing,
-  scan shift and clock scripts on the routed top (`make checks`); the own
-  checks of the partition pass on its routed layout (clocks in both modes,
-  scan shift through its four chains) and the four-state check passes on the
-  RTL;
-- the top's databases were built before its scan ports got their function
-  budgets (d7d3e8b), so `make` from a clean checkout rebuilds the top with
-  that SDC;
-- the repair after global routing is left out of the top's flow, so misses
-  after routing are the next ECO's work (runs/skara_ct/tree_r3.rst);
-- the top holds about 48,000 cells against the planned 18,000 and all levels
-  173,482 against about 126,000 (runs/skara_ct/tree_r3.rst); nothing was
-  padded or cut;
-- the SRAMs of `u_pair_port1` are clocked with almost no lead on the
-  registers that write them (-2.0 to +1.3 ps at FF against 45 ps planned).
+- the top's detailed route: it was ended after eight passes with 1,961
+  violations, nearly all at the west edge's ingest pins, where the inputs'
+  hold repair put 1,706 hold buffers into a box of 20 x 14 um; the ingest
+  registers are clocked about 50 ps after the mean arrival from which the
+  input budgets count. DRC markers and 79 LVS shorts come from the same box.
+  A trial that pads those buffers apart before global routing is recorded but
+  not routed (runs/skara_ct/route_r4.rst);
+- the top's setup (-35.9 ps at SS, weight_in stage 1) and hold (-0.6 ps at
+  FF): no repair round was run on the routed top;
+- core_clk skew on the routed top: 134.2 ps at SS against 100 ps, because the
+  tree was balanced on placement estimates with M5 wire while the router keeps
+  leaf clock nets on M1 to M3; sign-off's port skew (58.0 ps against 50) and
+  one clock pin's slew (74.2 ps at TT against 60) fail with it;
+- the top's static drop: 34.3% on VSS near the west edge and 7.7% on VDD at an
+  SRAM, against 2.5%; the feed points were written again for this floorplan
+  (signoff/skara_ct.power.toml), and the grid over the SRAMs is the next work;
+- max slew on the top: a tie-high cell drives 281 AND-gate inputs in
+  `u_pair_port3` (815 pins over the limit in all);
+- flat timing (`make check-flat-timing`) ran on sign-off's netlists and
+  parasitics but annotated no parasitics on 229,758 loads, so its slack
+  figures (hold -66.8 ps at SS in func) are not used; the name matching
+  between the netlists and the SPEF files is the script's next fix;
+- check-cells fails on its own count of placed cells with buffers (177,372
+  against about 126,000), while sign-off's count of logic cells at all levels
+  is 122,343; nothing was padded or cut;
+- the partition's mutant score passes only with the partition bench.
 
 Known weaknesses:
 - With a link delay D of 320 or more, a port releases a link frame before
@@ -103,10 +127,9 @@ Known weaknesses:
 - A link frame whose start falls between a port enable and the next frame
   start is not sent; doc/interface.rst now states this.
 - The partition's mutant score passes only with the partition bench, which
-  sign-off does not count at a release; the top's bench alone catches 22 of 30
-  (survivors 4, 18, 23, 29 and 96 change only the partition's receive status
-  and word ports). Mutant 23 is caught by one lane reset that happens to fall
-  on a data beat.
+  sign-off does not count at a release: by the design's own bench alone its
+  last run reads 73.3% of all mutants (at least 85% is needed) and 90.0% of
+  the control mutants (runs/ct_port/route_r3.rst).
 - Verilator 5.046 misreads a partly out-of-range part-select in the Verilog
   that Yosys writes for a variable indexed part-select. The RTL avoids that
   construct, but the sign-off compile hides Verilator's warning for it.
