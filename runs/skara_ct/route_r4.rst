@@ -183,6 +183,19 @@ written while that run was under way, so its verdict reads FAIL)::
 
     SIGNOFF FAIL skara_ct (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical
 
+A further whole run with the pending rows in place gave::
+
+    SIGNOFF FAIL skara_ct (not signed off): 21 passed; failed: levels; open: routing, ir, drc, lvs, slack, clocks, electrical
+        fail ct_port: no run of its own has judged this GDS
+
+The partition's picture target (``make picture-ct_port``), run between the two,
+merged the partition's GDS again from the same final database, so the file
+that the top reads is no longer the one that the partition's SIGNOFF PASS run
+judged; in that run the partition's power also fell back to its Liberty view
+(116.3 mW in all against 169.0 mW).
+The partition's sign-off has to be run again on the file on disk, then the
+top's; ``runs/signoff.csv`` keeps the figures of the run before.
+
     FAIL  routing      3 of 32 items passed
         fail rules/Cut_Short/V2: 23 in .../routing/violations.txt: net1199 and net20485 at 6.849 96.039 um, ...
     FAIL  drc          3 of 11 items passed

@@ -21,7 +21,9 @@ of its third routed run (flow of commit ba9da71) ends in SIGNOFF PASS
 (runs/ct_port/route_r3.rst, runs/signoff.csv).
 The top `skara_ct` is routed to GDS for the first time (flow of commits
 7de7d93 and d572831, runs/skara_ct/route_r4.rst) and its whole `signoff run`
-ends in SIGNOFF FAIL on seven checks, each listed in signoff/pending: the
+fails seven checks, each listed in signoff/pending, and in its last run also
+`levels`, because the partition's GDS was merged again after the partition's
+own run (runs/skara_ct/route_r4.rst): the
 detailed route was ended after eight passes with 1,961 violations at a crowded
 box by the west edge's input pins, and the drop, clock, slack and slew items
 below are unmet.
@@ -117,6 +119,9 @@ Open, each with its reason in signoff/pending where the command reports it:
 - check-cells fails on its own count of placed cells with buffers (177,372
   against about 126,000), while sign-off's count of logic cells at all levels
   is 122,343; nothing was padded or cut;
+- the top's `levels` check: the partition's GDS was merged again by `make
+  picture-ct_port` after the partition's SIGNOFF PASS run, so both levels'
+  sign-off runs have to be made again on the files on disk;
 - the partition's mutant score passes only with the partition bench.
 
 Known weaknesses:
