@@ -193,8 +193,10 @@ merged the partition's GDS again from the same final database, so the file
 that the top reads is no longer the one that the partition's SIGNOFF PASS run
 judged; in that run the partition's power also fell back to its Liberty view
 (116.3 mW in all against 169.0 mW).
-The partition's sign-off has to be run again on the file on disk, then the
-top's; ``runs/signoff.csv`` keeps the figures of the run before.
+The partition's whole sign-off was then run again on the file on disk and
+passed again (``SIGNOFF PASS ct_port: 26 passed``, the same figures); the
+top's run on it is the next to make, and ``runs/signoff.csv`` keeps the top's
+figures of the run before.
 
     FAIL  routing      3 of 32 items passed
         fail rules/Cut_Short/V2: 23 in .../routing/violations.txt: net1199 and net20485 at 6.849 96.039 um, ...

@@ -120,8 +120,9 @@ Open, each with its reason in signoff/pending where the command reports it:
   against about 126,000), while sign-off's count of logic cells at all levels
   is 122,343; nothing was padded or cut;
 - the top's `levels` check: the partition's GDS was merged again by `make
-  picture-ct_port` after the partition's SIGNOFF PASS run, so both levels'
-  sign-off runs have to be made again on the files on disk;
+  picture-ct_port` after the partition's SIGNOFF PASS run; the partition's
+  run was made again on the file on disk and passes, and the top's run on it
+  is still to be made;
 - the partition's mutant score passes only with the partition bench.
 
 Known weaknesses:
