@@ -1,5 +1,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# Each level's flow runs on a fixed thread count, since the placer, the
+# repairs and the router give another layout on another count: the top on 12
+# (its detailed route needs about 30 GB), the partition on 6, on which its
+# signed layout ran every stage after global placement.
+LEVEL_CORES_skara_ct ?= 12
+LEVEL_CORES_ct_port ?= 6
+# Reports and checks, whose results do not depend on it, set ANALYSIS_CORES.
+level_cores = $(or $(ANALYSIS_CORES),$(LEVEL_CORES_$(1)),$(NUM_CORES))
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_DIR := $(PROJECT_DIR)/build
 
@@ -14,7 +22,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
   WORK_HOME=$(2) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(call level_cores,$(1)) \
   OPENROAD_EXE=$(shell command -v openroad) \
   OPENSTA_EXE=$(shell command -v sta) \
   YOSYS_EXE=$(shell command -v yosys) \

@@ -26,7 +26,7 @@ handoff-skara_ct: handoff_check_views = test -f $(HANDOFF_DIR)/ct_port/ct_port_t
 # final-%, whose rule runs the finish stage again and writes a new GDS. The
 # work folder links to the database, so that abstract.tcl finds it beside the
 # hand-off's own extraction.
-handoff-%: NUM_CORES = 3
+handoff-%: ANALYSIS_CORES = 3
 handoff-%:
 	test "$$(realpath -m $(HANDOFF_DIR))" != "$$(realpath $(BUILD_DIR))" || \
 	  { echo "handoff FAIL: HANDOFF_DIR must not be the build folder"; false; }

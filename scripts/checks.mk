@@ -59,11 +59,11 @@ check_clocks = status=0; for mode in func shift; do \
 .PHONY: check-clocks check-clocks-bad
 check-clocks: check-clocks-ct_port check-clocks-skara_ct
 
-check-clocks-%: NUM_CORES = 2
+check-clocks-%: ANALYSIS_CORES = 2
 check-clocks-%:
 	$(call check_clocks,$*,$(call results,$*,$(BUILD_DIR)/$*)/$(CLOCKS_STAGE).odb,clocks)
 
-check-clocks-bad: NUM_CORES = 2
+check-clocks-bad: ANALYSIS_CORES = 2
 check-clocks-bad:
 	CASE_SOURCE=$(PORT_RESULTS)/4_cts.odb CASE_ODB=$(CHECK_CASES)/4_cts_late_leaf.odb \
 	  $(CHECK_OPENROAD) $(PROJECT_DIR)/tests/cases/clock_late_leaf.tcl

@@ -69,7 +69,17 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
-export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+# inputs that the flow's SDC holds by case analysis get a port buffer, and
+# the net behind it a repair of its own
+export CASE_HELD_INPUTS = scan_mode
+export CASE_HELD_BUFFER = BUFx4_ASAP7_75t_L
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/resize.tcl
+export POST_RESIZE_TCL = $(LEVEL_DIR)/post_resize.tcl
+# Repair aims 25% under the slew limit. The repair after global routing met
+# the limit, and the routed layout then read up to 448 ps at SS (limit 320)
+# on 259 pins, among them the 84 loads of one INVx4 in u_pair_port1 that no
+# repair had flagged.
+export SLEW_MARGIN = 25
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 
 # clock tree and the repair after it
@@ -111,6 +121,7 @@ export SHIFT_HOLD_MARGIN = 15
 # (runs/skara_ct/tree_r3.rst). Only global-route parasitics show that skew.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 # hold margin of the repair round on the routed layout
 export ECO_HOLD_MARGIN = 5

@@ -28,56 +28,8 @@ report_slack "before repair"
 
 # register clock pins on a net that also drives leaf buffers go onto the
 # nearest of those leaves
-# The tree stage left a few flops on such nets, at the end of a long wire
-# whose slew broke the clock pin limit (146 ps at TT against 60).
-proc leaf_buffer {inst} {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set out [[$inst findITerm Y] getNet]
-  if {$out eq "NULL"} {
-    return 0
-  }
-  foreach load [$out getITerms] {
-    set master [[$load getInst] getMaster]
-    if {![$load isOutputSignal] && !([$master isSequential] && [[$load getMTerm] getName] eq "CLK")} {
-      return 0
-    }
-  }
-  return 1
-}
-set moves {}
-foreach net [$block getNets] {
-  set leaves {}
-  set flops {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[leaf_buffer $inst]} {
-      lappend leaves $inst
-    } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend flops $iterm
-    }
-  }
-  if {![llength $leaves] || ![llength $flops]} {
-    continue
-  }
-  foreach iterm $flops {
-    lassign [[$iterm getInst] getLocation] x y
-    set best {}
-    foreach leaf $leaves {
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $leaf]
-      }
-    }
-    lappend moves [list $iterm $net [[[lindex $best 1] findITerm Y] getNet]]
-  }
-}
+source [file join [file dirname [info script]] leaf_flops.tcl]
+set moves [flops_beside_leaves $block]
 puts "eco: [llength $moves] flops to move onto leaves"
 
 # a layout that meets timing and the slew and capacitance limits passes
@@ -101,17 +53,14 @@ foreach inst [$block getInsts] {
 # next extraction, so only cells that move or change are routed again.
 remove_fillers
 global_route -start_incremental
-set rehung {}
-foreach move $moves {
-  lassign $move iterm from to
-  $iterm disconnect
-  $iterm connect $to
-  dict set rehung $from 1
-  dict set rehung $to 1
-}
+set rehung [hang_on_leaves $moves]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $::env(HOLD_DELAY_CELLS)
+# scan_mode is held by case analysis, and repair_design passes over a
+# constant net, which then kept 464 ps of slew at SS
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -145,14 +94,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the clock nets whose sinks changed too: the old wire of a net that a flop
+# left still reaches its pin
+foreach net $rehung {
+  dict set changed $net 1
+}
 foreach net [dict keys $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-}
-foreach net [dict keys $rehung] {
-  dict set changed $net 1
 }
 puts "eco: [dict size $changed] nets routed again"
 global_route -end_incremental

@@ -39,6 +39,12 @@ set_propagated_clock [all_clocks]
 # one, while the buffers shrink, so the registers behind it would be early at
 # one corner and late at the other.
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_UM)
+
+# flops that the tree builder left beside leaf buffers go onto the nearest leaf
+source [file join [file dirname [info script]] leaf_flops.tcl]
+set leaf_moves [flops_beside_leaves $block]
+hang_on_leaves $leaf_moves
+puts "post cts: [llength $leaf_moves] flops moved onto leaf nets"
 estimate_parasitics -placement
 
 # sinks below a clock net: register clock pins, partition pins, and the nets

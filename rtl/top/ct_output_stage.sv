@@ -71,8 +71,12 @@ module ct_output_stage (
     end
   end
 
+  // The data chain has no reset, so after power-up it can hold any word until
+  // the frame logic flushes it. The word is passed only with a valid word, as
+  // beam_valid is, so that beam_data is zero whenever beam_valid is low,
+  // during reset too.
   always_ff @(posedge clk) begin
-    beam_data <= chain_data;
+    beam_data <= (rst_n && delay_valid[1]) ? chain_data : '0;
   end
 
 endmodule
