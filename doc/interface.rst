@@ -283,6 +283,9 @@ of that source's frame k.
 ``beam_eof`` marks position 319, and ``beam_error`` is valid with it and zero in
 every other cycle.
 ``beam_data`` is zero whenever ``beam_valid`` is low.
+This holds from power-up once core reset has acted: from the second core_clk
+edge after ``core_rst_n`` is asserted, every beam output is zero until the first
+output frame after its release.
 
 A word that was not written for frame k when it is read, or that was already
 overwritten by frame k + 2, is delivered as zero, and its source's error bit is

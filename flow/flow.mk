@@ -121,6 +121,17 @@ abstract-%: final-%
 	  CORNERS=$(corner) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' ABSTRACT_SOURCE=6_final \
 	  ABSTRACT_DIR=$(BUILD_DIR)/$*/abstract &&) true
 
+# Routing congestion of a level's global route, drawn from the capacity and
+# usage per gcell that the router stores in the database (OpenROAD's heat
+# map needs a display).
+congestion-%:
+	test -f $(call results,$*,$(BUILD_DIR)/$*)/5_1_grt.odb || \
+	  { echo "congestion-$*: no global route in $(call results,$*,$(BUILD_DIR)/$*)"; false; }
+	rm -f $(BUILD_DIR)/$*/$*_congestion.png
+	openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/congestion_map.py \
+	  $(call results,$*,$(BUILD_DIR)/$*)/5_1_grt.odb $(BUILD_DIR)/$*/$*_congestion.png
+	test -s $(BUILD_DIR)/$*/$*_congestion.png
+
 # Pictures only read a level's final layout. They do not depend on final-%,
 # whose finish step can merge the GDS again after the level's sign-off run.
 picture-%:

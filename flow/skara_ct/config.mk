@@ -121,7 +121,6 @@ export SHIFT_HOLD_MARGIN = 15
 # (runs/skara_ct/tree_r3.rst). Only global-route parasitics show that skew.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 # hold margin of the repair round on the routed layout
 export ECO_HOLD_MARGIN = 5
