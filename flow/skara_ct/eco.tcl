@@ -82,18 +82,54 @@ foreach inst $moved {
 check_placement -verbose
 
 # wires of every net on a new, resized or moved cell routed again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed $net 1
-      }
+proc add_nets {inst} {
+  upvar changed changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed $net 1
     }
   }
 }
+set changed {}
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    add_nets $inst
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# and the nets of the cells beside them
+# A new cell in a gap beside a routed cell can take the access point of one
+# of that cell's pins, which the router then cannot reach on a net that was
+# not routed again: the first repair round on the third routed run stopped
+# seven minutes into its detailed route on an untouched scan enable pin
+# beside a new buffer (DRT-1231).
+set micron [$block getDbUnitsPerMicron]
+set reach_x [expr {round(0.5 * $micron)}]
+set reach_y [expr {round(0.3 * $micron)}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {![llength [$inst getITerms]] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach other $boxes {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$x0 <= $ox1 + $reach_x && $x1 >= $ox0 - $reach_x && $y0 <= $oy1 + $reach_y && $y1 >= $oy0 - $reach_y} {
+      add_nets $inst
+      incr neighbours
+      break
+    }
+  }
+}
+puts "eco: [llength $boxes] new, resized or moved cells, $neighbours cells beside or among them"
 # the clock nets whose sinks changed too: the old wire of a net that a flop
 # left still reaches its pin
 foreach net $rehung {
