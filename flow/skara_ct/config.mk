@@ -123,7 +123,17 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 # hold margin of the repair round on the routed layout
-export ECO_HOLD_MARGIN = 5
+# Each new cell is a risk for the incremental detailed route (DRT-1231 on
+# the third routed run with 38 new cells at a margin of 5 ps), and the
+# round's extraction read the second routed run's hold as sign-off did
+# (+1.9 ps at FF both), so the margin is small.
+export ECO_HOLD_MARGIN = 2
+# The round mends what it can by swapping cells to the faster flavour, which
+# keeps every wire. Its routed repair (new buffers, an incremental detailed
+# route) stops on the third routed run's layout: four times, with 38 down to
+# 7 new cells, the router ended seven minutes in with DRT-1231 on the scan
+# enable pin of u_scheduler/reset_count[0], a flop that no repair touched.
+export ECO_ROUTED_REPAIR = 0
 PORT_GDS ?= $(PROJECT_DIR)/build/ct_port/results/asap7/ct_port/base/6_final.gds
 export ADDITIONAL_GDS = $(PORT_GDS)
 

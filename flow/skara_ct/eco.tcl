@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
+set ::db [ord::get_db]
 
 # function mode with the routed layout's own parasitics
 set ::clock_tree_built 1
@@ -42,6 +43,161 @@ if {[worst_slack -max -scene slow] >= 0 && [worst_slack -min -scene slow] >= 0 &
   exit
 }
 
+# pins over the slew limit, with scan_mode free: it is held by case
+# analysis, and repair_design passes over a constant net (464 ps of slew at
+# SS in the second routed run)
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+unset_case_analysis [get_ports scan_mode]
+
+# Slew first by a faster flavour of the driver, which has the same outline
+# and pins, so that its wires stay as routed; where the driver is fast
+# already, the cells that drive its inputs, for a sharper input edge.
+proc faster_flavour {inst} {
+  set name [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+    return NULL
+  }
+  return [$::db findMaster $faster]
+}
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+set swapped 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins [lsort -unique [slew_violators]]
+  puts "eco: [llength $pins] pins over the slew limit: [lrange $pins 0 9]"
+  foreach pin $pins {
+    set inst [driver_of [sta::sta_to_db_pin [get_pins $pin]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set candidates [list $inst]
+    if {[faster_flavour $inst] eq "NULL"} {
+      set candidates {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set upstream [driver_of $iterm]
+          if {$upstream ne "NULL"} {
+            lappend candidates $upstream
+          }
+        }
+      }
+    }
+    foreach candidate $candidates {
+      set master [faster_flavour $candidate]
+      if {$master eq "NULL"} {
+        continue
+      }
+      puts "eco: [$candidate getName] [[$candidate getMaster] getName] to [$master getName] for the slew at $pin"
+      $candidate swapMaster $master
+      incr swapped
+    }
+  }
+}
+puts "eco: $swapped cells swapped to the faster flavour for slew"
+if {[worst_slack -max -scene slow] < 0} {
+  puts "eco: WARNING the swaps cost setup: [worst_slack -max -scene slow]"
+}
+
+# Hold by the clock: a register that captures too late is clocked earlier by
+# turning delay buffers on its clock path into the faster flavour, nearest
+# the register first. A swap stays only if that endpoint gains and setup and
+# the count of failing hold endpoints get no worse. Like the swaps above, it
+# leaves every wire as routed.
+proc clock_path_buffers {inst} {
+  set found {}
+  set iterm [$inst findITerm CLK]
+  for {set level 0} {$level < 40 && $iterm ne "NULL"} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set buffer [$driver getInst]
+    set name [[$buffer getMaster] getName]
+    if {![string match BUF* $name] || [$buffer isDoNotTouch]} {
+      break
+    }
+    if {[string match *_ASAP7_75t_L $name]} {
+      lappend found $buffer
+    }
+    set iterm [$buffer findITerm A]
+  }
+  return $found
+}
+proc hold_endpoints {margin} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -scene fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend pins [get_full_name [get_property $path_end endpoint]]
+  }
+  return [lsort -unique $pins]
+}
+set margin [expr {double($::env(ECO_HOLD_MARGIN))}]
+set clock_swaps 0
+foreach pin [hold_endpoints $margin] {
+  set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+  foreach buffer [clock_path_buffers $inst] {
+    set slack [get_property [get_pins $pin] slack_min]
+    if {$slack >= $margin} {
+      break
+    }
+    set setup [worst_slack -max -scene slow]
+    set failing [sta::endpoint_violation_count min]
+    set old [$buffer getMaster]
+    set name [$old getName]
+    regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster
+    set master [$::db findMaster $faster]
+    if {$master eq "NULL"} {
+      continue
+    }
+    $buffer swapMaster $master
+    set gained [expr {[get_property [get_pins $pin] slack_min] - $slack}]
+    if {$gained <= 0 || [worst_slack -max -scene slow] < min($setup, 0.0) ||
+        [sta::endpoint_violation_count min] > $failing} {
+      $buffer swapMaster $old
+    } else {
+      puts [format "eco: clock buffer %s to %s for %s, hold +%.1f ps" [$buffer getName] $faster $pin $gained]
+      incr clock_swaps
+    }
+  }
+}
+puts "eco: $clock_swaps clock buffers swapped to the faster flavour"
+report_slack "after the swaps"
+
+# a layout that the swaps alone mend keeps its wires: no cell moved and no
+# pin changed, so the detailed route is not run
+# With ECO_ROUTED_REPAIR = 0 the round ends here whatever is left, which it
+# reports, since its incremental detailed route cannot finish on the layout.
+set mended [expr {[worst_slack -max -scene slow] >= 0 && [worst_slack -min -scene slow] >= 0 &&
+  [worst_slack -min -scene fast] >= 0 && [sta::max_slew_violation_count] == 0 &&
+  [sta::max_capacitance_violation_count] == 0 && ![llength $moves]}]
+if {$mended || !$::env(ECO_ROUTED_REPAIR)} {
+  if {!$mended} {
+    puts "eco: WARNING left after the swaps, with no routed repair: [slew_violators] over the slew limit, [llength $moves] flops beside leaves"
+  }
+  set_case_analysis 0 [get_ports scan_mode]
+  puts "eco: swaps only, wires as routed"
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
 # cells as routed
 set before {}
 foreach inst [$block getInsts] {
@@ -56,13 +212,29 @@ global_route -start_incremental
 set rehung [hang_on_leaves $moves]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-# scan_mode is held by case analysis, and repair_design passes over a
-# constant net, which then kept 464 ps of slew at SS
-unset_case_analysis [get_ports scan_mode]
+
+# what the swaps left, by buffering
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# New and resized cells keep two sites from their neighbours.
+# A new cell that abuts a routed cell can cover the access points of a pin
+# near that cell's edge: the first repair round on the third routed run
+# stopped its detailed route twice on one scan enable pin of a flop beside a
+# new buffer (DRT-1231), even with that flop's nets routed again.
+set padded {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend padded $name
+  }
+}
+if {[llength $padded]} {
+  set_placement_padding -instances [get_cells $padded] -left 2 -right 2
+}
+puts "eco: [llength $padded] new or resized cells padded by two sites"
 
 # only new and changed cells move in legalization
 set moved {}
