@@ -129,11 +129,19 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # (+1.9 ps at FF both), so the margin is small.
 export ECO_HOLD_MARGIN = 2
 # The round mends what it can by swapping cells to the faster flavour, which
-# keeps every wire. Its routed repair (new buffers, an incremental detailed
-# route) stops on the third routed run's layout: four times, with 38 down to
-# 7 new cells, the router ended seven minutes in with DRT-1231 on the scan
-# enable pin of u_scheduler/reset_count[0], a flop that no repair touched.
-export ECO_ROUTED_REPAIR = 0
+# keeps every wire, and the rest by its routed repair (new buffers, an
+# incremental detailed route). That repair stopped on the third routed run's
+# layout four times, with 38 down to 7 new cells, seven minutes into its
+# detailed route with DRT-1231 on the scan enable pin of
+# u_scheduler/reset_count[0], a flop that no repair touched.
+# With the flop's own pin access (ECO_ACCESS_CELLS) the routed repair
+# finished: seven new cells, 1,425 markers after its first pass and none
+# after its last.
+export ECO_ROUTED_REPAIR = 1
+export ECO_ACCESS_CELLS = u_scheduler/reset_count\[0\]$$_SDFFE_PN0P_
+# a flop far from its leaf goes onto a nearer leaf if its clock pin reads
+# more than this at the slow corner (sign-off's limit is 60 ps at TT)
+export ECO_CLOCK_SLEW_PS = 60
 PORT_GDS ?= $(PROJECT_DIR)/build/ct_port/results/asap7/ct_port/base/6_final.gds
 export ADDITIONAL_GDS = $(PORT_GDS)
 

@@ -31,6 +31,16 @@ report_slack "before repair"
 # nearest of those leaves
 source [file join [file dirname [info script]] leaf_flops.tcl]
 set moves [flops_beside_leaves $block]
+# and flops far from their leaf whose clock pin reads over the limit at the
+# slow corner (the limit holds at TT, which reads less)
+foreach move [flops_far_from_leaves $block $::env(CTS_CLUSTER_DIAMETER)] {
+  set pin [get_pins "[[[lindex $move 0] getInst] getName]/CLK"]
+  set slew [get_property $pin slew_max]
+  if {$slew > $::env(ECO_CLOCK_SLEW_PS)} {
+    puts [format "eco: %s clock slew %.1f ps at slow, onto %s" [get_full_name $pin] $slew [[lindex $move 2] getName]]
+    lappend moves $move
+  }
+}
 puts "eco: [llength $moves] flops to move onto leaves"
 
 # a layout that meets timing and the slew and capacitance limits passes
@@ -314,6 +324,34 @@ foreach net [dict keys $changed] {
   }
 }
 puts "eco: [dict size $changed] nets routed again"
+
+# cells whose pins the router found no access point for in the round
+# They take the faster flavour, which gives them a pin access of their own,
+# and their nets are routed again. The list is kept in config.mk, each with
+# the run that stopped on it.
+foreach name [split [string trim $::env(ECO_ACCESS_CELLS)]] {
+  if {$name eq ""} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name (ECO_ACCESS_CELLS)"
+  }
+  set master [faster_flavour $inst]
+  if {$master ne "NULL"} {
+    $inst swapMaster $master
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "eco: $name to [[$inst getMaster] getName], its nets routed again, for its pin access"
+}
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)

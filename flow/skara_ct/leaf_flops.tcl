@@ -76,3 +76,57 @@ proc hang_on_leaves {moves} {
   }
   return [dict keys $nets]
 }
+
+# Register clock pins far from their own leaf buffer.
+# Legalization after the tree can carry a flop away from its cluster: in the
+# third routed run one flop of u_pair_port2 sat 40 um from the leaf of its
+# cluster and read 245 ps of clock slew at TT. Such a flop goes onto the
+# nearest leaf of the same regional tree (leaf nets are named
+# clknet_leaf_N_ROOT), if that leaf is at most half as far.
+# moves as {clock pin, net it leaves, leaf net it joins}
+proc flops_far_from_leaves {block reach_um} {
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $micron}]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![leaf_buffer [$driver getInst]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    dict lappend leaves $root [list $net $x $y]
+  }
+  set moves {}
+  dict for {root list} $leaves {
+    foreach leaf $list {
+      lassign $leaf net x y
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] fx fy
+        set own [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$own <= $reach} {
+          continue
+        }
+        set best {}
+        foreach other $list {
+          lassign $other other_net ox oy
+          set distance [expr {abs($fx - $ox) + abs($fy - $oy)}]
+          if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $other_net]
+          }
+        }
+        if {[lindex $best 0] <= $own / 2} {
+          lappend moves [list $iterm $net [lindex $best 1]]
+          puts [format "leaf flops: %s %.1f um from its leaf, %.1f um from %s" [[$iterm getInst] getName] \
+            [expr {$own / double($micron)}] [expr {[lindex $best 0] / double($micron)}] [[lindex $best 1] getName]]
+        }
+      }
+    }
+  }
+  return $moves
+}
