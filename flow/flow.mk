@@ -58,11 +58,18 @@ cts-%:
 # extracted parasitics and an incremental detailed route, whose database then
 # becomes 5_route.odb.
 ECO_LEVELS := skara_ct
+# A second step then mends shift-mode hold by clock buffer swaps
+# (eco_shift.tcl), and its database becomes 5_route.odb.
 eco = cd $(call results,$(1),$(BUILD_DIR)/$(1)) && \
   { test 5_4_eco.odb -nt 5_3_fillcell.odb || \
     { $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco_extract.tcl,5_4_eco_extract) && \
       $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco.tcl,5_4_eco); }; } && \
-  cp -p 5_4_eco.odb 5_route.odb
+  { test 5_5_shift.odb -nt 5_4_eco.odb || \
+    { $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco_extract.tcl,5_5_shift_extract) \
+        ECO_EXTRACT_STEM=5_4_eco ECO_EXTRACT_SPEF=5_5_shift && \
+      $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco_shift.tcl,5_5_shift_choose) ECO_SHIFT_STEP=choose && \
+      $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco_shift.tcl,5_5_shift_apply) ECO_SHIFT_STEP=apply; }; } && \
+  cp -p 5_5_shift.odb 5_route.odb
 
 route-%: cts-%
 	$(call orfs,$*,$(BUILD_DIR)/$*) route

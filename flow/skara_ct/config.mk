@@ -142,6 +142,11 @@ export ECO_ACCESS_CELLS = u_scheduler/reset_count\[0\]$$_SDFFE_PN0P_
 # a flop far from its leaf goes onto a nearer leaf if its clock pin reads
 # more than this at the slow corner (sign-off's limit is 60 ps at TT)
 export ECO_CLOCK_SLEW_PS = 60
+# hold margin of the shift-mode step after the round
+# Its extraction read the shift-mode hold of ingest_data[24] to
+# u_ingest/word_data[24] at FF as +9.3 ps, where sign-off read -0.006 ps, on
+# the third routed run's repaired layout.
+export ECO_SHIFT_HOLD_MARGIN = 10
 PORT_GDS ?= $(PROJECT_DIR)/build/ct_port/results/asap7/ct_port/base/6_final.gds
 export ADDITIONAL_GDS = $(PORT_GDS)
 
