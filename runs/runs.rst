@@ -135,3 +135,23 @@ The top's clock-tree and routing runs are listed in `skara_ct/runs.rst
      - 0
      - 0 router violations after 10 passes
      - 113,260 die (6,424 sign-off's cell_area)
+   * - `skara_ct third routed run <skara_ct/route_r6.rst>`_
+     - fff2ed2
+     - skara_ct
+     - GDS and whole sign-off (fails slack: shift hold -0.006 ps on one endpoint)
+     - +7.0
+     - 0
+     - +0.5
+     - 0
+     - 0 router violations after 16 passes, and after the repair round's 8
+     - 113,260 die (6,593 sign-off's cell_area)
+   * - `skara_ct third routed run, final <skara_ct/route_r6.rst>`_
+     - 7f31165
+     - skara_ct
+     - GDS and whole sign-off: SIGNOFF PASS, 29 checks
+     - +7.3
+     - 0
+     - +1.8 (shift +1.6)
+     - 0
+     - 0 router violations
+     - 113,260 die (6,593 sign-off's cell_area)

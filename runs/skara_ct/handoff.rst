@@ -1,6 +1,34 @@
 skara_ct hand-off views
 =======================
 
+Third routed run (r6)
+---------------------
+
+``make handoff-skara_ct`` wrote the top's views and reports again from the
+final database of the third routed run (route_r6.rst, flow of 7f31165),
+against the partition's views of the run below, and ended without a stop.
+Its summary, with the extraction of the final database, one mode and corner
+a session::
+
+    summary: func slow setup WNS 7.3 ps, TNS 0.0 ps, 0 failing endpoints
+    summary: func fast hold WNS 1.8 ps, TNS 0.0 ps, 0 failing endpoints
+    summary: shift slow setup WNS 761.1 ps, TNS 0.0 ps, 0 failing endpoints
+    summary: shift fast hold WNS -9.8 ps, TNS -29.3 ps, 6 failing endpoints
+    clock: func core_clk       fast       8868 registers, insertion  263.4 to  350.7 ps, mean  305.4 ps, skew  87.4 ps
+
+The shift-mode hold at FF fails in these reports on 6 endpoints behind input
+ports (``ingest_data[24]``, ``p3_rx1_rst_n``, ``scan_enable``), where the
+whole sign-off run on the same layout passes every shift hold.
+On ``ingest_data[24]`` to ``u_ingest/word_data[24]`` the report counts the
+input delay from a clock arrival of 281.3 ps and takes a library hold time of
+5.1 ps; sign-off counts it from 292.5 ps and takes 1.9 ps. Which reference
+the budgets of these ports should count from for integration is not
+settled; the figures below are r5's.
+
+Second routed run (r5)
+----------------------
+
+
 ``make handoff`` wrote the views and reports of both levels into
 ``build/handoff``, the partition from its signed-off third routed run and the
 top from its second routed run, r5 (route_r5.rst, flow of commit 0abee35)::

@@ -86,3 +86,20 @@ partition are used.
      - 0
      - 0 router violations
      - 52.0% at the floorplan
+   * - `third routed run, repair round <route_r6.rst>`_
+     - GDS and whole sign-off; detailed route ended on its own after 16
+       passes; repair round with an incremental detailed route
+     - +7.0 (sign-off)
+     - 0 (sign-off)
+     - +0.5, shift -0.006 (sign-off)
+     - 0
+     - 0 router violations
+     - 52.0% at the floorplan
+   * - `third routed run, shift-mode step <route_r6.rst>`_
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +7.3 (sign-off)
+     - 0 (sign-off)
+     - +1.8, shift +1.6 (sign-off)
+     - 0
+     - 0 router violations
+     - 52.0% at the floorplan

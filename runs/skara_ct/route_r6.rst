@@ -1,0 +1,226 @@
+skara_ct third routed run (r6)
+==============================
+
+The top was built again from synthesis (flow and RTL of commits 7de883c to
+this record's commit), on the views of the signed-off partition (third
+routed run), on twelve threads at every stage.
+Each change answers a miss of the second routed run (route_r5.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - second run's miss
+     - cause
+     - change
+   * - gatesim: a stale word on ``beam_data`` in cycle 8 of the first core
+       reset, on the synthesized netlist from one random start (seed 3)
+     - the output word was registered from the data chain without a reset
+       or a gate, and the chain holds whatever power-up left until it is
+       flushed
+     - RTL (7de883c): ``beam_data`` takes the chain's word only with a valid
+       word, as ``beam_valid`` does, so it is zero whenever ``beam_valid`` is
+       low, during reset too (doc/interface.rst says so now)
+   * - max slew 464 ps at SS on ``scan_mode``'s net
+     - ``buffer_ports`` passes over an input that the flow's SDC holds by
+       case analysis, and ``repair_design`` leaves a net that a port drives,
+       and a constant net, as they are
+     - ``flow/skara_ct/resize.tcl`` puts a BUFx4 by the pin, and
+       ``post_resize.tcl`` repairs the net behind it with the case analysis
+       lifted (1 slew violation, 3 buffers)
+   * - max slew up to 448 ps on 258 other pins (84 loads of one INVx4 in
+       ``u_pair_port1``)
+     - the repairs met the limit with estimated parasitics, and the routed
+       wires read up to 40% more
+     - ``SLEW_MARGIN = 25`` for every repair of the flow
+   * - clock-pin slew 145.8 ps at TT on 4 flops
+     - the tree builder left flops on a net that also drives leaf buffers, at
+       the end of a long wire
+     - after the tree, such flops go onto the nearest leaf
+       (``flow/skara_ct/leaf_flops.tcl``): 3 moved in this run
+
+Stages
+------
+
+- Synthesis to global placement: as before; the output gate adds 256 AND
+  gates in ``u_memory/u_output``.
+- Placement repair: 106 slew violations, 207 buffers in 103 nets; the second
+  repair behind the ``scan_mode`` buffer: 1 net, 3 buffers.
+- Tree: 3 flops moved onto leaf nets; the west port tap feeds 722 port flops
+  and the east tap 513. The repair after the tree inserted 2,571 hold
+  buffers in function (second run 1,038; the worst hold before it was
+  -71.3 ps against -58.4 ps) and 1,535 in shift (1,527), and left one setup
+  endpoint at -12.9 ps (``u_weight/u_stage2/out_valid``).
+- Global route: no overflow after the extra passes; 1,238,754 um of wire
+  (second run 1,212,717). The repair after it, at the 25% slew margin,
+  found 292 slew and 5 capacitance violations and inserted 513 buffers in
+  254 nets (second run: 77 and 163), met hold with 213 buffers (74), and
+  left setup at -12.7 ps on 10 endpoints (``u_config/map_count``) with
+  global-route parasitics.
+- Congestion (``make congestion-skara_ct``, runs/skara_ct_congestion_r6.png):
+  no gcell over its capacity on any layer; 1,463 gcells outside the macros
+  at 90% or more, all in the SRAM pin channels.
+- Detailed route: sixteen passes, 68.6 minutes, peak 30.5 GB, ended on its
+  own with no violation::
+
+      28740 7191 6453 1107 265 85 35 30 30 2 2 1 1 1 1 0
+
+Repair round
+------------
+
+The round's own extraction of the routed layout read::
+
+    eco: before repair setup 7.0 ps at slow, hold 16.7 ps at slow and -4.7 ps at fast, 0 setup and 3 hold endpoints failing, 2 pins over the slew limit, 0 over the capacitance limit
+
+The three hold misses were registers of ``u_distributor/u_word2`` captured
+65 ps after their launching register, and the slew misses two pins at 337 and
+322 ps.
+
+The routed repair (new buffers, incremental global and detailed route) was
+started four times; each stopped seven minutes into the first pass of its
+detailed route with::
+
+    [ERROR DRT-1231] Pin u_scheduler/reset_count\[0\]$_SDFFE_PN0P_/SE does not have access point
+
+The flop was not touched by any repair. The attempts added 38 cells at a hold
+margin of 5 ps; then the same with the nets of every cell beside a new cell
+routed again; then with new cells two sites from their neighbours; then with
+the hold misses mended by swaps and 7 slew buffers left. The pin access step
+itself reported no pin without an access point.
+
+The round (``flow/skara_ct/eco.tcl``, flow of fff2ed2) now works in this order:
+
+- flops far from their leaf buffer (over the 25 um cluster diameter) whose
+  clock pin reads over 60 ps at the slow corner go onto the nearest leaf of
+  the same tree, at most half as far: 6 flops of the memory pairs, the worst
+  ``u_pair_port2/chain_data[225]`` at 43.8 um from its leaf and 251.2 ps
+  (sign-off had read 245 ps at TT on the layout without them);
+- swaps to the faster flavour, which keep the outline, the pins and every
+  wire: the drivers of pins over the slew limit, and where the driver is fast
+  already the cells that drive it (3 cells); and delay buffers on the clock
+  path of a register that captures too late, nearest the register first,
+  each kept only if its endpoint gains and neither setup nor the count of
+  failing hold endpoints gets worse (7 buffers, 1.0 to 1.5 ps each)::
+
+      eco: after the swaps setup 7.0 ps at slow, hold 16.3 ps at slow and 2.1 ps at fast, 0 setup and 0 hold endpoints failing, 1 pins over the slew limit, 0 over the capacitance limit
+
+- the routed repair of what is left: 7 buffers in 8 nets for slew, no hold
+  buffer; new cells two sites from their neighbours; the nets of the new
+  cells, of the cells beside them and of the 6 moved clock pins routed
+  again (163 nets);
+- ``u_scheduler/reset_count[0]``, listed in ``ECO_ACCESS_CELLS``, takes the
+  faster flavour, which gives it a pin access of its own, and its nets are
+  routed again. With that, the detailed route ran through the point where it
+  had stopped, and ended with no marker after eight passes (about 37
+  minutes)::
+
+      1551 277 233 5 3 2 2 0
+
+A first run of that last step (a scratch copy of the script, on a copy of
+the layout, without the flop moves) ended the same way, with
+``1425 252 ... 2 0``; the swaps-only layout had been judged by a partial
+sign-off run (slack pass; electrical 1 pin at 322.5 ps; clocks 6 pins over
+60 ps at TT, the worst 245.0 ps), which is why the flop moves were added.
+
+First sign-off run
+------------------
+
+The whole ``signoff run signoff/skara_ct.toml --record`` on that layout
+(flow of fff2ed2) ended::
+
+    SIGNOFF FAIL skara_ct (not signed off): 26 passed; failed: slack, clocks, electrical
+
+- slack: ``hold/shift/FF -6e-06 ns, ingest_data[24] to
+  u_ingest/word_data[24]$_DFF_P_/D; 1 of 21615 endpoints miss``. The round
+  times function mode only; its own extraction read that path in shift mode
+  at +9.3 ps.
+- clocks and electrical failed only on their rows in signoff/pending, which
+  the command now finds nothing under: clock-pin slew 52.8 ps at TT (limit
+  60, second run 145.8), no pin over the slew limit (worst 313.3 ps at SS,
+  second run 464.4).
+- Everything else passed: routing (0 violations, 0 shorts, 0 of 49,812 nets
+  open), drc, lvs, ir (1.58% VSS, 1.15% VDD), gatesim (every run from three
+  random starts and all ones, on both netlists), setup +7.0 ps at SS and
+  function hold +0.5 ps at FF, port registers 30.0 ps from the mean, power
+  170.5 mW at TT on the workload.
+
+Shift-mode step
+---------------
+
+``flow/skara_ct/eco_shift.tcl`` (7f31165) follows the round: a session in
+shift mode, as sign-off reads it, picks clock buffer swaps for registers
+whose shift hold at FF is under ``ECO_SHIFT_HOLD_MARGIN`` (10 ps, from the
+9.3 ps that this extraction read where sign-off read -0.006 ps), and a
+session in function mode applies each only if function setup and hold stay
+met::
+
+    eco shift: before, shift mode: setup 761.1 ps at slow, hold 26.0 ps at slow and 9.3 ps at fast, 0 hold endpoints failing
+    eco: clock buffer wire20532 to BUFx16f_ASAP7_75t_SL for u_ingest/word_channel[1]$_SDFF_PP0_/D, hold +2.0 ps
+    eco: clock buffer wire20535 to BUFx24_ASAP7_75t_SL for u_ingest/word_data[24]$_DFF_P_/D, hold +0.3 ps
+    eco shift: after 2 swaps, func mode: setup 7.3 ps at slow, hold 16.2 ps at slow and 1.8 ps at fast, 0 hold endpoints failing
+
+wire20535 is on the capture clock path of the path that sign-off failed.
+The final stage ran again on that database (in a copy of the work folder,
+while the first sign-off run still read the layout, and its results were
+copied back), and the second whole sign-off run judged it.
+
+Second sign-off run
+-------------------
+
+The whole ``signoff run signoff/skara_ct.toml --record`` on the final layout
+(flow of 7f31165, signoff/pending empty)::
+
+    SIGNOFF PASS skara_ct: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second routed run (r5)
+     - this run
+   * - slack
+     - +9.1 ps setup at SS, +1.9 ps hold at FF
+     - +7.3 ps setup at SS; hold +1.8 ps at FF in func, +1.6 ps in shift
+   * - clocks
+     - clock-pin slew 145.8 ps at TT on 4 flops; port registers 38.9 ps
+       from the mean
+     - pass: clock-pin slew 52.8 ps at TT; port registers 29.9 ps from the
+       mean
+   * - electrical
+     - 259 pins over the slew limit, worst 464.4 ps at SS
+     - pass: no pin over, worst 313.3 ps at SS
+   * - gatesim
+     - the synthesized netlist failed at one random start (seed 3)
+     - pass: every run from three random starts and all ones, on both
+       netlists
+   * - routing, drc, lvs
+     - pass
+     - pass: 0 violations, 0 shorts, 0 of 49,812 nets open; 258 rules run
+   * - ir
+     - 1.58% VSS, 1.15% VDD
+     - 1.58% VSS (11.1 mV), 1.15% VDD (8.1 mV)
+   * - power at TT, workload
+     - 169.9 mW
+     - 170.5 mW
+   * - cell area (sign-off's cell_area), wire
+     - 6,424 um2
+     - 6,593.3 um2, 1,143,800 um of wire
+
+Own checks on the final layout
+------------------------------
+
+``make check-four-state check-cells check-clocks check-scan-shift`` passed
+(the clocks of the top again after the shift step, on its final database)::
+
+    clock: core_clk   slow   8868 registers, insertion 432.4 to 531.6 ps, skew 99.1 ps, limits 595 and 100 ps
+    clock: core_clk   fast   8868 registers, insertion 263.4 to 350.7 ps, skew 87.4 ps, limits 595 and 100 ps
+    gates: slow trunk arrival (ps) local 147.2 memory 147.4 port0 146.5 port1 147.5 port2 146.9 port3 147.6, spread 1.1 ps, limit 30 ps
+    skara_ct: 30735 logic cells (planned 31000, -265), of them 8868 flops and 16 clock gates
+    skara_ct: 44912 standard cells in all; buffers: 4316 hold, 1465 clock tree, 6289 repair, 2102 port, 0 synthesis, 2 other; 3 tie cells
+    all levels: 122335 logic cells (top and 4 x ct_port), target about 126000 within 10%, -3665 (-2.9%); 172572 standard cells in all
+
+The skew at SS is 99.1 ps, 0.9 ps under the limit, against 78.9 ps in r5:
+the latest registers are the memory pair registers of u_pair_port2 (480.1 to
+531.5 ps at SS). The hold buffers rose from 2,903 to 4,316. Neither was
+traced in this run. One SRAM (u_pair_port1/u_pong) is clocked 13.7 ps after
+the mean of its launching registers at FF, where the plan asks for about
+45 ps ahead; the other nine are 2.2 to 38.1 ps ahead.
