@@ -224,3 +224,22 @@ the latest registers are the memory pair registers of u_pair_port2 (480.1 to
 traced in this run. One SRAM (u_pair_port1/u_pong) is clocked 13.7 ps after
 the mean of its launching registers at FF, where the plan asks for about
 45 ps ahead; the other nine are 2.2 to 38.1 ps ahead.
+
+``make check-flat-timing`` passed in all four runs on the second sign-off
+run's netlists and parasitics, with every load annotated (0 loads without
+parasitics)::
+
+    slack: func slow setup WNS 7.3 ps, TNS 0.0 ps
+    slack: func fast hold WNS 1.8 ps, TNS 0.0 ps
+    clock: core_clk    slow  36832 registers (27964 in partitions), insertion 432.4 to 531.6 ps, skew 99.1 ps, limits 595 and 100 ps
+    clock: core_clk    fast  36832 registers (27964 in partitions), insertion 263.4 to 350.7 ps, skew 87.4 ps, limits 595 and 100 ps
+    slack: shift slow hold WNS 16.2 ps, TNS 0.0 ps
+    slack: shift fast hold WNS 1.8 ps, TNS 0.0 ps
+
+Release
+-------
+
+``signoff run signoff/skara_ct.toml --release`` on the same layout, with its
+own output folder::
+
+    SIGNOFF PASS skara_ct: 30 passed; not applicable: frozen, antenna, rebuilt, faults

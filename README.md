@@ -11,35 +11,42 @@ It also carries the weight store's 512-bit bus across the die.
 The implementation targets ASAP7 at a 1.0 GHz core clock, with four copies of
 the hardened port partition `ct_port` under the top `skara_ct`.
 
-![skara_ct routed, second routed run](runs/skara_ct_routed.png)
+![skara_ct routed, third routed run (r6)](runs/skara_ct_routed.png)
 
 ![ct_port routed, third run](runs/ct_port_routed.png)
 
-The design is **not signed off**.
+The design is signed off at both levels on its current layouts (SIGNOFF PASS
+on each); a whole `make signoff` from a clean checkout has not yet
+reproduced them.
 The partition `ct_port` is signed off: its whole `signoff run` on the layout
 of its third routed run ends in SIGNOFF PASS (27 checks, recorded with its
 own bench as the level's bench), and `signoff run --release` on it ends in
 SIGNOFF PASS too (28 checks) (runs/ct_port/route_r3.rst, runs/signoff.csv).
-The top `skara_ct` is in its second routed run (r5, flow of commits 37fcc57
-to 0abee35, RTL of 8c6dfcf; runs/skara_ct/route_r5.rst). Its whole
-`signoff run` ends in SIGNOFF OPEN: 26 checks pass, among them routing, drc,
-lvs, ir, slack, sdc and crossings, and three stay open, each in
-signoff/pending: max slew on 259 pins, the clock-pin slew limit on 4 flops,
-and one gate-level run of the synthesized netlist. So the design is not
-signed off.
-The RTL was frozen at commit 55a3152; the top's configuration decoder and
-memory pairs changed after it, for the reasons in doc/plan.rst and the
-commits f68dcb8 and 8c6dfcf.
+The top `skara_ct` is in its third routed run (r6: RTL of 7de883c, flow of
+7de883c to 7f31165; runs/skara_ct/route_r6.rst). Its whole `signoff run
+--record` ends in SIGNOFF PASS (29 checks, signoff/pending empty), after a
+scripted repair round on the routed layout and a shift-mode hold step.
+The RTL was frozen at commit 55a3152; the top's configuration decoder, memory
+pairs and output word changed after it, for the reasons in doc/plan.rst,
+runs/skara_ct/route_r6.rst and the commits f68dcb8, 8c6dfcf and 7de883c.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit that brings this section, and its figures come from
-the layouts named below (the top's from the flow of 0abee35, signed with the
-configuration of 8b9328f and the pending rows of f64875e).
-`signoff run --release` gives SIGNOFF PASS on `ct_port` (28 checks) and
+Release 1.0 was the commit 9bedd5f, with the top's second routed run (r5):
+`signoff run --release` gave SIGNOFF PASS on `ct_port` (28 checks) and
 SIGNOFF FAIL on `skara_ct` (27 checks pass; gatesim, clocks and electrical,
-the three open items, fail, since a release allows none open).
-A whole `make signoff` from a clean checkout was not run before it.
+its three open items then, fail, since a release allows none open).
+Release 1.1 is the commit that brings this paragraph, and its figures come
+from the top's third routed run (r6, flow of 7f31165) and the partition's
+third routed run: `signoff run signoff/skara_ct.toml --release` on r6 ends in
+SIGNOFF PASS (30 checks), and the partition's `--release` SIGNOFF PASS (28
+checks) stands, its layout unchanged since (runs/skara_ct/route_r6.rst).
+A whole `make signoff` from a clean checkout has not been run: the partition
+(about 2.5 hours on six threads) and the top (about 2.5 hours on twelve,
+with its repair round) do not fit in one working session together with the
+sign-off runs. Each level was built by the committed targets in build/, the
+partition from its third routed run's commits, the top from 7de883c onwards
+(runs/skara_ct/route_r6.rst).
 
 ## Targets and results
 
@@ -57,26 +64,26 @@ checks ran on the same layout.
 | sign-off, ct_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | runs/ct_port/route_r3.rst |
 | setup / hold, ct_port | met | +121.8 ps at SS / +10.5 ps at FF, both modes | runs/ct_port/route_r3.rst |
 | DRC, LVS, IR, slew, ct_port | pass | 0 router and DRC violations, LVS pass (metal traced to pins), static drop 0.18%, no pin over the slew limit | runs/ct_port/route_r3.rst |
-| sign-off, skara_ct | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; open: gatesim, clocks, electrical (signoff/pending) | runs/skara_ct/route_r5.rst |
-| routing, DRC, LVS, skara_ct | clean | no router marker, no DRC class beyond a stock block's, LVS pass (metal traced to pins) | runs/skara_ct/route_r5.rst |
-| setup / hold, skara_ct | met | +9.1 ps at SS / +1.9 ps at FF; shift +767.6 ps / +4.7 ps (hand-off reports) | runs/skara_ct/route_r5.rst |
-| detailed route, skara_ct | clean | 0 router violations after 10 passes, without an end set (28,008 after the first) | runs/skara_ct/route_r5.rst |
-| core_clk insertion, top registers | 595 ps or less | 432.9 to 511.8 ps at SS, 263.0 to 338.5 ps at FF | `make check-clocks-skara_ct` |
-| core_clk skew, top registers | 100 ps or less | 78.9 ps at SS, 75.4 ps at FF (was 134.2 and 121.0) | `make check-clocks-skara_ct` |
-| core_clk insertion and skew, top and partitions flat | 595 ps / 100 ps | 432.8 to 511.8 ps, skew 78.9 ps at SS; 263.0 to 338.4 ps, 75.4 ps at FF (36,832 registers, every load annotated) | `make check-flat-timing` |
-| flat setup / hold, top and partitions | met | +1.3 ps at SS / +1.9 ps at FF in func; shift hold +19.3 ps at SS, +1.9 ps at FF | `make check-flat-timing` |
-| port registers from the mean arrival | 50 ps or less | 38.9 ps (was 58.0) | sign-off clocks |
-| clock-pin slew at TT | 60 ps or less | 145.8 ps on 4 flops left on a non-leaf net | sign-off clocks |
-| max slew | 320 ps | 464.4 ps at SS on 259 pins | sign-off electrical |
-| trunk arrivals at the regional gates | within 30 ps | 141.5 to 143.1 ps at SS, 94.0 to 95.8 ps at FF | `make check-clocks-skara_ct` |
-| gate enables | one cycle, three gates | at least 470.1 ps setup and 380.0 ps hold slack at SS | `make check-clocks-skara_ct` |
-| SRAM clock offset | about 45 ps ahead at FF | 6.5 to 40.4 ps ahead of the registers that launch into each SRAM | `make check-clocks-skara_ct` |
+| sign-off, skara_ct | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r5: OPEN, 26 passed) | runs/skara_ct/route_r6.rst |
+| routing, DRC, LVS, skara_ct | clean | no router marker, 0 shorts, 0 of 49,812 nets open, no DRC class beyond a stock block's, LVS pass (metal traced to pins) | runs/skara_ct/route_r6.rst |
+| setup / hold, skara_ct | met | +7.3 ps at SS / +1.8 ps at FF in func; shift +761.1 ps / +1.6 ps (r5: +9.1 / +1.9) | runs/skara_ct/route_r6.rst |
+| detailed route, skara_ct | clean | 0 router violations after 16 passes, without an end set (28,740 after the first); the repair round's incremental route 0 after 8 passes | runs/skara_ct/route_r6.rst |
+| core_clk insertion, top registers | 595 ps or less | 432.4 to 531.6 ps at SS, 263.4 to 350.7 ps at FF | `make check-clocks-skara_ct` |
+| core_clk skew, top registers | 100 ps or less | 99.1 ps at SS, 87.4 ps at FF (r5: 78.9 and 75.4); the issue's aim was 80 | `make check-clocks-skara_ct` |
+| core_clk insertion and skew, top and partitions flat | 595 ps / 100 ps | 432.4 to 531.6 ps, skew 99.1 ps at SS; 263.4 to 350.7 ps, 87.4 ps at FF (36,832 registers, every load annotated) | `make check-flat-timing` |
+| flat setup / hold, top and partitions | met | +7.3 ps at SS / +1.8 ps at FF in func; shift hold +16.2 ps at SS, +1.8 ps at FF | `make check-flat-timing` |
+| port registers from the mean arrival | 50 ps or less | 29.9 ps (r5: 38.9) | sign-off clocks |
+| clock-pin slew at TT | 60 ps or less | 52.8 ps, no pin over (r5: 145.8 on 4 flops) | sign-off clocks |
+| max slew | 320 ps | no pin over; worst 313.3 ps at SS (r5: 464.4 ps on 259 pins) | sign-off electrical |
+| trunk arrivals at the regional gates | within 30 ps | 146.5 to 147.6 ps at SS, 98.4 to 99.4 ps at FF (spread 1.1 ps) | `make check-clocks-skara_ct` |
+| gate enables | one cycle, three gates | at least 465.2 ps setup and 366.1 ps hold slack at SS | `make check-clocks-skara_ct` |
+| SRAM clock offset | about 45 ps ahead at FF | from 38.1 ps ahead to 13.7 ps behind the mean of the registers that launch into each SRAM at FF; 9 of 10 SRAMs ahead | `make check-clocks-skara_ct` |
 | tx and rx insertion / skew | 350 ps / 80 ps | 125.3 to 179.9 ps / 10.4 to 21.1 ps in ct_port | `make check-clocks-ct_port` |
-| SLVT share | 25% or less | 3.2% of all standard cells | `make check-cells` |
+| SLVT share | 25% or less | 3.2% of all standard cells (top 2.2%) | `make check-cells` |
 | outline | 113,300 um2 top, 9,130 um2 partition | 113,260 um2 (411.264 x 275.400 um), 9,125.9 um2 | sign-off goals |
-| logic cells, all levels | about 126,000 within 10% | 122,208 (top 30,608 and 4 x 22,900), 3.0% under | `make check-cells` |
-| static IR drop | 2.5% top, 0.5% partition | top 1.58% on VSS and 1.15% on VDD (was 34.3% and 7.7%); partition 0.18% | sign-off ir |
-| power at TT, workload | none set | skara_ct 169.9 mW, of it 129.7 mW in the SRAMs and partitions; ct_port 13.6 mW | sign-off power |
+| logic cells, all levels | about 126,000 within 10% | 122,335 (top 30,735 and 4 x 22,900), 2.9% under | `make check-cells` |
+| static IR drop | 2.5% top, 0.5% partition | top 1.58% on VSS and 1.15% on VDD; partition 0.18% | sign-off ir |
+| power at TT, workload | none set | skara_ct 170.5 mW; ct_port 13.6 mW | sign-off power |
 | output throughput | 1000 words per kcycle | 1000 | bench, +test=workload |
 | port throughput | 200 words per kcycle | 200 | bench, +test=workload |
 | bench, coverage, mutants | pass | both levels pass; ct_port's own bench kills 90% of all mutants and 90% of the control mutants | sign-off of both levels |
@@ -90,31 +97,51 @@ Closed:
   Python reference model (model/);
 - the partition: SIGNOFF PASS on its whole run and on `--release`, with its
   own bench as the level's bench (mutants 27 of 30);
-- the top's clock tree: port flops on taps of their own, balanced 10 ps ahead
-  of the others; leaf clusters of 12 flops within 25 um; skew 78.9 ps at SS
-  on the routed top; hold buffers down from 7,823 to 1,038 in function;
-- the west edge: no hold-buffer crowd, and the detailed route ends on its own
-  with no violation;
-- the top's routing, DRC and LVS: no router marker, no DRC class beyond a
-  stock block's, LVS pass; setup and hold met in both modes at SS and FF;
-- the top's grid: 1.58% and 1.15% static drop at the pad-sized feed points
-  (runs/skara_ct/drop_vdd_r5.png, drop_vss_r5.png);
-- the tie cell with 281 loads (RTL f68dcb8), the refused link delays and
-  channel maps (RTL 8c6dfcf), and the outline held at its RTL-freeze size;
-- own checks on the top: clocks with the trunk, scan shift through all 20
-  chains, four-state, cells (122,208 logic cells, 3.0% under the
-  specification's figure), and flat timing with every load annotated;
-- hand-off views and reports of both levels (`make handoff`).
+- the top: SIGNOFF PASS on its whole run (r6), with every item that was open
+  after r5 closed at its cause: the output word gated by its valid bit (RTL
+  7de883c; gatesim passes from every start), `scan_mode` buffered at its pin
+  and repaired with its case analysis lifted, repairs aiming 25% under the
+  slew limit, flops beside or far from their leaf hung on a near leaf, and
+  a scripted repair round on the routed layout (flavour swaps that keep the
+  wires, then buffers with an incremental detailed route) followed by a
+  shift-mode hold step;
+- the top's clock tree: port flops on taps of their own; trunk arrivals at
+  the six regional gates within 1.1 ps; skew 99.1 ps at SS on the routed top
+  (limit 100);
+- the top's routing, DRC and LVS; setup and hold met in both modes at SS and
+  FF; the grid at 1.58% and 1.15% static drop (drop maps of r5, whose grid
+  r6 keeps); the congestion picture at global route
+  (runs/skara_ct_congestion_r6.png, `make congestion-skara_ct`);
+- own checks on the top's final layout: clocks with the trunk, scan shift
+  through all 20 chains, four-state, cells (122,335 logic cells, 2.9% under
+  the specification's figure), and flat timing (all four runs pass, every load annotated).
 
-Open, each with its reason in signoff/pending where the command reports it:
-- max slew on 259 pins of the top and the clock-pin slew on 4 flops: the
-  repair round on the routed layout (flow/skara_ct/eco.tcl) would mend both
-  but has not been run on this layout; its incremental detailed route has
-  not yet been seen to work;
-- the gate-level run of the synthesized top netlist at one random initial
-  state (seed 3): a stale word on beam_data in cycle 8 of the first reset;
-  the fix is an RTL reset or gate of the output word;
-- `make signoff` was not run whole from a clean checkout in this state.
+Open:
+- `make signoff` has not been run whole from a clean checkout (see Release
+  1.0 above), nor on one machine session end to end: the top's final layout
+  came from the committed targets run stage by stage, its repair round by
+  the same commands that `make` runs, and its final stage in a copy of the
+  work folder while the first sign-off run still read the layout
+  (runs/skara_ct/route_r6.rst).
+- doc/trunk.rst and doc/integration.rst still give r5's figures, each named
+  as r5's; r6's are in runs/skara_ct/route_r6.rst and in this README.
+- The hand-off reports of the top (`make handoff-skara_ct`, rebuilt on r6)
+  read shift hold at FF as -9.8 ps on 6 endpoints behind input ports, where
+  sign-off passes them: the two count the input delay from different clock
+  arrivals (281.3 against 292.5 ps on ingest_data[24]) and take different
+  hold times (runs/skara_ct/handoff.rst). Not settled.
+- The top's skew rose from 78.9 ps (r5) to 99.1 ps at SS, 0.9 ps under the
+  limit: the memory pair registers of u_pair_port2 reach 531.6 ps at SS
+  (not traced). Hold buffers rose too: 2,571 in function at the tree stage
+  (r5 1,038), with the worst hold before repair at -71.3 ps (r5 -58.4); not
+  traced.
+- The repair round's incremental detailed route stopped four times on one
+  untouched pin (DRT-1231, u_scheduler/reset_count[0] SE); the flop is named
+  in flow/skara_ct/config.mk (ECO_ACCESS_CELLS) and given the faster flavour
+  for a pin access of its own. The cause inside the router was not found,
+  and another layout may stop on another pin.
+- The shift-mode step's margin (10 ps) is calibrated on one path: the round's
+  extraction read it 9.3 ps better than sign-off did.
 
 Known weaknesses:
 - A link frame whose start falls between a port enable and the next frame
@@ -157,13 +184,6 @@ Known weaknesses:
 - Sign-off's shift mode holds scan_enable at 1, at which OpenSTA passes no
   clock through a clock gate; the hand-off reports repeat shift timing with
   scan_enable free.
-- The repair round on the routed top (flow/skara_ct/eco.tcl) has not yet
-  run to its end on a layout that needs it. On a copy of the second routed
-  run's final layout it moved 16 flops onto leaves, buffered 39 nets for slew
-  (32 buffers) and added 6 hold buffers, and its detailed route went from
-  1,322 markers after its first pass to 214 after its second (about 9 and 8
-  minutes); it was still running when this state was landed, so its result
-  is not in the layout that sign-off judged.
 
 ## Layout of the repository
 
@@ -193,8 +213,9 @@ Only SIGNOFF PASS at every level is sign-off.
 | `make bench` | lock, design, bench, coverage and mutants at both levels |
 | `make ci-place` | ct_port from a clean folder through global placement, with its checks |
 | `make place-ct_port`, `make place-skara_ct` | each level through placement |
-| `make signoff` (or `make`) | every level to GDS, the top's repair round, `signoff run --record` on each, the own checks (`make checks`) and the hand-off views (`make handoff`) |
+| `make signoff` (or `make`) | every level to GDS, the top's repair round and shift-mode hold step, `signoff run --record` on each, the own checks (`make checks`) and the hand-off views (`make handoff`) |
 | `make handoff` | views, timing and clock-tree reports of both levels from their final databases, in build/handoff |
+| `make congestion-skara_ct` | the picture of the top's global-route congestion, from the usage that the router stores |
 | `make pin-plan-ct_port`, `make power-sources-skara_ct` | write again the generated pin plan and feed points |
 
 `build/` is a link to a folder outside the checkout and is not committed.
