@@ -5,12 +5,11 @@ Skara-CT is delivered as one hard block, ``skara_ct``, which contains four
 copies of the hardened port partition ``ct_port`` (``u_port0`` to ``u_port3``)
 and ten ``fakeram7_64x256`` SRAMs.
 It is built in ASAP7 for a 1.0 GHz ``core_clk``.
-The partition is signed off (SIGNOFF PASS on its third routed run,
-runs/ct_port/route_r3.rst).
-The top is not signed off.
-Its figures below are from its second routed run, r5
-(runs/skara_ct/route_r5.rst, flow of commit 0abee35), unless another run is
-named.
+Both levels are signed off: the partition on its third routed run
+(runs/ct_port/route_r3.rst) and the top on its third routed run, r6
+(runs/skara_ct/route_r6.rst, flow of commit 7f31165), each with SIGNOFF PASS
+on a whole sign-off run and on a release run.
+The top's figures below are from r6 unless another run is named.
 
 Views
 -----
@@ -66,8 +65,8 @@ The timing models are written from the function mode without port drivers, one
 corner per session, and carry each clock pin's tree latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 In the top's models this latency stops at the partition pins.
-For ``core_clk`` it covers the top's own registers (401.4 and 520.5 ps at SS
-in r5), but on the lane clock pins it is only the top's wire (0.3 to 1.4 ps),
+For ``core_clk`` it covers the top's own registers (418.2 and 541.4 ps at SS
+in r6), but on the lane clock pins it is only the top's wire (0.3 to 1.4 ps),
 and the lane trees inside the partitions are part of the lane ports' arcs.
 The SDC files are the committed constraints as sign-off reads them in each mode,
 written by ``write_sdc`` at SS; their input and output delays name a reference
@@ -116,7 +115,7 @@ buffers of those 259 bits spread along 37 um of the edge.
 North and south pins are on M5 straight over the partition pins that they
 drive or read.
 Positions are the pin centres along the edge, from the south-west corner, as
-placed in r5 (2,132 pins).
+placed in r6 (2,132 pins, each at the same place as in r5).
 
 .. list-table::
    :header-rows: 1
@@ -263,9 +262,9 @@ die centre and to two taps for the registers beside the west and east pins
 (doc/trunk.rst).
 Each lane clock drives its partition's lane tree straight from its pin.
 
-The block's registers see each clock at the insertion below, measured on r5
+The block's registers see each clock at the insertion below, measured on r6
 by ``make handoff`` (``reports/clocks_func_*.rpt`` and, for ``scan_clk``,
-``reports/clocks_shift_*.rpt`` with ``scan_enable`` free).
+``reports/clocks_shift_*.rpt``).
 The partitions' registers are counted through each partition pin and the tree
 of its view.
 
@@ -279,14 +278,14 @@ of its view.
      - FF (ps)
    * - ``core_clk``
      - the top's 8,868
-     - 432.9 to 511.8
-     - 330.5 to 399.5
-     - 263.0 to 338.5
+     - 432.4 to 531.6
+     - 329.0 to 413.8
+     - 263.4 to 350.7
    * - ``core_clk``
      - the partitions' core side
-     - 441.2 to 489.6
-     - 342.0 to 385.6
-     - 287.0 to 330.6
+     - 447.9 to 503.2
+     - 346.4 to 397.4
+     - 291.1 to 341.9
    * - ``p{k}_tx_clk``
      - TX lane side
      - 120.0 to 140.3
@@ -304,14 +303,14 @@ of its view.
      - 90.6 to 110.0
    * - ``scan_clk`` (shift)
      - the top's 8,868
-     - 449.4 to 528.3
-     - 342.2 to 411.3
-     - 271.8 to 347.3
+     - 449.3 to 548.4
+     - 341.0 to 425.8
+     - 272.4 to 359.7
 
-The ``core_clk`` skew across the top and the partitions is 78.9 ps at SS,
-69.0 ps at TT and 75.4 ps at FF, inside the specification's 100 ps.
-Sign-off places the 1,558 port registers of ``core_clk`` within 38.9 ps of
-the mean arrival at SS (limit 50 ps).
+The ``core_clk`` skew across the top and the partitions is 99.1 ps at SS,
+84.8 ps at TT and 87.4 ps at FF, inside the specification's 100 ps.
+Sign-off places the 1,558 port registers of ``core_clk`` within 29.9 ps of
+the mean arrival at SS, 35.9 ps at TT and 42.0 ps at FF (limit 50 ps).
 Each lane tree has 10.4 to 21.1 ps of skew at SS (runs/ct_port/handoff.rst).
 The lane clocks reach the partition pins 6 to 19 ps after the block's pins.
 
@@ -319,7 +318,7 @@ The chip's tree should deliver each clock pin earlier than its own registers
 by the latency below, the mean arrival at the block's registers, so that the
 block's registers switch with the chip's registers that talk to them.
 The ``core_clk`` and ``scan_clk`` figures are the means over the top's
-registers in r5.
+registers in r6.
 The lane figures are the means of the partition's lane registers from its own
 pins plus the top's wire to the partition pin.
 
@@ -331,13 +330,13 @@ pins plus the top's wire to the partition pin.
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 471.8
-     - 360.0
-     - 298.4
+     - 479.1
+     - 367.0
+     - 305.4
    * - ``scan_clk``
-     - 488.3
-     - 371.8
-     - 307.2
+     - 496.0
+     - 379.0
+     - 314.4
    * - ``p{k}_tx_clk``
      - 137.1
      - 103.8
@@ -448,8 +447,8 @@ clock pin.
 Every input is driven by a BUFx4 (L) and every output loads 4 fF in the
 block's SDC.
 The registers behind the west and east ``core_clk`` ports are clocked from
-their own trunk taps, at or ahead of the mean arrival (432.9 to 475.3 ps at SS
-against a mean of 471.8 ps in r5).
+their own trunk taps, ahead of the mean arrival (449.2 to 474.2 ps at SS
+against a mean of 479.1 ps in r6).
 The weight bus takes three cycles from the neighbour's launch to the
 beamformer's capture, through the two stages that sit within 30 um of the west
 and east pins.
@@ -536,7 +535,7 @@ of 50 um for each supply, with the VDD and VSS areas offset by half a pitch,
 and each area feeds every M9 strap of its supply that lies under it
 (``flow/skara_ct/feeds.tcl``, ``signoff/skara_ct.power.toml``).
 Sign-off's drop analysis feeds the top at exactly those points, 812 of VDD and
-600 of VSS on the M9 straps of r5.
+600 of VSS on the M9 straps of r6.
 
 The specification's static drop of 3% per rail is shared between the levels,
 since their drops add: 2.5% (17.5 mV) in the top and 0.5% (3.5 mV) in each
@@ -548,7 +547,7 @@ Both levels are inside their shares.
 
    * - figure
      - ``ct_port``
-     - ``skara_ct`` (r5)
+     - ``skara_ct`` (r6)
    * - static drop, VDD
      - 0.18%
      - 1.15% (8.1 mV), inside ``u_port3`` at (320.0, 32.6) um
@@ -557,10 +556,10 @@ Both levels are inside their shares.
      - 1.58% (11.1 mV), inside ``u_port3`` at (320.0, 33.0) um
    * - power at TT on the workload run
      - 13.62 mW
-     - 169.9 mW, of which 129.7 mW in the SRAMs and partitions
+     - 170.5 mW, of which 129.7 mW in the SRAMs and partitions
 
 The partition's figures are from its latest whole sign-off run, and the top's
-from the whole sign-off run of r5, which counts each partition at the
+from the whole sign-off run of r6, which counts each partition at the
 partition's own 13.62 mW.
 The SRAM power is the abstract model's, so the power and the drop are
 estimates.
@@ -572,7 +571,7 @@ The block has 20 scan chains, all shifted on ``scan_clk`` while ``scan_mode``
 and ``scan_enable`` are 1.
 Chains 0 to 3 are the top's, and chains 4 + 4k to 7 + 4k belong to partition
 ``u_port{k}`` (core, TX, RX lane 0, RX lane 1).
-The chains of r5, as stitched in its database:
+The chains of r6, as stitched in its database (the same as in r5):
 
 .. list-table::
    :header-rows: 1
@@ -609,15 +608,16 @@ while it is high.
 In function ``scan_enable`` must be held low.
 
 Note that OpenSTA passes no clock edge through an ASAP7 clock gate whose test
-enable is held at 1.
-With sign-off's shift constraints (``scan_enable`` at 1 by case analysis) only
-the ungated registers are clocked: 1,719 of the partition's 9,458, and 1,974 of
-the top's 8,868 in r5 (the ungated branch and the two port taps).
-The hand-off reports therefore give shift timing and clocks twice, as sign-off
-reads them and again with ``scan_enable`` free (label ``shift_free``), which
-clocks every register.
+enable is held at 1, because of the condition on the gate's clock arc in the
+kit's Liberty.
+With sign-off's shift constraints (``scan_enable`` at 1 by case analysis) and
+the kit's files, only the ungated registers would be clocked: 1,719 of the
+partition's 9,458 and 1,974 of the top's 8,868.
+The hand-off reports read a run-time copy of the kit's sequential Liberty
+files without that condition (``flow/handoff/icg_liberty.tcl``), as sign-off
+reads them, so that every register is clocked in shift.
 A chip that times shift with the handed-off ``<level>_shift.sdc`` in OpenSTA
-must leave ``scan_enable`` free in the same way.
+must take the condition out in the same way, or leave ``scan_enable`` free.
 
 What was run
 ------------
@@ -632,62 +632,46 @@ What was run
      - the partition's third routed run
      - SIGNOFF PASS (27 checks); at the release SIGNOFF PASS (28 checks)
    * - ``signoff run signoff/skara_ct.toml --record`` (whole)
-     - r5's final layout
-     - SIGNOFF OPEN: 26 checks pass, among them routing, drc, lvs, ir, slack,
-       sdc, crossings, equivalence and mutants; gatesim, clocks and electrical
-       stay open (``signoff/pending``)
+     - r6's final layout
+     - SIGNOFF PASS (29 checks), with nothing pending
    * - ``signoff run signoff/skara_ct.toml --release``
-     - r5's final layout
-     - SIGNOFF FAIL: 27 checks pass; gatesim, clocks and electrical fail, as a
-       release allows no open item
+     - r6's final layout
+     - SIGNOFF PASS (30 checks)
    * - ``make handoff``
-     - the partition's third routed run and r5's final layout
+     - the partition's third routed run and r6's final layout
      - every view and report of both levels written
        (runs/ct_port/handoff.rst, runs/skara_ct/handoff.rst)
    * - ``make check-clocks-skara_ct``
-     - r5
+     - r6
      - passes in both modes
    * - ``make check-flat-timing``
-     - r5 with the partition, sign-off's netlists and parasitics
+     - r6 with the partition, sign-off's netlists and parasitics
      - passes in func and shift at SS and FF, every load annotated
    * - ``make check-scan-shift-skara_ct``
-     - r5
-     - all 20 chains shift through (7,113 shift cycles)
+     - r6
+     - all 20 chains shift through
    * - ``make check-cells``
-     - r5 and the partition
-     - passes: 122,208 logic cells at all levels, 3.0% under the
-       specification's 126,000, and 3.2% SLVT
+     - r6 and the partition
+     - passes: 122,335 logic cells at all levels, 2.9% under the
+       specification's 126,000
 
-Not run: a chip-level reading of the views, and a whole ``make signoff`` from a
-clean checkout.
+Not run: a chip-level reading of the views.
+The README says whether a whole ``make signoff`` from a clean checkout has
+reproduced these layouts.
 
 Open items
 ----------
 
-The top is not signed off.
-These checks of its whole sign-off run on r5 stay open:
-
-- clocks: four flip-flops' clock pins see 145.8 ps of slew at TT against 60 ps
-  (``u_distributor/u_word2/txw_data[144]`` the worst); the tree stage left them
-  on a net beside leaf buffers;
-- max slew: 259 pins over the 320 ps limit at SS, the worst 464.4 ps at the
-  core reset synchronizer and 448.2 ps at gate inputs in ``u_pair_port1``;
-- gate-level simulation: the synthesized netlist fails all twelve bench runs
-  from one random initial state (seed 3), with a word on ``beam_data`` in
-  cycle 8, outside every output frame; the routed netlist passes every run and
-  seed.
-
-The repair round on the routed layout (``flow/skara_ct/eco.tcl``) would mend
-the first two, and has not been run on this layout.
-
-Besides these:
-
-- the SRAM clock pins lead the registers that launch into them by 6.5 to
-  40.4 ps at FF, short of the planned 45 ps, and the SRAM inputs' hold is met by
-  repair (1.9 ps at FF, an estimate, doc/trunk.rst);
-- the top's timing models carry no lane tree latency on the lane clock pins
-  (see "Views");
-- the behaviour items that the README lists under its known weaknesses, among
+- The ``core_clk`` skew at SS is 99.1 ps, 0.9 ps inside the limit, against
+  78.9 ps in r5; the latest registers are the memory pair registers of
+  ``u_pair_port2`` (doc/trunk.rst).
+- The SRAM clock pins lead the registers that launch into them by -13.7 to
+  38.1 ps at FF, short of the planned 45 ps, and the SRAM inputs' hold is met
+  by repair (doc/trunk.rst).
+  The figures are estimates, as the SRAM model is typical-only.
+- The top's timing models carry no lane tree latency on the lane clock pins
+  (see "Views").
+- The behaviour items that the README lists under its known weaknesses, among
   them that the decoder acts on configuration words before the first
   ``frame_pulse``, which doc/interface.rst says are ignored, and that a
   partition accepts the first beat of a link frame from 30 down to 7 cycles

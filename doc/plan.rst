@@ -398,8 +398,9 @@ read the trunk at the gates between 147.4 and 148.6 ps at SS, a spread of 1.2 ps
 Those estimates take every clock net as M5 wire.
 The routed trunk arrives earlier, at 141.3 to 143.1 ps at SS in r4 and 141.5 to
 143.1 ps in the second routed run (r5, runs/skara_ct/route_r5.rst, flow of commit
-0abee35).
-The measured figures of r5 are kept in the trunk plan (doc/trunk.rst).
+0abee35), and at 146.5 to 147.6 ps in the third (r6, runs/skara_ct/route_r6.rst,
+flow of commit 7f31165).
+The measured figures of r6 are kept in the trunk plan (doc/trunk.rst).
 
 Resets
 ------

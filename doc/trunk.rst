@@ -11,8 +11,8 @@ Its construction and the budgets behind it are derived in the plan
 (doc/plan.rst, "Clock trunk and regional gates", "Port taps" and "Clock
 budgets").
 
-Locations are the cells' lower-left corners in the second routed run, r5
-(runs/skara_ct/route_r5.rst, flow of commit 0abee35).
+Locations are the cells' lower-left corners in the third routed run, r6
+(runs/skara_ct/route_r6.rst, flow of commit 7f31165).
 
 .. list-table::
    :header-rows: 1
@@ -27,13 +27,13 @@ Locations are the cells' lower-left corners in the second routed run, r5
      - 51.4, 137.7
      - ``trunk_1`` and ``port_tap_west_0``
    * - ``trunk_1``
-     - 100.9, 137.2
+     - 100.9, 137.4
      - ``trunk_2``
    * - ``trunk_2``
-     - 150.4, 138.2
+     - 150.4, 137.7
      - ``trunk_3``
    * - ``trunk_3``
-     - 200.0, 137.7
+     - 199.6, 137.7
      - ``trunk_cluster``: the six regional gates, ``trunk_ungated``,
        ``trunk_inferred`` and ``port_tap_east_1``
 
@@ -66,15 +66,15 @@ Each root feeds its own tree, and the trees are balanced against each other.
      - the two clock gates that synthesis inferred in the configuration
        decoder, placed beside the cluster
    * - ``port_tap_west_0``, from ``trunk_0``
-     - 756 ungated port flip-flops within 60 um of the west edge
+     - 722 ungated port flip-flops within 60 um of the west edge
    * - ``port_tap_east_1``
      - 513 ungated port flip-flops within 60 um of the east edge
 
 Measured figures
 ----------------
 
-All figures below are from r5 (runs/skara_ct/route_r5.rst, flow of commit
-0abee35), as read by ``make handoff-skara_ct`` (runs/skara_ct/handoff.rst) with
+All figures below are from r6 (runs/skara_ct/route_r6.rst, flow of commit
+7f31165), as read by ``make handoff-skara_ct`` (runs/skara_ct/handoff.rst) with
 the extraction of the routed layout and the SDC as sign-off reads it, in the
 function mode.
 ``make check-clocks-skara_ct`` reads the same gate arrivals and enable slacks
@@ -87,32 +87,32 @@ and passes.
      - trunk arrival SS (ps)
      - trunk arrival FF (ps)
    * - ``u_gate_port0``
-     - 141.5
-     - 94.0
+     - 146.5
+     - 98.4
    * - ``u_gate_port1``
-     - 143.0
-     - 95.6
+     - 147.5
+     - 99.4
    * - ``u_gate_port2``
-     - 142.0
-     - 94.6
+     - 146.9
+     - 98.8
    * - ``u_gate_port3``
-     - 143.1
-     - 95.8
+     - 147.6
+     - 99.4
    * - ``u_gate_memory``
-     - 142.9
-     - 95.6
+     - 147.4
+     - 99.3
    * - ``u_gate_local``
-     - 142.7
-     - 95.3
+     - 147.2
+     - 99.1
    * - ``trunk_ungated``, ``trunk_inferred``, ``port_tap_east_1``
-     - 141.0 to 141.1
-     - 93.4 to 93.5
+     - 144.2 to 145.9
+     - 95.9 to 97.8
    * - ``port_tap_west_0``
-     - 60.9
-     - 36.7
+     - 61.6
+     - 37.0
    * - spread of the six gates (limit 30 ps)
-     - 1.6
-     - 1.7
+     - 1.1
+     - 1.0
 
 The trunk reaches the gates inside the 150 ps allowed at SS.
 
@@ -123,8 +123,9 @@ Each enable is launched by a scheduler flip-flop (``u_scheduler/gate_port[k]``
 for the port gates, ``u_scheduler/gate_local`` for both the memory and the
 local gate, whose enables synthesis merged), a leaf of the ungated tree, and
 reaches the gate's ``ENA`` pin through one inverter, in one cycle.
-On the worst path the flip-flop is clocked at 505.3 ps and the gate at
-130.7 ps (late and early, at SS), and the path itself takes 106 ps.
+On the worst path (``u_gate_port2``) the flip-flop is clocked at 493.8 ps and
+the gate at 135.8 ps (late and early, at SS), and the path itself takes
+126.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -135,35 +136,35 @@ On the worst path the flip-flop is clocked at 505.3 ps and the gate at
      - setup FF (ps)
      - hold FF (ps)
    * - ``u_gate_port0``
-     - 497.6
-     - 380.0
-     - 692.8
-     - 222.6
+     - 510.3
+     - 366.1
+     - 694.7
+     - 218.9
    * - ``u_gate_port1``
-     - 487.8
-     - 388.4
-     - 687.6
-     - 226.4
+     - 506.6
+     - 369.5
+     - 693.4
+     - 219.0
    * - ``u_gate_port2``
-     - 470.1
-     - 406.0
-     - 679.5
-     - 234.2
+     - 465.2
+     - 409.6
+     - 672.1
+     - 238.4
    * - ``u_gate_port3``
-     - 490.9
-     - 385.6
-     - 689.4
-     - 224.9
+     - 506.2
+     - 369.6
+     - 692.1
+     - 220.0
    * - ``u_gate_memory``
-     - 495.0
-     - 380.7
-     - 692.5
-     - 222.2
+     - 507.1
+     - 368.2
+     - 693.7
+     - 219.1
    * - ``u_gate_local``
-     - 494.8
-     - 380.9
-     - 692.4
-     - 222.4
+     - 506.9
+     - 368.5
+     - 693.5
+     - 219.4
 
 Regions
 ~~~~~~~
@@ -181,64 +182,69 @@ The regions hold all 8,868 registers of the top.
      - FF insertion, skew (ps)
    * - port 0, with ``u_port0``
      - 537
-     - 483.6, 37.8
-     - 321.6, 39.1
+     - 520.6, 88.2
+     - 328.2, 55.7
    * - port 1, with ``u_port1``
      - 537
-     - 480.8, 39.5
-     - 318.5, 39.9
+     - 485.7, 37.8
+     - 322.7, 41.2
    * - port 2, with ``u_port2``
      - 537
-     - 498.6, 59.4
-     - 326.0, 49.2
+     - 526.1, 84.9
+     - 341.9, 58.2
    * - port 3, with ``u_port3``
      - 537
-     - 489.6, 37.8
-     - 330.6, 40.1
+     - 492.5, 37.8
+     - 333.3, 40.7
    * - memory
      - 4,096
-     - 511.8, 61.6
-     - 338.5, 50.7
+     - 531.6, 66.9
+     - 350.7, 54.1
    * - local
      - 575
-     - 504.3, 57.5
-     - 323.0, 47.1
+     - 518.9, 77.8
+     - 319.9, 44.0
    * - ungated
-     - 705
-     - 506.5, 52.3
-     - 321.0, 36.3
+     - 739
+     - 509.0, 53.5
+     - 328.5, 39.4
    * - inferred
      - 75
-     - 496.5, 8.2
-     - 306.6, 6.9
+     - 497.1, 7.1
+     - 305.7, 4.0
    * - west tap
-     - 756
-     - 475.3, 27.2
-     - 286.4, 23.4
+     - 722
+     - 474.2, 25.1
+     - 287.0, 23.7
    * - east tap
      - 513
-     - 468.7, 35.8
-     - 311.5, 32.0
+     - 469.2, 19.2
+     - 309.5, 20.8
    * - whole ``core_clk``, top and partitions
      - 8,868 and the partitions'
-     - 432.9 to 511.8, 78.9
-     - 263.0 to 338.5, 75.4
+     - 432.4 to 531.6, 99.1
+     - 263.4 to 350.7, 87.4
 
 Every region is inside the 595 ps insertion limit, and the whole clock is
-inside the 100 ps skew limit at both corners.
-The mean arrival at the top's registers is 471.8 ps at SS, and the tap
-registers arrive at 432.9 to 475.3 ps, at or ahead of it.
+inside the 100 ps skew limit at both corners, by 0.9 ps at SS.
+The latest registers are the memory pair registers of ``u_pair_port2``
+(480.1 to 531.5 ps at SS), and the earliest are port 0's word registers.
+The mean arrival at the top's registers is 479.1 ps at SS, and the tap
+registers arrive at 449.2 to 474.2 ps, ahead of it.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
 
 The SRAM clock pins are meant to lead the registers that launch into them by
 about 45 ps at FF, to cover the SRAM model's 50 ps of input hold.
-In r5 they lead the mean of those registers by 13.8 to 66.3 ps at SS and 6.5 to
-40.4 ps at FF (``make check-clocks-skara_ct``).
-The local pair reaches 37.4 to 40.4 ps at FF and the port pairs 6.5 to 19.0 ps.
+In r6 they lead the mean of those registers by -3.7 to 53.5 ps at SS and
+-13.7 to 38.1 ps at FF (``make check-clocks-skara_ct``).
+The local pair reaches 18.4 to 21.5 ps at FF, the pairs of ports 0, 2 and 3
+9.3 to 38.1 ps, and the pair of port 1 -13.7 to 2.2 ps, so its pong SRAM is
+clocked 13.7 ps after the mean of its launching registers.
 Where the offset falls short, the SRAM inputs' hold is met by hold buffers in
-the column channels, with 1.9 ps left on the worst at FF.
+the column channels, with 1.8 ps left on the worst hold path of the block at
+FF.
 The SRAM timing model is typical-only and abstract, so these figures are
 estimates.
 
@@ -251,10 +257,12 @@ Every regional gate has its test enable on ``scan_enable``, so all regions
 shift together.
 The partitions receive ``scan_clk`` on their ``core_clk`` pins and clock their
 lane registers from it through their own lane clock muxes.
-The mux's ``scan_clk`` input adds 16.5 ps at SS, so the gates see the shift
-clock at 158.0 to 159.6 ps at SS (102.8 to 104.6 ps at FF), and the top's
-registers at 449.4 to 528.3 ps, a skew of 78.9 ps.
-These figures leave ``scan_enable`` free, because OpenSTA passes no clock
-through an ICG whose test enable is held at 1.
-With it held at 1, as sign-off reads shift, only the ungated branch and the two
-taps are clocked (1,974 registers).
+The mux's ``scan_clk`` input adds 16.8 ps at SS, so the gates see the shift
+clock at 163.3 to 164.4 ps at SS (107.4 to 108.4 ps at FF), and the top's
+registers at 449.3 to 548.4 ps, a skew of 99.1 ps.
+These figures hold ``scan_enable`` at 1, as sign-off reads shift.
+The kit's clock gate passes no clock edge in OpenSTA once its test enable is
+held at 1, so the hand-off reports read a run-time copy of the kit's
+sequential Liberty files without the condition on the gate's clock arc
+(``flow/handoff/icg_liberty.tcl``), and every one of the 8,868 registers is
+clocked.

@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
+# registers behind clock gates are timed in shift mode too (icg_liberty.tcl)
+source [file dirname [info script]]/icg_liberty.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set database $::env(RESULTS_DIR)/6_final.odb
 if {[file type $database] eq "link"} {
@@ -262,15 +264,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-# In shift, OpenSTA passes no clock edge through a clock gate whose test
-# enable is held at 1, which leaves the gated registers unclocked. Timing and
-# clocks are therefore reported again with scan_enable free, as the flow
-# times shift.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_enable]
-  report_timing shift_free
-  set channel [open $report a]
-  report_latencies $channel shift_free
-  close $channel
-}
 puts "handoff: [expr {$corner eq "typical" ? "" : "$timing_report and "}]$report"

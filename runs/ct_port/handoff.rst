@@ -37,7 +37,6 @@ setup at SS and +10.5 ps of hold at FF)::
     summary: func fast hold WNS 10.5 ps, TNS 0.0 ps, 0 failing endpoints
     summary: shift slow setup WNS 978.4 ps, TNS 0.0 ps, 0 failing endpoints
     summary: shift fast hold WNS 10.5 ps, TNS 0.0 ps, 0 failing endpoints
-    summary: shift_free slow hold WNS 31.0 ps, TNS 0.0 ps, 0 failing endpoints
 
 Clock trees
 -----------
@@ -70,25 +69,30 @@ Clock trees
      - 145.8 to 166.9, 21.1
      - 111.0 to 127.7, 16.7
      - 92.8 to 106.8, 13.9
-   * - ``scan_clk``, shift, ``scan_enable`` free
+   * - ``scan_clk``, shift
      - 9,458
      - 167.5 to 242.1, 74.6
      - 128.3 to 185.3, 57.0
      - 107.2 to 154.6, 47.4
 
-With sign-off's shift constraints, which hold ``scan_enable`` at 1, only
-1,719 registers are clocked::
+The first run of the reports, with the kit's Liberty files, clocked only
+1,719 registers in shift, because OpenSTA passes no clock edge through an ICG
+whose test enable is held at 1, as sign-off's shift constraints hold
+``scan_enable``::
 
     clock: shift scan_clk       slow       1719 registers, insertion  170.7 to  226.8 ps, mean  186.8 ps, skew  56.1 ps
-    clock: shift_free scan_clk       slow       9458 registers, insertion  167.5 to  242.1 ps, mean  193.8 ps, skew  74.6 ps
 
-OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
-so the gated registers have no clock in that reading and their shift paths are
-not timed there.
-The reports therefore repeat the shift timing and clocks with ``scan_enable``
-free (label ``shift_free``), as the flow times shift: every register is then
-clocked, and the worst hold falls from +33.8 to +31.0 ps at SS, with no
-failing endpoint at either corner.
+It repeated shift with ``scan_enable`` free to clock the rest.
+The reports now read a run-time copy of the kit's sequential Liberty files
+without the condition on the clock gate's clock arc
+(``flow/handoff/icg_liberty.tcl``), as sign-off reads them, and every register
+is clocked in shift with ``scan_enable`` held.
+``make handoff`` wrote the partition's reports so again on the same database,
+and the table above and these lines are from that run::
+
+    summary: shift slow hold WNS 31.0 ps, TNS 0.0 ps, 0 failing endpoints
+    summary: shift fast hold WNS 10.5 ps, TNS 0.0 ps, 0 failing endpoints
+    clock: shift scan_clk       slow       9458 registers, insertion  167.5 to  242.1 ps, mean  193.8 ps, skew  74.6 ps
 
 What was not done
 -----------------

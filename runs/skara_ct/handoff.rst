@@ -4,26 +4,46 @@ skara_ct hand-off views
 Third routed run (r6)
 ---------------------
 
-``make handoff-skara_ct`` wrote the top's views and reports again from the
-final database of the third routed run (route_r6.rst, flow of 7f31165),
-against the partition's views of the run below, and ended without a stop.
-Its summary, with the extraction of the final database, one mode and corner
-a session::
+``make handoff`` wrote both levels' views and reports again, the top from
+the final database of its third routed run (route_r6.rst, flow of 7f31165)
+and the partition from its third routed run, and ended without a stop.
+The top's summary, with the extraction of the final database, one mode and
+corner a session::
 
     summary: func slow setup WNS 7.3 ps, TNS 0.0 ps, 0 failing endpoints
     summary: func fast hold WNS 1.8 ps, TNS 0.0 ps, 0 failing endpoints
     summary: shift slow setup WNS 761.1 ps, TNS 0.0 ps, 0 failing endpoints
-    summary: shift fast hold WNS -9.8 ps, TNS -29.3 ps, 6 failing endpoints
+    summary: shift fast hold WNS 1.6 ps, TNS 0.0 ps, 0 failing endpoints
+    clock: func core_clk       slow       8868 registers, insertion  432.4 to  531.6 ps, mean  479.1 ps, skew  99.1 ps
     clock: func core_clk       fast       8868 registers, insertion  263.4 to  350.7 ps, mean  305.4 ps, skew  87.4 ps
+    clock: shift scan_clk       slow       8868 registers, insertion  449.3 to  548.4 ps, mean  496.0 ps, skew  99.1 ps
 
-The shift-mode hold at FF fails in these reports on 6 endpoints behind input
-ports (``ingest_data[24]``, ``p3_rx1_rst_n``, ``scan_enable``), where the
-whole sign-off run on the same layout passes every shift hold.
-On ``ingest_data[24]`` to ``u_ingest/word_data[24]`` the report counts the
-input delay from a clock arrival of 281.3 ps and takes a library hold time of
-5.1 ps; sign-off counts it from 292.5 ps and takes 1.9 ps. Which reference
-the budgets of these ports should count from for integration is not
-settled; the figures below are r5's.
+These equal sign-off's figures of r6 (route_r6.rst) in both modes.
+The final GDS (``e35228a5...``) was only read and copied.
+
+The first reports of r6, written by the scripts of 0bebea8, read shift hold
+at FF as -9.8 ps on 6 endpoints behind input ports (``ingest_data[24]``,
+``p3_rx1_rst_n``, ``scan_enable``), where sign-off passes every shift hold.
+The two readings took the input delays from different reference registers.
+With ``scan_enable`` held at 1 in shift, OpenSTA passes no clock edge
+through the kit's clock gate, whose clock arc has a condition on its test
+enable, so only the 1,974 registers of the ungated branch and the two port
+taps were clocked.
+The mean clock arrival that the port delays count from was then the mean of
+those registers (281.3 ps on ``ingest_data[24]``), where sign-off, whose
+Liberty copies drop that condition, counts all 8,868 (292.5 ps, at
+``u_memory/u_pair_port1/word_valid[99]``).
+The reports now read a run-time copy of the kit's sequential Liberty files
+without the condition on the clock gate's clock arc
+(``flow/handoff/icg_liberty.tcl``, which stops the session unless each of a
+file's ten clock gates loses exactly one condition, as it did on a copy
+with the conditions taken out).
+Every register is then clocked in shift, the reference register is sign-off's,
+and the repeated shift reading with ``scan_enable`` free (``shift_free``) is
+no longer written.
+The flow's own shift-mode steps (``flow/skara_ct/eco_shift.tcl``) still read
+the kit's files and so time shift hold at the ungated registers only; sign-off
+judges the rest.
 
 Second routed run (r5)
 ----------------------
