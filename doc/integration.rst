@@ -598,6 +598,9 @@ The chains of r6, as stitched in its database (the same as in r5):
 The partitions' core chains set the shift time: a pattern takes 6,985 shift
 cycles, 69.85 us at the 100 MHz ``scan_clk``, against the 2,217 cycles that the
 top's own chains would need.
+Only more chains in the partition would shorten its core chains, and the
+partition has not been rebuilt since it was signed off, so the chains are not
+balanced.
 
 ``scan_mode`` is static and selects ``scan_clk`` at the test clock mux
 (``u_clock_reset/u_entry_mux``) and in each partition's lane clock muxes.
