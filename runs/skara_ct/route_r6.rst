@@ -220,10 +220,10 @@ Own checks on the final layout
 
 The skew at SS is 99.1 ps, 0.9 ps under the limit, against 78.9 ps in r5:
 the latest registers are the memory pair registers of u_pair_port2 (480.1 to
-531.5 ps at SS). The hold buffers rose from 2,903 to 4,316. Neither was
-traced in this run. One SRAM (u_pair_port1/u_pong) is clocked 13.7 ps after
+531.5 ps at SS). One SRAM (u_pair_port1/u_pong) is clocked 13.7 ps after
 the mean of its launching registers at FF, where the plan asks for about
 45 ps ahead; the other nine are 2.2 to 38.1 ps ahead.
+Both are traced below ("Skew, hold buffers and the late SRAM").
 
 ``make check-flat-timing`` passed in all four runs on the second sign-off
 run's netlists and parasitics, with every load annotated (0 loads without
@@ -235,6 +235,80 @@ parasitics)::
     clock: core_clk    fast  36832 registers (27964 in partitions), insertion 263.4 to 350.7 ps, skew 87.4 ps, limits 595 and 100 ps
     slack: shift slow hold WNS 16.2 ps, TNS 0.0 ps
     slack: shift fast hold WNS 1.8 ps, TNS 0.0 ps
+
+Skew, hold buffers and the late SRAM
+------------------------------------
+
+These were traced afterwards on the databases of r5 and r6, each timed with
+its own final extraction (``6_final.spef``, which gives the recorded spans of
+432.9 to 511.8 ps and 432.4 to 531.6 ps at SS), and on each tree-stage
+database with placement parasitics. No database was written.
+
+Skew. The earliest register is the same in both runs, so the 20 ps are all at
+the late end. 119 registers lie above r5's latest (511.8 ps), 111 of them
+below the memory gate. The latest 72 (56 of ``u_pair_port2`` and 16 of
+``u_pair_port0``, 526.8 to 531.6 ps) sit in the 8 um channel between
+``u_pair_port0``'s SRAMs, and their clock runs 45 um south and back through
+two more buffer levels than their neighbours' (``clkbuf_4_5_0``,
+``clkbuf_5_11__f`` and ``wire20554``), on nets routed at 1.6 and 2.0 times
+their bounding box. From ``clkbuf_3_2_0`` to their pins the clock takes
+131.4 ps, against 69.4 ps in r5.
+
+=====================================  ========================  ==========
+r6 stage                               fanout, routed wire       out, SS (ps)
+=====================================  ========================  ==========
+``clkbuf_3_2_0_memory_clk_regs``       3, 64.4 um                400.2
+``clkbuf_4_5_0_memory_clk_regs``       2, 90.6 um (box 44.3)     435.7
+``clkbuf_5_11__f_memory_clk_regs``     2, 27.3 um                460.8
+``wire20554`` (BUFx16f, L)             6 leaves, 70.7 um         488.4
+``clkbuf_leaf_44_memory_clk_regs``     12 flops, 14.3 um         530.5
+=====================================  ========================  ==========
+
+The balance after the tree (``flow/skara_ct/post_cts.tcl``) kept the
+subtree below ``clkbuf_1_0_0_memory_clk_regs`` whole, 1,625 sinks at 364.9
+to 402.2 ps, because its spread (37.3 ps) was under ``CTS_SPLIT_PS`` (40 ps),
+and set only its middle to the target. The 72 flops were then 511.9 to
+515.1 ps at the tree stage, and the routed detour added about 16 ps to them
+while the mean of all registers fell by 8.7 ps. The cells on the path are the
+same from the tree stage to the final database: no swap of the repair round
+or the shift step, no moved flop and no larger leaf cluster is on it.
+
+Hold buffers. Counted by cell name (``holdN``) in each final database, r5
+holds 3,894 hold buffers and r6 4,316, a rise of 422, of which 278 come from
+the function repair at the tree stage and 142 from global route. The
+2,903 that route_r5.rst gives for r5 is not what its final database holds,
+and its tree-stage log reports 1,038 inserted where its database holds 2,293
+HB4xp67 cells; neither difference was explained. The added buffers sit on
+the SRAM write inputs, 201 in r5 against 426 in r6, mostly of
+``u_pair_port1`` (148 to 303, launched by ``u_receive1``) and
+``u_pair_local`` (0 to 82, and most of 158 more on the outputs of
+``u_local_queue``). Those SRAMs are clocked less far ahead of their
+launching registers than in r5 (+11.0 and +3.2 ps behind for
+``u_pair_port1``, 16 ps ahead for ``u_pair_local``, at FF at the tree stage,
+against 15 to 37 ps ahead in r5), so their 50 ps of input hold is met in the
+data path. The worse hold before repair (-71.3 against -58.4 ps) is one flop,
+``u_ingest/word_data[57]``, clocked 14.2 ps later than r5's worst endpoint.
+
+The late SRAM. ``post_cts.tcl`` hangs each SRAM's clock buffer on the memory
+tree net whose arrival suits the target and places the buffer at that net's
+driver. In r6 both ``u_pair_port1`` SRAMs took ``clknet_3_4_0``, whose driver
+stands 43 um east of their clock pins on the SRAMs' west edge. The wire to the
+pong (55.7 um, 39.6 um of it on M2) costs 43.4 ps at FF, so its pin moved from
+285.3 ps (r5, 3.7 um of wire) to 310.3 ps, while its launching registers moved
+3.8 ps. The tree stage logged the SRAM clocks at 268.8 to 269.1 ps at FF,
+which are the buffers' outputs: it timed the pins before their new wires had
+parasitics. The target also counts from the mean of the whole memory tree,
+about 9 ps later than this SRAM's launching registers on the port 1 tree.
+
+For the next top run these point at three changes in ``post_cts.tcl``: a
+balance that splits any subtree whose registers spread over a few tens of ps,
+not only over 40; an SRAM clock buffer placed by its clock pin, with the pins
+timed after the parasitics of the new nets are estimated; and an SRAM target
+counted from its own launching registers. None is in the flow yet, since r6 is
+the layout that the committed flow builds.
+
+Not traced: slow-corner and shift-mode hold, the hold buffers of global route,
+and sign-off's own extraction, which was not used here.
 
 Release
 -------
