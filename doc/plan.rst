@@ -151,8 +151,8 @@ specification's 126,000 within 10%, and lists the buffers by kind beside it.
    * - ``skara_ct``
      - 18,000
      - 31,000
-     - 30,742
-     - first routed run (runs/skara_ct/route_r4.rst)
+     - 30,735
+     - third routed run (runs/skara_ct/route_r6.rst)
    * - ``ct_port``
      - 27,000
      - 22,900
@@ -161,12 +161,12 @@ specification's 126,000 within 10%, and lists the buffers by kind beside it.
    * - top and four partitions
      - 126,000
      - 122,600
-     - 122,342
+     - 122,335
      - both runs
 
 The top is larger than its estimate mainly because the ASAP7 scan flip-flop
 (``SDFHx1``) has only an inverted output.
-The routed top holds 8,162 inverters beside its 8,831 flip-flops, 5,711 of them
+The first routed top (r4) held 8,162 inverters beside its 8,831 flip-flops, 5,711 of them
 on a flip-flop output, and the unit estimates counted none.
 The partition's logic is smaller than its units' estimate of 26,400.
 Its 27,000 had also counted the repair buffers, which are now counted apart
@@ -1048,8 +1048,8 @@ From then on an RTL change is made only for a failing test, a sign-off report or
 a review finding, which its commit names.
 Line and branch coverage of the bench runs in CI from the freeze on.
 
-Two changes to the top followed the freeze, each for a finding of the first
-routed run, and the partition is unchanged:
+Three changes to the top followed the freeze, each for a finding of a routed
+run or its sign-off, and the partition is unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -1068,3 +1068,9 @@ routed run, and the partition is unchanged:
        flags each on ``config_error``
      - a delay of 320 or more released a link frame before frame 0, and an
        over-full map dropped words without a flag
+   * - 7de883c
+     - the output stage takes the chain's word into ``beam_data`` only with a
+       valid word, so ``beam_data`` is zero whenever ``beam_valid`` is low
+     - gate-level simulation of the second routed run's synthesized netlist
+       from one random start put a stale word on ``beam_data`` during the
+       first core reset
