@@ -123,18 +123,15 @@ Open:
   the same commands that `make` runs, and its final stage in a copy of the
   work folder while the first sign-off run still read the layout
   (runs/skara_ct/route_r6.rst).
-- doc/trunk.rst and doc/integration.rst still give r5's figures, each named
-  as r5's; r6's are in runs/skara_ct/route_r6.rst and in this README.
-- The hand-off reports of the top (`make handoff-skara_ct`, rebuilt on r6)
-  read shift hold at FF as -9.8 ps on 6 endpoints behind input ports, where
-  sign-off passes them: the two count the input delay from different clock
-  arrivals (281.3 against 292.5 ps on ingest_data[24]) and take different
-  hold times (runs/skara_ct/handoff.rst). Not settled.
 - The top's skew rose from 78.9 ps (r5) to 99.1 ps at SS, 0.9 ps under the
-  limit: the memory pair registers of u_pair_port2 reach 531.6 ps at SS
-  (not traced). Hold buffers rose too: 2,571 in function at the tree stage
-  (r5 1,038), with the worst hold before repair at -71.3 ps (r5 -58.4); not
-  traced.
+  limit, its hold buffers from 3,894 to 4,316, and one SRAM
+  (u_pair_port1/u_pong) is clocked 13.7 ps after its launching registers at
+  FF. Traced in runs/skara_ct/route_r6.rst: the post-tree balance kept a
+  subtree of 37.3 ps spread whole (under its 40 ps split), leaving 72 memory
+  pair flops on a 45 um clock detour, and SRAM clock buffers stand at a tree
+  net's driver 43 um from their pins, so more hold is met in the SRAM data
+  paths. The three changes to post_cts.tcl that this points at are for the
+  next top run and are not in the flow.
 - The repair round's incremental detailed route stopped four times on one
   untouched pin (DRT-1231, u_scheduler/reset_count[0] SE); the flop is named
   in flow/skara_ct/config.mk (ECO_ACCESS_CELLS) and given the faster flavour
@@ -182,8 +179,12 @@ Known weaknesses:
   SPEF, because each level is extracted alone, and a partition net that
   reaches more than one port would stop the script.
 - Sign-off's shift mode holds scan_enable at 1, at which OpenSTA passes no
-  clock through a clock gate; the hand-off reports repeat shift timing with
-  scan_enable free.
+  clock through the kit's clock gate, whose clock arc has a condition on its
+  test enable. The hand-off reports read a run-time copy of the kit's
+  sequential Liberty without that condition, as sign-off does, and agree
+  with sign-off in shift (runs/skara_ct/handoff.rst); the flow's shift-mode
+  step on the routed layout (eco_shift.tcl) still reads the kit's files and
+  so times shift hold at the ungated registers only.
 
 ## Layout of the repository
 
