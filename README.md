@@ -54,9 +54,9 @@ Setup is read at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
 corner (FF), with the 5% derate and 30 ps and 8 ps uncertainty.
 All figures are sign-off's unless the run column names an own check. The
 partition's come from its runs on its third routed run; the top's from its
-whole sign-off runs on its second routed run (r5), whose layout is the
-database of the flow at 0abee35 (runs/skara_ct/route_r5.rst), and the own
-checks ran on the same layout.
+whole sign-off runs on its third routed run (r6), whose layout is the
+database of the flow at 7f31165 (runs/skara_ct/route_r6.rst), and the own
+checks ran on the same layout. Figures in parentheses are r5's.
 
 | target | specification | measured | run |
 |---|---|---|---|
