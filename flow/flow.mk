@@ -58,12 +58,26 @@ cts-%:
 # extracted parasitics and an incremental detailed route, whose database then
 # becomes 5_route.odb.
 ECO_LEVELS := skara_ct
+# The round's incremental detailed route can stop on the pin of a cell far
+# from every change (DRT-1231). That cell goes into 5_4_eco_access.txt, which
+# eco.tcl treats as ECO_ACCESS_CELLS, and the round runs again, up to three
+# times; each stopped round's log is kept beside the last.
+eco_log = $(BUILD_DIR)/$(1)/logs/asap7/$(1)/base/5_4_eco
+eco_round = test 5_4_eco_access.txt -nt 5_3_fillcell.odb || rm -f 5_4_eco_access.txt; \
+  for attempt in 1 2 3 4; do \
+    $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco.tcl,5_4_eco) && break; \
+    cp $(eco_log).log $(eco_log)_stop$$attempt.log; \
+    cell=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(eco_log).log | tail -1); \
+    test $$attempt -lt 4 -a -n "$$cell" || exit 1; \
+    echo "eco: the detailed route stopped on a pin of $$cell (DRT-1231), which takes its own pin access in the next round"; \
+    echo "$$cell" >> 5_4_eco_access.txt; \
+  done
 # A second step then mends shift-mode hold by clock buffer swaps
 # (eco_shift.tcl), and its database becomes 5_route.odb.
 eco = cd $(call results,$(1),$(BUILD_DIR)/$(1)) && \
   { test 5_4_eco.odb -nt 5_3_fillcell.odb || \
     { $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco_extract.tcl,5_4_eco_extract) && \
-      $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco.tcl,5_4_eco); }; } && \
+      { $(call eco_round,$(1)); }; }; } && \
   { test 5_5_shift.odb -nt 5_4_eco.odb || \
     { $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco_extract.tcl,5_5_shift_extract) \
         ECO_EXTRACT_STEM=5_4_eco ECO_EXTRACT_SPEF=5_5_shift && \

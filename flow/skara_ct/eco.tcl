@@ -270,8 +270,16 @@ puts "eco: [dict size $changed] nets routed again"
 # cells whose pins the router found no access point for in the round
 # They take the faster flavour, which gives them a pin access of their own,
 # and their nets are routed again. The list is kept in config.mk, each with
-# the run that stopped on it.
-foreach name [split [string trim $::env(ECO_ACCESS_CELLS)]] {
+# the run that stopped on it, and a stopped round of this layout adds its
+# cell to 5_4_eco_access.txt (flow.mk).
+set access_cells [split [string trim $::env(ECO_ACCESS_CELLS)]]
+set access_file $::env(RESULTS_DIR)/5_4_eco_access.txt
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  lappend access_cells {*}[split [string trim [read $channel]] \n]
+  close $channel
+}
+foreach name $access_cells {
   if {$name eq ""} {
     continue
   }
