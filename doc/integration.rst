@@ -659,8 +659,10 @@ What was run
        specification's 126,000
 
 Not run: a chip-level reading of the views.
-The README says whether a whole ``make signoff`` from a clean checkout has
-reproduced these layouts.
+A whole ``make signoff`` from a clean checkout rebuilt the partition exactly,
+but not the top, whose new layout stopped in its repair round
+(runs/skara_ct/clean_r7.rst), so the top's views come from r6 as built stage
+by stage.
 
 Open items
 ----------

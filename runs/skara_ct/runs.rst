@@ -103,3 +103,13 @@ partition are used.
      - 0
      - 0 router violations
      - 52.0% at the floorplan
+   * - `clean-checkout run (r7) <clean_r7.rst>`_
+     - detailed route ended on its own after 13 passes; the repair round's
+       incremental route stopped on DRT-1231 in each of its first two
+       rounds, the third unfinished
+     - +17.1 (repair round's extraction)
+     - 0 (repair round's extraction)
+     - +2.0 (repair round's extraction)
+     - 0
+     - 0 router violations before the repair round
+     - 52.0% at the floorplan

@@ -16,8 +16,11 @@ the hardened port partition `ct_port` under the top `skara_ct`.
 ![ct_port routed, third run](runs/ct_port_routed.png)
 
 The design is signed off at both levels on its current layouts (SIGNOFF PASS
-on each); a whole `make signoff` from a clean checkout has not yet
-reproduced them.
+on each). A whole `make signoff` from a clean checkout (of 0bebea8) rebuilt
+the partition exactly, but built a different top from detailed placement on
+(r7), whose repair round did not finish its detailed route (DRT-1231 on
+untouched scan pins; runs/skara_ct/clean_r7.rst), so the top's sign-off is
+not yet reproduced from a clean checkout.
 The partition `ct_port` is signed off: its whole `signoff run` on the layout
 of its third routed run ends in SIGNOFF PASS (27 checks, recorded with its
 own bench as the level's bench), and `signoff run --release` on it ends in
@@ -36,17 +39,19 @@ Release 1.0 was the commit 9bedd5f, with the top's second routed run (r5):
 `signoff run --release` gave SIGNOFF PASS on `ct_port` (28 checks) and
 SIGNOFF FAIL on `skara_ct` (27 checks pass; gatesim, clocks and electrical,
 its three open items then, fail, since a release allows none open).
-Release 1.1 is the commit that brings this paragraph, and its figures come
+Release 1.1 is the commit 1320a61, and its figures come
 from the top's third routed run (r6, flow of 7f31165) and the partition's
 third routed run: `signoff run signoff/skara_ct.toml --release` on r6 ends in
 SIGNOFF PASS (30 checks), and the partition's `--release` SIGNOFF PASS (28
 checks) stands, its layout unchanged since (runs/skara_ct/route_r6.rst).
-A whole `make signoff` from a clean checkout has not been run: the partition
-(about 2.5 hours on six threads) and the top (about 2.5 hours on twelve,
-with its repair round) do not fit in one working session together with the
-sign-off runs. Each level was built by the committed targets in build/, the
-partition from its third routed run's commits, the top from 7de883c onwards
-(runs/skara_ct/route_r6.rst).
+Each level was built by the committed targets in build/, the partition from
+its third routed run's commits, the top from 7de883c onwards
+(runs/skara_ct/route_r6.rst). A whole `make signoff` from a clean checkout
+of 0bebea8 then rebuilt the partition to the same final DEF, netlist and
+views in about two hours, and `signoff run signoff/ct_port.toml --release`
+on that rebuild ends in SIGNOFF PASS (28 checks). The same run did not
+reproduce r6 (see below), so release 1.1 rests on r6 as built stage by
+stage, not on a clean-checkout build of the top.
 
 ## Targets and results
 
@@ -117,12 +122,19 @@ Closed:
   the specification's figure), and flat timing (all four runs pass, every load annotated).
 
 Open:
-- `make signoff` has not been run whole from a clean checkout (see Release
-  1.0 above), nor on one machine session end to end: the top's final layout
-  came from the committed targets run stage by stage, its repair round by
-  the same commands that `make` runs, and its final stage in a copy of the
-  work folder while the first sign-off run still read the layout
-  (runs/skara_ct/route_r6.rst).
+- `make signoff` from a clean checkout (0bebea8) does not yet finish
+  (runs/skara_ct/clean_r7.rst). The partition came out the same as the
+  signed one. The top's detailed placement legalized 21,088 of 47,927 cells
+  elsewhere from the same global placement on the same twelve threads, so
+  the flow is not repeatable bit for bit from there (cause not found), and
+  the new top (r7) met timing at its repair round (+17.1 ps setup, +2.0 ps
+  hold at FF) but the round's incremental detailed route stopped with
+  DRT-1231 on an untouched scan enable pin. Since 2c09be2 the round gives
+  such a cell its own pin access and runs again, up to three times; on r7
+  its second round stopped on another untouched scan pin (SI), and its
+  third was unfinished when this README was written. r6's final layout
+  itself came from the committed targets run stage by stage, and its final
+  stage ran in a copy of the work folder (runs/skara_ct/route_r6.rst).
 - The top's skew rose from 78.9 ps (r5) to 99.1 ps at SS, 0.9 ps under the
   limit, its hold buffers from 3,894 to 4,316, and one SRAM
   (u_pair_port1/u_pong) is clocked 13.7 ps after its launching registers at
@@ -132,11 +144,12 @@ Open:
   net's driver 43 um from their pins, so more hold is met in the SRAM data
   paths. The three changes to post_cts.tcl that this points at are for the
   next top run and are not in the flow.
-- The repair round's incremental detailed route stopped four times on one
-  untouched pin (DRT-1231, u_scheduler/reset_count[0] SE); the flop is named
-  in flow/skara_ct/config.mk (ECO_ACCESS_CELLS) and given the faster flavour
-  for a pin access of its own. The cause inside the router was not found,
-  and another layout may stop on another pin.
+- The repair round's incremental detailed route stops on untouched scan pins
+  (DRT-1231): on u_scheduler/reset_count[0] SE in r6 (named in
+  flow/skara_ct/config.mk, ECO_ACCESS_CELLS), and on two other SE and SI
+  pins of SDFHx1 flops in r7, one of them 54 um from every change. Giving
+  the cell its own pin access moves the stop elsewhere; the cause inside the
+  router was not found.
 - The shift-mode step's margin (10 ps) is calibrated on one path: the round's
   extraction read it 9.3 ps better than sign-off did.
 
