@@ -59,18 +59,17 @@ cts-%:
 # becomes 5_route.odb.
 ECO_LEVELS := skara_ct
 # The round's incremental detailed route can stop on the pin of a cell far
-# from every change (DRT-1231). That cell goes into 5_4_eco_access.txt, which
-# eco.tcl treats as ECO_ACCESS_CELLS, and the round runs again, up to three
-# times; each stopped round's log is kept beside the last.
+# from every change (DRT-1231). The round then runs again from the same
+# database with more of the layout routed again (ECO_REROUTE in eco.tcl):
+# every signal net, then every net. Each stopped round's log is kept beside
+# the last as 5_4_eco_stop_<choice>.log; a stop for any other cause ends the
+# stage.
 eco_log = $(BUILD_DIR)/$(1)/logs/asap7/$(1)/base/5_4_eco
-eco_round = test 5_4_eco_access.txt -nt 5_3_fillcell.odb || rm -f 5_4_eco_access.txt; \
-  for attempt in 1 2 3 4; do \
-    $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco.tcl,5_4_eco) && break; \
-    cp $(eco_log).log $(eco_log)_stop$$attempt.log; \
-    cell=$$(sed -n 's|.*\[ERROR DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(eco_log).log | tail -1); \
-    test $$attempt -lt 4 -a -n "$$cell" || exit 1; \
-    echo "eco: the detailed route stopped on a pin of $$cell (DRT-1231), which takes its own pin access in the next round"; \
-    echo "$$cell" >> 5_4_eco_access.txt; \
+eco_round = for reroute in changed signal all; do \
+    $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco.tcl,5_4_eco) ECO_REROUTE=$$reroute && break; \
+    cp $(eco_log).log $(eco_log)_stop_$$reroute.log; \
+    grep -q 'ERROR DRT-1231' $(eco_log).log && test $$reroute != all || exit 1; \
+    echo "eco: the detailed route with ECO_REROUTE=$$reroute stopped on a pin without access point (DRT-1231); the round runs again with more nets routed again"; \
   done
 # A second step then mends shift-mode hold by clock buffer swaps
 # (eco_shift.tcl), and its database becomes 5_route.odb.

@@ -270,16 +270,8 @@ puts "eco: [dict size $changed] nets routed again"
 # cells whose pins the router found no access point for in the round
 # They take the faster flavour, which gives them a pin access of their own,
 # and their nets are routed again. The list is kept in config.mk, each with
-# the run that stopped on it, and a stopped round of this layout adds its
-# cell to 5_4_eco_access.txt (flow.mk).
-set access_cells [split [string trim $::env(ECO_ACCESS_CELLS)]]
-set access_file $::env(RESULTS_DIR)/5_4_eco_access.txt
-if {[file exists $access_file]} {
-  set channel [open $access_file]
-  lappend access_cells {*}[split [string trim [read $channel]] \n]
-  close $channel
-}
-foreach name $access_cells {
+# the run that stopped on it.
+foreach name [split [string trim $::env(ECO_ACCESS_CELLS)]] {
   if {$name eq ""} {
     continue
   }
@@ -301,6 +293,43 @@ foreach name $access_cells {
     }
   }
   puts "eco: $name to [[$inst getMaster] getName], its nets routed again, for its pin access"
+}
+
+# How much of the routed layout is routed again (ECO_REROUTE):
+#   changed  only the nets above (the incremental route)
+#   signal   every net but the clock nets and the supplies, from the kept
+#            global-route guides
+#   all      every net but the supplies
+# The incremental route can stop with DRT-1231 on a pin that no change
+# touched, whose net the router rips up near a change: the clean-checkout
+# run r7 stopped so on two different scan pins in two rounds, the second
+# after the first pin's cell had taken its own pin access. flow.mk then runs
+# the round again with the wider choice, as signoff's notes on this kit
+# advise ('signoff help closing'): there a route with every wire destroyed
+# and the guides kept finished, with slack within 7 ps.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute ni {changed signal all}} {
+  error "eco: ECO_REROUTE is '$reroute', not changed, signal or all"
+}
+if {$reroute ne "changed"} {
+  set kept {POWER GROUND}
+  if {$reroute eq "signal"} {
+    lappend kept CLOCK
+  }
+  set destroyed 0
+  set held 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in $kept} {
+      incr held
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: ECO_REROUTE $reroute, wires of $destroyed more nets destroyed, $held nets kept as routed"
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
