@@ -10,6 +10,11 @@
 # the database. Every wire stays as routed.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
+# Shift mode holds scan_enable at 1, and with the kit's clock-gate arcs as
+# they are, OpenSTA then times only the registers outside the clock gates;
+# sign-off times them all. The run-time copies of the sequential Liberty
+# that the hand-off reports read (icg_liberty.tcl) time them here too.
+source [file join [file dirname [info script]] .. handoff icg_liberty.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_4_eco.odb
 source $::env(LAYER_PARASITICS_FILE)
