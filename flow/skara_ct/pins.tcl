@@ -161,6 +161,20 @@ proc single_path {inst} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
+# the cells of a list once each, in the order of their names
+# A list of odb handles sorted as it stands is in the order of their memory
+# addresses, which differs from run to run: the weight stage groups held
+# their flops in another order in each run, and from that the detailed
+# placement of the whole top differed (21,088 of 47,927 cells in r7 against
+# r6), while every stage reads the same from the same database.
+proc insts_by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 proc stage_flops {pattern direction} {
   set flops {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -195,7 +209,7 @@ proc stage_flops {pattern direction} {
       set nets $next
     }
   }
-  return [lsort -unique $flops]
+  return [insts_by_name $flops]
 }
 
 # y spans of the groups of pins that match, split where pins are 5 um apart or more

@@ -90,7 +90,13 @@ proc driving_flops {iterm} {
     }
     set pins $next
   }
-  return [lsort -unique $found]
+  # once each, in the order of their names: a list of odb handles sorted as
+  # it stands is in the order of memory addresses, which differs run to run
+  set named {}
+  foreach inst $found {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 # regional gate cluster at the die centre, on the mid-channel
