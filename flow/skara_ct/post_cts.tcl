@@ -186,6 +186,46 @@ proc subtree_window {input} {
 
 # A subtree whose sinks spread wider than the limit is split into the
 # subtrees below its root, down to ten levels.
+
+# the registers that a tree net clocks directly moved onto a new leaf buffer
+# on that net, placed at their centre
+set ::split_leaves 0
+proc split_leaf {net} {
+  set block [ord::get_db_block]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
+      continue
+    }
+    lappend loads $load
+    lassign [$load getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set label split_leaf_[incr ::split_leaves]
+  set leaf [odb::dbInst_create $block $::split_master $label]
+  set leaf_net [odb::dbNet_create $block ${label}_out]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm Y] connect $leaf_net
+  foreach load $loads {
+    $load disconnect
+    $load connect $leaf_net
+  }
+  set count [llength $loads]
+  $leaf setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $leaf setPlacementStatus PLACED
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts "post cts: $label takes the $count registers that [$net getName] clocked directly"
+}
+set ::split_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 sta::worst_slack_cmd max
 set subtrees {}
 set leads {}
@@ -233,6 +273,16 @@ while {[llength $queue]} {
         }
       }
     }
+    # Such a net whose sinks spread wider than the limit gives its registers
+    # a leaf buffer of their own first, which then balances as a subtree of
+    # its own. Kept whole, three of them in the clean-checkout run r7 spread
+    # over 80 to 95 ps at this stage (clkbuf_1_1_0 of port_clk[0] and
+    # port_clk[2], clkbuf_3_6_0 of ungated_clk), and the routed top's
+    # register skew came to 117.9 ps at SS, over the 100 ps limit.
+    if {$spread > $::env(CTS_SPLIT_PS) && $level < 10 && $children > 0 && $direct > 0} {
+      split_leaf [[$inst findITerm Y] getNet]
+      set direct 0
+    }
     if {$spread > $::env(CTS_SPLIT_PS) && $level < 10 && $children > 0 && $direct == 0} {
       lappend queue [[$inst findITerm Y] getNet] [expr {$level + 1}] $lead
       continue
@@ -273,15 +323,21 @@ proc add_delays {input count} {
 }
 
 # Each subtree gets most of the chain that its shortfall asks for at the delay
-# of one buffer measured so far, then is measured again, at most four times.
+# of one buffer measured so far on that subtree, starting from 20 ps and never
+# taken as less than 12 ps, then is measured again, at most four times.
 # Stopping short keeps a subtree from passing the target, since the buffers
 # are not taken out again.
+# With the step carried over from subtree to subtree and a floor of 5 ps,
+# max_length20544 of port_clk[0] in r7 (25 registers, 38 ps short) took seven
+# buffers and came out 67 ps past the target; its registers set the late end
+# of the routed skew. Five buffers moved the middle of each of the leaf
+# subtrees beside it by about 84 ps, near 17 ps a buffer at SS.
 set ::delay_master [$db findMaster $::env(CTS_BALANCE_CELL)]
 set ::inserted 0
-set step 20.0
 dict for {name subtree} $subtrees {
   lassign $subtree input sinks
   set added 0
+  set step 20.0
   for {set round 0} {$round < 4} {incr round} {
     set shortfall [expr {$target - [dict get $leads $name] - [dict get $middles $name]}]
     set count [expr {min(24 - $added, max(1, int(0.85 * $shortfall / $step)))}]
@@ -294,7 +350,9 @@ dict for {name subtree} $subtrees {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     dict set middles $name [middle [region_latencies $sinks slow]]
-    set step [expr {max(5.0, ([dict get $middles $name] - $before) / $count)}]
+    set step [expr {max(12.0, ([dict get $middles $name] - $before) / $count)}]
+    puts [format "post cts: subtree %s round %d: %d delay buffers, middle %.1f to %.1f ps" $name $round $count \
+      $before [dict get $middles $name]]
   }
   puts [format "post cts: subtree %-40s %2d delay buffers, middle %.1f ps against %.1f ps" $name $added \
     [dict get $middles $name] [expr {$target - [dict get $leads $name]}]]
