@@ -327,11 +327,12 @@ proc add_delays {input count} {
 # taken as less than 12 ps, then is measured again, at most four times.
 # Stopping short keeps a subtree from passing the target, since the buffers
 # are not taken out again.
-# With the step carried over from subtree to subtree and a floor of 5 ps,
-# max_length20544 of port_clk[0] in r7 (25 registers, 38 ps short) took seven
-# buffers and came out 67 ps past the target; its registers set the late end
-# of the routed skew. Five buffers moved the middle of each of the leaf
-# subtrees beside it by about 84 ps, near 17 ps a buffer at SS.
+# With a floor of 5 ps, max_length20544 of port_clk[0] in r7 (25 registers,
+# 38 ps short) took seven buffers and came out 67 ps past the target; its
+# registers set the late end of the routed skew. Its first buffer moved the
+# middle by 1.6 ps only, since it also took the larger input of
+# max_length20544 off the net before it, and the next round then added six at
+# 5 ps each. A buffer moves a middle by about 17 ps at SS otherwise.
 set ::delay_master [$db findMaster $::env(CTS_BALANCE_CELL)]
 set ::inserted 0
 dict for {name subtree} $subtrees {

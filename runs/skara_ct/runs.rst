@@ -113,3 +113,12 @@ partition are used.
      - 0
      - 0 router violations before the repair round
      - 52.0% at the floorplan
+   * - `clean-checkout run (r7), repair round with the signal nets routed again <clean_r7.rst>`_
+     - GDS and whole sign-off: SIGNOFF PASS (29 checks); own clock and flat
+       timing checks fail on core_clk skew, 117.9 ps at SS against 100
+     - +12.0 (sign-off)
+     - 0 (sign-off)
+     - +4.3, shift +4.3 (sign-off)
+     - 0
+     - 0 router violations
+     - 52.0% at the floorplan

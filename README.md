@@ -15,18 +15,22 @@ the hardened port partition `ct_port` under the top `skara_ct`.
 
 ![ct_port routed, third run](runs/ct_port_routed.png)
 
-The design is signed off at both levels on its current layouts (SIGNOFF PASS
-on each). A whole `make signoff` from a clean checkout (of 0bebea8) rebuilt
-the partition exactly, but built a different top from detailed placement on
-(r7), whose repair round did not finish its detailed route (DRT-1231 on
-untouched scan pins; runs/skara_ct/clean_r7.rst), so the top's sign-off is
-not yet reproduced from a clean checkout.
+The design is signed off at both levels on the layouts of its releases
+(SIGNOFF PASS on each). The top has been built twice by the committed
+targets. r6, built stage by stage, passes sign-off and every own check, with
+core_clk skew 99.1 ps at SS (limit 100). r7 comes from a `make signoff` on a
+clean checkout (of 0bebea8; its repair round run again at 050675b and
+a097dfe after DRT-1231 stops; runs/skara_ct/clean_r7.rst). It also ends in
+SIGNOFF PASS (29 checks), and the partition rebuilt from that checkout is the
+signed one. But r7's core_clk skew is 117.9 ps at SS, so the project's own
+clock and flat-timing checks fail on it. The top is therefore not yet signed
+off from a clean checkout with every own check passing.
 The partition `ct_port` is signed off: its whole `signoff run` on the layout
 of its third routed run ends in SIGNOFF PASS (27 checks, recorded with its
 own bench as the level's bench), and `signoff run --release` on it ends in
 SIGNOFF PASS too (28 checks) (runs/ct_port/route_r3.rst, runs/signoff.csv).
-The top `skara_ct` is in its third routed run (r6: RTL of 7de883c, flow of
-7de883c to 7f31165; runs/skara_ct/route_r6.rst). Its whole `signoff run
+The top `skara_ct`'s release layout is its third routed run (r6: RTL of
+7de883c, flow of 7de883c to 7f31165; runs/skara_ct/route_r6.rst). Its whole `signoff run
 --record` ends in SIGNOFF PASS (29 checks, signoff/pending empty), after a
 scripted repair round on the routed layout and a shift-mode hold step.
 The RTL was frozen at commit 55a3152; the top's configuration decoder, memory
@@ -52,6 +56,11 @@ views in about two hours, and `signoff run signoff/ct_port.toml --release`
 on that rebuild ends in SIGNOFF PASS (28 checks). The same run did not
 reproduce r6 (see below), so release 1.1 rests on r6 as built stage by
 stage, not on a clean-checkout build of the top.
+That run's top, r7, later reached SIGNOFF PASS too (29 checks, after its
+repair round was run again at 050675b and a097dfe), but it fails the
+project's own clock and flat-timing checks on core_clk skew (117.9 ps at SS,
+limit 100), so no release was made from it and no `--release` run was made
+on it (runs/skara_ct/clean_r7.rst).
 
 ## Targets and results
 
@@ -70,6 +79,7 @@ checks ran on the same layout. Figures in parentheses are r5's.
 | setup / hold, ct_port | met | +121.8 ps at SS / +10.5 ps at FF, both modes | runs/ct_port/route_r3.rst |
 | DRC, LVS, IR, slew, ct_port | pass | 0 router and DRC violations, LVS pass (metal traced to pins), static drop 0.18%, no pin over the slew limit | runs/ct_port/route_r3.rst |
 | sign-off, skara_ct | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r5: OPEN, 26 passed) | runs/skara_ct/route_r6.rst |
+| sign-off, skara_ct built from a clean checkout (r7) | SIGNOFF PASS and every own check | SIGNOFF PASS, 29 checks; setup +12.0 ps at SS, hold +4.3 ps at FF in both modes; own checks: core_clk skew 117.9 ps at SS (limit 100), so check-clocks and check-flat-timing fail; four-state, cells and scan shift pass | runs/skara_ct/clean_r7.rst |
 | routing, DRC, LVS, skara_ct | clean | no router marker, 0 shorts, 0 of 49,812 nets open, no DRC class beyond a stock block's, LVS pass (metal traced to pins) | runs/skara_ct/route_r6.rst |
 | setup / hold, skara_ct | met | +7.3 ps at SS / +1.8 ps at FF in func; shift +761.1 ps / +1.6 ps (r5: +9.1 / +1.9) | runs/skara_ct/route_r6.rst |
 | detailed route, skara_ct | clean | 0 router violations after 16 passes, without an end set (28,740 after the first); the repair round's incremental route 0 after 8 passes | runs/skara_ct/route_r6.rst |
@@ -122,34 +132,39 @@ Closed:
   the specification's figure), and flat timing (all four runs pass, every load annotated).
 
 Open:
-- `make signoff` from a clean checkout (0bebea8) does not yet finish
-  (runs/skara_ct/clean_r7.rst). The partition came out the same as the
-  signed one. The top's detailed placement legalized 21,088 of 47,927 cells
-  elsewhere from the same global placement on the same twelve threads, so
-  the flow is not repeatable bit for bit from there (cause not found), and
-  the new top (r7) met timing at its repair round (+17.1 ps setup, +2.0 ps
-  hold at FF) but the round's incremental detailed route stopped with
-  DRT-1231 on an untouched scan enable pin. Since 2c09be2 the round gives
-  such a cell its own pin access and runs again, up to three times; on r7
-  its second round stopped on another untouched scan pin (SI), and its
-  third was unfinished when this README was written. r6's final layout
-  itself came from the committed targets run stage by stage, and its final
-  stage ran in a copy of the work folder (runs/skara_ct/route_r6.rst).
-- The top's skew rose from 78.9 ps (r5) to 99.1 ps at SS, 0.9 ps under the
-  limit, its hold buffers from 3,894 to 4,316, and one SRAM
-  (u_pair_port1/u_pong) is clocked 13.7 ps after its launching registers at
-  FF. Traced in runs/skara_ct/route_r6.rst: the post-tree balance kept a
-  subtree of 37.3 ps spread whole (under its 40 ps split), leaving 72 memory
-  pair flops on a 45 um clock detour, and SRAM clock buffers stand at a tree
-  net's driver 43 um from their pins, so more hold is met in the SRAM data
-  paths. The three changes to post_cts.tcl that this points at are for the
-  next top run and are not in the flow.
-- The repair round's incremental detailed route stops on untouched scan pins
-  (DRT-1231): on u_scheduler/reset_count[0] SE in r6 (named in
-  flow/skara_ct/config.mk, ECO_ACCESS_CELLS), and on two other SE and SI
-  pins of SDFHx1 flops in r7, one of them 54 um from every change. Giving
-  the cell its own pin access moves the stop elsewhere; the cause inside the
-  router was not found.
+- The top from a clean checkout (runs/skara_ct/clean_r7.rst). A `make
+  signoff` on a clean checkout of 0bebea8 rebuilt the partition exactly and
+  built a new top, r7. r7's repair round stopped with DRT-1231 on untouched
+  scan pins. Since 050675b the round then runs again with every signal net
+  routed again from the kept guides. On r7 that route ended clean after 9
+  passes (65 minutes), and r7 reached SIGNOFF PASS (29 checks).
+  Its core_clk skew is 117.9 ps at SS, against 100 in the specification, so
+  `make check-clocks-skara_ct` and `make check-flat-timing` fail on it.
+  The cause is in the tree stage's balance, which keeps whole every subtree
+  whose root net also clocks a register directly, however wide its spread.
+  Three such subtrees spread over 80 to 95 ps in r7. Also, one subtree took
+  seven delay buffers for a 38 ps shortfall and came out 67 ps late, because
+  the delay step could fall to 5 ps a buffer. Since 55869f2 the balance
+  gives such registers a leaf buffer of their own, and measures the step per
+  subtree with a floor of 12 ps. `make check-clocks-skara_ct` on the tree
+  stage's database (placement parasitics) then reads 61.8 ps at SS on r7's
+  placement, against 120.0 ps with the old balance. No routed top has been
+  built with that balance yet.
+- Repeatability. r7's detailed placement differed from r6's, and so the two
+  tops differ. The cause: the weight-stage groups' member order came from
+  odb handles (memory addresses). Since 013b9a0 the order is by name, and two
+  runs from the floorplan through detailed placement give the same
+  databases. A layout at that commit is new, neither r6 nor r7.
+- A further `make signoff` on a clean checkout of 013b9a0 (r8). The clone was brought to 55869f2 before the top's tree stage, a change
+  that touches only that stage. The partition again came out the same as
+  the signed one (same final DEF and netlist). The top (r8) reads 56.8 ps of
+  core_clk skew at SS at the tree stage. The run had not reached the
+  detailed route when this README was written. Its work folder stays
+  outside the checkout.
+- r6's skew traced in runs/skara_ct/route_r6.rst: a 37.3 ps subtree under
+  the 40 ps split and SRAM clock buffers 43 um from their pins. The SRAM
+  buffer placement and the SRAM target from each SRAM's own launching
+  registers are not in the flow.
 - The shift-mode step's margin (10 ps) is calibrated on one path: the round's
   extraction read it 9.3 ps better than sign-off did.
 
@@ -195,9 +210,11 @@ Known weaknesses:
   clock through the kit's clock gate, whose clock arc has a condition on its
   test enable. The hand-off reports read a run-time copy of the kit's
   sequential Liberty without that condition, as sign-off does, and agree
-  with sign-off in shift (runs/skara_ct/handoff.rst); the flow's shift-mode
-  step on the routed layout (eco_shift.tcl) still reads the kit's files and
-  so times shift hold at the ungated registers only.
+  with sign-off in shift (runs/skara_ct/handoff.rst). Since a097dfe the
+  flow's shift-mode step on the routed layout (eco_shift.tcl) reads the same
+  copies; r6 was built before that, r7 with it. The tree stage's shift-hold
+  step (flow/common/shift_hold.tcl) reads the kit's files, but there the
+  flow's constraints leave scan_enable free, so the clock passes the gates.
 
 ## Layout of the repository
 
