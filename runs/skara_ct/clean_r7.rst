@@ -309,7 +309,14 @@ A routed top with the new balance has not been built. A further clean-checkout
 tree stage) reads 462.6 to 519.4 ps at SS (skew 56.8 ps) and 276.9 to
 336.5 ps at FF (skew 59.6 ps) at its tree stage, with 2,683 hold buffers in
 function and 1,466 in shift; the trunk's gate arrivals lie within 0.8 ps.
-Its global route was running when this record was written.
+At global route r8 has no overflow (20.5% of the capacity used); its repair
+there leaves setup at -3.2 ps on one endpoint
+(``u_config/map_count[1][6]``, r7's worst path as well, -0.7 ps in r7 at
+this stage) and inserts 154 hold buffers (r7: 74). Its detailed route had
+begun when this record was written; r8's clean-checkout run was not finished.
+The figures that ``signoff run --record`` wrote in the first clone's
+runs/signoff.csv for r7 are not committed: runs/signoff.csv keeps the
+release layout's (r6's).
 
 What stands
 -----------

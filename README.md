@@ -158,8 +158,9 @@ Open:
 - A further `make signoff` on a clean checkout of 013b9a0 (r8). The clone was brought to 55869f2 before the top's tree stage, a change
   that touches only that stage. The partition again came out the same as
   the signed one (same final DEF and netlist). The top (r8) reads 56.8 ps of
-  core_clk skew at SS at the tree stage. The run had not reached the
-  detailed route when this README was written. Its work folder stays
+  core_clk skew at SS at the tree stage; at global route it has no overflow
+  and -3.2 ps of setup on one endpoint (r7: -0.7 ps there, +12.0 ps at
+  sign-off). Its detailed route had begun when this README was written. Its work folder stays
   outside the checkout.
 - r6's skew traced in runs/skara_ct/route_r6.rst: a 37.3 ps subtree under
   the 40 ps split and SRAM clock buffers 43 um from their pins. The SRAM
