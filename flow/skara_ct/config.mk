@@ -146,6 +146,12 @@ export ECO_ACCESS_CELLS = u_scheduler/reset_count\[0\]$$_SDFFE_PN0P_
 # a flop far from its leaf goes onto a nearer leaf if its clock pin reads
 # more than this at the slow corner (sign-off's limit is 60 ps at TT)
 export ECO_CLOCK_SLEW_PS = 60
+# core_clk skew that the round's tree balance on the routed layout aims at
+# (clock_rebalance.tcl): a chain of the tree stage's delay buffers whose
+# registers reach later than the earliest register plus this gives up
+# buffers. Sign-off's limit is 100 ps; 80 leaves room for the partitions'
+# registers in the flat figure.
+export ECO_CLOCK_SKEW_PS = 80
 # hold margin of the shift-mode step after the round
 # Its extraction read the shift-mode hold of ingest_data[24] to
 # u_ingest/word_data[24] at FF as +9.3 ps, where sign-off read -0.006 ps, on

@@ -27,6 +27,18 @@ foreach corner {slow fast} {
 }
 report_slack "before repair"
 
+# the tree's delay chains shortened where the routed wires made their
+# registers late (clock_rebalance.tcl); their nets are routed again below
+source [file join [file dirname [info script]] clock_rebalance.tcl]
+set rebalanced [rebalance_tree $block [expr {double($::env(ECO_CLOCK_SKEW_PS))}]]
+if {[llength $rebalanced]} {
+  rebalance_report $rebalanced
+  if {!$::env(ECO_ROUTED_REPAIR)} {
+    error "eco: the tree's chains changed, which needs the routed repair (ECO_ROUTED_REPAIR = 0)"
+  }
+  report_slack "after the tree's chains"
+}
+
 # register clock pins on a net that also drives leaf buffers go onto the
 # nearest of those leaves
 source [file join [file dirname [info script]] leaf_flops.tcl]
@@ -46,7 +58,8 @@ puts "eco: [llength $moves] flops to move onto leaves"
 # a layout that meets timing and the slew and capacitance limits passes
 # through unchanged
 if {[worst_slack -max -scene slow] >= 0 && [worst_slack -min -scene slow] >= 0 && [worst_slack -min -scene fast] >= 0 &&
-    [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && ![llength $moves]} {
+    [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && ![llength $moves] &&
+    ![llength $rebalanced]} {
   puts "eco: timing met, nothing to repair"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   file mtime $::env(RESULTS_DIR)/5_4_eco.odb [clock seconds]
@@ -140,7 +153,7 @@ report_slack "after the swaps"
 # reports, since its incremental detailed route cannot finish on the layout.
 set mended [expr {[worst_slack -max -scene slow] >= 0 && [worst_slack -min -scene slow] >= 0 &&
   [worst_slack -min -scene fast] >= 0 && [sta::max_slew_violation_count] == 0 &&
-  [sta::max_capacitance_violation_count] == 0 && ![llength $moves]}]
+  [sta::max_capacitance_violation_count] == 0 && ![llength $moves] && ![llength $rebalanced]}]
 if {$mended || !$::env(ECO_ROUTED_REPAIR)} {
   if {!$mended} {
     puts "eco: WARNING left after the swaps, with no routed repair: [slew_violators] over the slew limit, [llength $moves] flops beside leaves"
@@ -258,6 +271,10 @@ puts "eco: [llength $boxes] new, resized or moved cells, $neighbours cells besid
 # the clock nets whose sinks changed too: the old wire of a net that a flop
 # left still reaches its pin
 foreach net $rehung {
+  dict set changed $net 1
+}
+# and the nets in front of the removed delay buffers
+foreach net $rebalanced {
   dict set changed $net 1
 }
 foreach net [dict keys $changed] {
