@@ -34,21 +34,36 @@ proc clock_path_buffers {inst} {
   }
   return $found
 }
+# The endpoints are kept as pin objects in the order of their names: a name
+# read back by get_pins loses the escapes of an instance name that holds
+# them (u_scheduler/reset_count\[0\]$_SDFFE_PN0P_), and the shift-mode step
+# of the clean-checkout run r9 stopped there.
 proc hold_endpoints {margin} {
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -scene fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-    lappend pins [get_full_name [get_property $path_end endpoint]]
+    set pin [get_property $path_end endpoint]
+    dict set pins [get_full_name $pin] $pin
   }
-  return [lsort -unique $pins]
+  set ordered {}
+  foreach name [lsort [dict keys $pins]] {
+    lappend ordered [dict get $pins $name]
+  }
+  return $ordered
 }
 # swaps for every endpoint under the margin at the fast corner; returns the
 # names of the buffers swapped
 proc clock_swaps {margin} {
   set swapped {}
   foreach pin [hold_endpoints $margin] {
-    set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} {
+      puts [format "eco: hold endpoint %s is a port, %.1f ps, no clock buffer to swap" [get_full_name $pin] \
+        [get_property $pin slack_min]]
+      continue
+    }
+    set inst [$db_pin getInst]
     foreach buffer [clock_path_buffers $inst] {
-      set slack [get_property [get_pins $pin] slack_min]
+      set slack [get_property $pin slack_min]
       if {$slack >= $margin} {
         break
       }
@@ -63,13 +78,13 @@ proc clock_swaps {margin} {
         continue
       }
       $buffer swapMaster $master
-      set gained [expr {[get_property [get_pins $pin] slack_min] - $slack}]
+      set gained [expr {[get_property $pin slack_min] - $slack}]
       if {$gained <= 0 || [worst_slack -max -scene slow] < min($setup, 0.0) ||
           [sta::endpoint_violation_count min] > $failing ||
           [worst_hold_slack] < min($worst_hold, $margin)} {
         $buffer swapMaster $old
       } else {
-        puts [format "eco: clock buffer %s to %s for %s, hold +%.1f ps" [$buffer getName] $faster $pin $gained]
+        puts [format "eco: clock buffer %s to %s for %s, hold +%.1f ps" [$buffer getName] $faster [get_full_name $pin] $gained]
         lappend swapped [$buffer getName]
       }
     }
