@@ -34,10 +34,11 @@ proc clock_path_buffers {inst} {
   }
   return $found
 }
-# The endpoints are kept as pin objects in the order of their names: a name
-# read back by get_pins loses the escapes of an instance name that holds
-# them (u_scheduler/reset_count\[0\]$_SDFFE_PN0P_), and the shift-mode step
-# of the clean-checkout run r9 stopped there.
+# The endpoints are kept as pin objects in the order of their names. An
+# output port is no pin for get_pins: the shift-mode step of the
+# clean-checkout run r9 listed the ports weight_out_data[*] among its hold
+# endpoints and stopped on the first with a TypeError in sta_to_db_pin. A
+# port has no clock path to swap and is reported.
 proc hold_endpoints {margin} {
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -scene fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
