@@ -72,7 +72,9 @@ eco_round = for reroute in changed signal all; do \
     echo "eco: the detailed route with ECO_REROUTE=$$reroute stopped on a pin without access point (DRT-1231); the round runs again with more nets routed again"; \
   done
 # A second step then mends shift-mode hold by clock buffer swaps
-# (eco_shift.tcl), and its database becomes 5_route.odb.
+# (eco_shift.tcl), and a third reads function and shift hold with the fast
+# corner alone, as sign-off does, and mends both the same way; its database
+# becomes 5_route.odb.
 eco = cd $(call results,$(1),$(BUILD_DIR)/$(1)) && \
   { test 5_4_eco.odb -nt 5_3_fillcell.odb || \
     { $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco_extract.tcl,5_4_eco_extract) && \
@@ -82,7 +84,10 @@ eco = cd $(call results,$(1),$(BUILD_DIR)/$(1)) && \
         ECO_EXTRACT_STEM=5_4_eco ECO_EXTRACT_SPEF=5_5_shift && \
       $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco_shift.tcl,5_5_shift_choose) ECO_SHIFT_STEP=choose && \
       $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco_shift.tcl,5_5_shift_apply) ECO_SHIFT_STEP=apply; }; } && \
-  cp -p 5_5_shift.odb 5_route.odb
+  { test 5_5_fast.odb -nt 5_5_shift.odb || \
+    { $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco_shift.tcl,5_5_fast_choose) ECO_SHIFT_STEP=fast_choose CORNERS=fast && \
+      $(call orfs_run,$(1),$(BUILD_DIR)/$(1),flow/$(1)/eco_shift.tcl,5_5_fast_apply) ECO_SHIFT_STEP=fast_apply CORNERS=fast; }; } && \
+  cp -p 5_5_fast.odb 5_route.odb
 
 route-%: cts-%
 	$(call orfs,$*,$(BUILD_DIR)/$*) route

@@ -7,8 +7,23 @@
 # failing endpoint for a worse one: on r8 the shift-mode step's list took
 # its extraction from -0.5 to -2.9 ps at FF. Every wire stays as routed.
 # Sourced by eco.tcl and eco_shift.tcl.
+# The scenes are the session's corners: both in the round and the shift-mode
+# step, the fast one alone in the fast-corner step (eco_shift.tcl).
+proc eco_scenes {} {
+  return [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+}
+proc setup_scene {} {
+  return [expr {"slow" in [eco_scenes] ? "slow" : [lindex [eco_scenes] 0]}]
+}
 proc worst_hold_slack {} {
-  return [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
+  set worst {}
+  foreach scene [eco_scenes] {
+    set slack [worst_slack -min -scene $scene]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 proc clock_path_buffers {inst} {
   set found {}
@@ -68,7 +83,7 @@ proc clock_swaps {margin} {
       if {$slack >= $margin} {
         break
       }
-      set setup [worst_slack -max -scene slow]
+      set setup [worst_slack -max -scene [setup_scene]]
       set failing [sta::endpoint_violation_count min]
       set worst_hold [worst_hold_slack]
       set old [$buffer getMaster]
@@ -80,7 +95,7 @@ proc clock_swaps {margin} {
       }
       $buffer swapMaster $master
       set gained [expr {[get_property $pin slack_min] - $slack}]
-      if {$gained <= 0 || [worst_slack -max -scene slow] < min($setup, 0.0) ||
+      if {$gained <= 0 || [worst_slack -max -scene [setup_scene]] < min($setup, 0.0) ||
           [sta::endpoint_violation_count min] > $failing ||
           [worst_hold_slack] < min($worst_hold, $margin)} {
         $buffer swapMaster $old
