@@ -5,11 +5,15 @@ Skara-CT is delivered as one hard block, ``skara_ct``, which contains four
 copies of the hardened port partition ``ct_port`` (``u_port0`` to ``u_port3``)
 and ten ``fakeram7_64x256`` SRAMs.
 It is built in ASAP7 for a 1.0 GHz ``core_clk``.
-Both levels are signed off: the partition on its third routed run
-(runs/ct_port/route_r3.rst) and the top on its third routed run, r6
-(runs/skara_ct/route_r6.rst, flow of commit 7f31165), each with SIGNOFF PASS
-on a whole sign-off run and on a release run.
-The top's figures below are from r6 unless another run is named.
+Both levels are signed off.
+The partition's layout is its third routed run (runs/ct_port/route_r3.rst),
+with SIGNOFF PASS on a whole sign-off run and on a release run.
+The top's layout of record is r9 (runs/skara_ct/clean_r9.rst, flow of commit
+1cd1517), built by ``make signoff``, whose whole sign-off run gives SIGNOFF
+PASS.
+It replaces the top's third routed run, r6 (runs/skara_ct/route_r6.rst, flow
+of commit 7f31165).
+The top's figures below are from r9 unless another run is named.
 
 Views
 -----
@@ -65,8 +69,8 @@ The timing models are written from the function mode without port drivers, one
 corner per session, and carry each clock pin's tree latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 In the top's models this latency stops at the partition pins.
-For ``core_clk`` it covers the top's own registers (418.2 and 541.4 ps at SS
-in r6), but on the lane clock pins it is only the top's wire (0.3 to 1.4 ps),
+For ``core_clk`` it covers the top's own registers (401.6 and 518.2 ps at SS
+in r9), but on the lane clock pins it is only the top's wire (0.3 to 1.4 ps),
 and the lane trees inside the partitions are part of the lane ports' arcs.
 The SDC files are the committed constraints as sign-off reads them in each mode,
 written by ``write_sdc`` at SS; their input and output delays name a reference
@@ -115,7 +119,7 @@ buffers of those 259 bits spread along 37 um of the edge.
 North and south pins are on M5 straight over the partition pins that they
 drive or read.
 Positions are the pin centres along the edge, from the south-west corner, as
-placed in r6 (2,132 pins, each at the same place as in r5).
+placed in r9 (2,132 pins, each at the same place as in r5 and r6).
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +266,7 @@ die centre and to two taps for the registers beside the west and east pins
 (doc/trunk.rst).
 Each lane clock drives its partition's lane tree straight from its pin.
 
-The block's registers see each clock at the insertion below, measured on r6
+The block's registers see each clock at the insertion below, measured on r9
 by ``make handoff`` (``reports/clocks_func_*.rpt`` and, for ``scan_clk``,
 ``reports/clocks_shift_*.rpt``).
 The partitions' registers are counted through each partition pin and the tree
@@ -278,14 +282,14 @@ of its view.
      - FF (ps)
    * - ``core_clk``
      - the top's 8,868
-     - 432.4 to 531.6
-     - 329.0 to 413.8
-     - 263.4 to 350.7
+     - 433.7 to 510.8
+     - 328.9 to 393.7
+     - 261.9 to 347.9
    * - ``core_clk``
      - the partitions' core side
-     - 447.9 to 503.2
-     - 346.4 to 397.4
-     - 291.1 to 341.9
+     - 442.4 to 489.1
+     - 342.0 to 384.7
+     - 287.3 to 331.9
    * - ``p{k}_tx_clk``
      - TX lane side
      - 120.0 to 140.3
@@ -303,14 +307,14 @@ of its view.
      - 90.6 to 110.0
    * - ``scan_clk`` (shift)
      - the top's 8,868
-     - 449.3 to 548.4
-     - 341.0 to 425.8
-     - 272.4 to 359.7
+     - 450.2 to 527.3
+     - 340.7 to 405.5
+     - 270.7 to 356.7
 
-The ``core_clk`` skew across the top and the partitions is 99.1 ps at SS,
-84.8 ps at TT and 87.4 ps at FF, inside the specification's 100 ps.
-Sign-off places the 1,558 port registers of ``core_clk`` within 29.9 ps of
-the mean arrival at SS, 35.9 ps at TT and 42.0 ps at FF (limit 50 ps).
+The ``core_clk`` skew across the top and the partitions is 77.1 ps at SS,
+64.9 ps at TT and 86.0 ps at FF, inside the specification's 100 ps.
+Sign-off places the 1,558 port registers of ``core_clk`` within 39.0 ps of
+the mean arrival at SS, 30.7 ps at TT and 37.5 ps at FF (limit 50 ps).
 Each lane tree has 10.4 to 21.1 ps of skew at SS (runs/ct_port/handoff.rst).
 The lane clocks reach the partition pins 6 to 19 ps after the block's pins.
 
@@ -318,9 +322,10 @@ The chip's tree should deliver each clock pin earlier than its own registers
 by the latency below, the mean arrival at the block's registers, so that the
 block's registers switch with the chip's registers that talk to them.
 The ``core_clk`` and ``scan_clk`` figures are the means over the top's
-registers in r6.
+registers in r9, the same means that sign-off counts the port budgets from.
 The lane figures are the means of the partition's lane registers from its own
-pins plus the top's wire to the partition pin.
+pins plus the top's wire to the partition pin, which is the same in r9 as in
+r6.
 
 .. list-table::
    :header-rows: 1
@@ -330,13 +335,13 @@ pins plus the top's wire to the partition pin.
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 479.1
-     - 367.0
-     - 305.4
+     - 469.3
+     - 359.6
+     - 299.4
    * - ``scan_clk``
-     - 496.0
-     - 379.0
-     - 314.4
+     - 485.9
+     - 371.3
+     - 308.2
    * - ``p{k}_tx_clk``
      - 137.1
      - 103.8
@@ -447,8 +452,8 @@ clock pin.
 Every input is driven by a BUFx4 (L) and every output loads 4 fF in the
 block's SDC.
 The registers behind the west and east ``core_clk`` ports are clocked from
-their own trunk taps, ahead of the mean arrival (449.2 to 474.2 ps at SS
-against a mean of 479.1 ps in r6).
+their own trunk taps, close to the mean arrival (439.1 to 473.0 ps at SS
+against a mean of 469.3 ps in r9).
 The weight bus takes three cycles from the neighbour's launch to the
 beamformer's capture, through the two stages that sit within 30 um of the west
 and east pins.
@@ -535,7 +540,7 @@ of 50 um for each supply, with the VDD and VSS areas offset by half a pitch,
 and each area feeds every M9 strap of its supply that lies under it
 (``flow/skara_ct/feeds.tcl``, ``signoff/skara_ct.power.toml``).
 Sign-off's drop analysis feeds the top at exactly those points, 812 of VDD and
-600 of VSS on the M9 straps of r6.
+600 of VSS on the M9 straps of r9.
 
 The specification's static drop of 3% per rail is shared between the levels,
 since their drops add: 2.5% (17.5 mV) in the top and 0.5% (3.5 mV) in each
@@ -547,7 +552,7 @@ Both levels are inside their shares.
 
    * - figure
      - ``ct_port``
-     - ``skara_ct`` (r6)
+     - ``skara_ct`` (r9)
    * - static drop, VDD
      - 0.18%
      - 1.15% (8.1 mV), inside ``u_port3`` at (320.0, 32.6) um
@@ -556,10 +561,10 @@ Both levels are inside their shares.
      - 1.58% (11.1 mV), inside ``u_port3`` at (320.0, 33.0) um
    * - power at TT on the workload run
      - 13.62 mW
-     - 170.5 mW, of which 129.7 mW in the SRAMs and partitions
+     - 170.9 mW, of which 129.7 mW in the SRAMs and partitions
 
 The partition's figures are from its latest whole sign-off run, and the top's
-from the whole sign-off run of r6, which counts each partition at the
+from the whole sign-off run of r9, which counts each partition at the
 partition's own 13.62 mW.
 The SRAM power is the abstract model's, so the power and the drop are
 estimates.
@@ -571,7 +576,7 @@ The block has 20 scan chains, all shifted on ``scan_clk`` while ``scan_mode``
 and ``scan_enable`` are 1.
 Chains 0 to 3 are the top's, and chains 4 + 4k to 7 + 4k belong to partition
 ``u_port{k}`` (core, TX, RX lane 0, RX lane 1).
-The chains of r6, as stitched in its database (the same as in r5):
+The chains of r9, as stitched in its database (the same as in r5 and r6):
 
 .. list-table::
    :header-rows: 1
@@ -635,43 +640,49 @@ What was run
      - the partition's third routed run
      - SIGNOFF PASS (27 checks); at the release SIGNOFF PASS (28 checks)
    * - ``signoff run signoff/skara_ct.toml --record`` (whole)
-     - r6's final layout
+     - r9's final layout
      - SIGNOFF PASS (29 checks), with nothing pending
    * - ``signoff run signoff/skara_ct.toml --release``
-     - r6's final layout
+     - r6's final layout, the earlier layout of record
      - SIGNOFF PASS (30 checks)
    * - ``make handoff``
-     - the partition's third routed run and r6's final layout
+     - the partition's third routed run and r9's final layout
      - every view and report of both levels written
        (runs/ct_port/handoff.rst, runs/skara_ct/handoff.rst)
    * - ``make check-clocks-skara_ct``
-     - r6
+     - r9
      - passes in both modes
    * - ``make check-flat-timing``
-     - r6 with the partition, sign-off's netlists and parasitics
+     - r9 with the partition, sign-off's netlists and parasitics
      - passes in func and shift at SS and FF, every load annotated
    * - ``make check-scan-shift-skara_ct``
-     - r6
+     - r9
      - all 20 chains shift through
    * - ``make check-cells``
-     - r6 and the partition
+     - r9 and the partition
      - passes: 122,335 logic cells at all levels, 2.9% under the
        specification's 126,000
 
+The sign-off run, the checks and ``make handoff`` of r9 are steps of one
+``make signoff``.
+Its partition, and its top up to the routed database, come from the
+clean-checkout run r8 (runs/skara_ct/clean_r8.rst), whose ``make signoff``
+rebuilt the partition exactly.
+The repair round, the finish stage and everything after it are r9's
+(runs/skara_ct/clean_r9.rst).
+
 Not run: a chip-level reading of the views.
-A whole ``make signoff`` from a clean checkout rebuilt the partition exactly,
-but not the top, whose new layout stopped in its repair round
-(runs/skara_ct/clean_r7.rst), so the top's views come from r6 as built stage
-by stage.
+No release run of r9 is recorded, so the release row above is r6's.
 
 Open items
 ----------
 
-- The ``core_clk`` skew at SS is 99.1 ps, 0.9 ps inside the limit, against
-  78.9 ps in r5; the latest registers are the memory pair registers of
-  ``u_pair_port2`` (doc/trunk.rst).
-- The SRAM clock pins lead the registers that launch into them by -13.7 to
-  38.1 ps at FF, short of the planned 45 ps, and the SRAM inputs' hold is met
+- The ``core_clk`` skew is 86.0 ps at FF and 77.1 ps at SS in r9, 14.0 ps
+  inside the limit at FF (99.1 ps at SS in r6).
+  It rests on the repair round's tree balance, which removed delay buffers
+  from the routed layout's late subtree (runs/skara_ct/clean_r9.rst).
+- The SRAM clock pins lead the registers that launch into them by -12.2 to
+  31.9 ps at FF, short of the planned 45 ps, and the SRAM inputs' hold is met
   by repair (doc/trunk.rst).
   The figures are estimates, as the SRAM model is typical-only.
 - The top's timing models carry no lane tree latency on the lane clock pins

@@ -152,7 +152,7 @@ specification's 126,000 within 10%, and lists the buffers by kind beside it.
      - 18,000
      - 31,000
      - 30,735
-     - third routed run (runs/skara_ct/route_r6.rst)
+     - r9 (runs/skara_ct/clean_r9.rst, flow of commit 1cd1517)
    * - ``ct_port``
      - 27,000
      - 22,900
@@ -360,7 +360,8 @@ mean.
 A port flip-flop is one that a data input reaches through logic, or that drives a
 data output through logic, with resets, clocks and test inputs not followed.
 The ungated ones within 60 um of the west or east edge are moved from the ungated
-tree onto a tap of their own, a BUFx12f held like the trunk:
+tree onto a tap of their own, a BUFx12f held like the trunk.
+The counts are those of the final layout, r9 (doc/trunk.rst):
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +371,7 @@ tree onto a tap of their own, a BUFx12f held like the trunk:
      - port flip-flops
    * - ``port_tap_west_0``
      - ``trunk_0_out``, the first trunk net, 50 um from the west edge
-     - 756 at the west edge
+     - 722 at the west edge
    * - ``port_tap_east_1``
      - ``trunk_cluster``
      - 513 at the east edge, weight stage 2
@@ -400,7 +401,9 @@ The routed trunk arrives earlier, at 141.3 to 143.1 ps at SS in r4 and 141.5 to
 143.1 ps in the second routed run (r5, runs/skara_ct/route_r5.rst, flow of commit
 0abee35), and at 146.5 to 147.6 ps in the third (r6, runs/skara_ct/route_r6.rst,
 flow of commit 7f31165).
-The measured figures of r6 are kept in the trunk plan (doc/trunk.rst).
+In the final layout, r9 (runs/skara_ct/clean_r9.rst, flow of commit 1cd1517),
+it arrives at 141.5 to 142.5 ps at SS, a spread of 1.0 ps.
+The measured figures of r9 are kept in the trunk plan (doc/trunk.rst).
 
 Resets
 ------
@@ -995,8 +998,9 @@ The partition is tested where it stands, by the top's testbench.
    * - ``+test=lane_reset_disabled``
      - lane reset of a port whose clock is gated
 
-No run has been made yet.
-Each figure of this plan that a run will measure is listed below with its check.
+Each figure of this plan that a run measures is listed below with its check.
+The values measured on the layout of record, r9, are in runs/skara_ct/clean_r9.rst
+and in the table of targets of the README.
 
 .. list-table::
    :header-rows: 1

@@ -11,8 +11,9 @@ Its construction and the budgets behind it are derived in the plan
 (doc/plan.rst, "Clock trunk and regional gates", "Port taps" and "Clock
 budgets").
 
-Locations are the cells' lower-left corners in the third routed run, r6
-(runs/skara_ct/route_r6.rst, flow of commit 7f31165).
+Locations are the cells' lower-left corners in the final layout, r9
+(runs/skara_ct/clean_r9.rst, flow of commit 1cd1517), and are the same as in
+the third routed run, r6 (runs/skara_ct/route_r6.rst, flow of commit 7f31165).
 
 .. list-table::
    :header-rows: 1
@@ -73,10 +74,10 @@ Each root feeds its own tree, and the trees are balanced against each other.
 Measured figures
 ----------------
 
-All figures below are from r6 (runs/skara_ct/route_r6.rst, flow of commit
-7f31165), as read by ``make handoff-skara_ct`` (runs/skara_ct/handoff.rst) with
-the extraction of the routed layout and the SDC as sign-off reads it, in the
-function mode.
+All figures below are from the final layout, r9 (runs/skara_ct/clean_r9.rst,
+flow of commit 1cd1517), as read by ``make handoff`` in the ``make signoff``
+of r9 (runs/skara_ct/handoff.rst) with the extraction of the routed layout and
+the SDC as sign-off reads it, in the function mode.
 ``make check-clocks-skara_ct`` reads the same gate arrivals and enable slacks
 and passes.
 
@@ -87,31 +88,31 @@ and passes.
      - trunk arrival SS (ps)
      - trunk arrival FF (ps)
    * - ``u_gate_port0``
-     - 146.5
-     - 98.4
+     - 141.5
+     - 94.8
    * - ``u_gate_port1``
-     - 147.5
-     - 99.4
+     - 142.3
+     - 95.6
    * - ``u_gate_port2``
-     - 146.9
-     - 98.8
+     - 141.8
+     - 95.1
    * - ``u_gate_port3``
-     - 147.6
-     - 99.4
+     - 142.5
+     - 95.8
    * - ``u_gate_memory``
-     - 147.4
-     - 99.3
+     - 142.2
+     - 95.5
    * - ``u_gate_local``
-     - 147.2
-     - 99.1
+     - 142.0
+     - 95.3
    * - ``trunk_ungated``, ``trunk_inferred``, ``port_tap_east_1``
-     - 144.2 to 145.9
-     - 95.9 to 97.8
+     - 140.2 to 141.0
+     - 93.3 to 94.2
    * - ``port_tap_west_0``
-     - 61.6
-     - 37.0
+     - 60.0
+     - 36.1
    * - spread of the six gates (limit 30 ps)
-     - 1.1
+     - 1.0
      - 1.0
 
 The trunk reaches the gates inside the 150 ps allowed at SS.
@@ -123,9 +124,9 @@ Each enable is launched by a scheduler flip-flop (``u_scheduler/gate_port[k]``
 for the port gates, ``u_scheduler/gate_local`` for both the memory and the
 local gate, whose enables synthesis merged), a leaf of the ungated tree, and
 reaches the gate's ``ENA`` pin through one inverter, in one cycle.
-On the worst path (``u_gate_port2``) the flip-flop is clocked at 493.8 ps and
-the gate at 135.8 ps (late and early, at SS), and the path itself takes
-126.3 ps.
+On the worst path (``u_gate_port2``) the flip-flop is clocked at 526.4 ps and
+the gate at 131.0 ps (late and early, at SS), and the path itself takes
+126.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -136,35 +137,35 @@ the gate at 135.8 ps (late and early, at SS), and the path itself takes
      - setup FF (ps)
      - hold FF (ps)
    * - ``u_gate_port0``
-     - 510.3
-     - 366.1
-     - 694.7
-     - 218.9
+     - 475.2
+     - 398.6
+     - 672.6
+     - 239.3
    * - ``u_gate_port1``
-     - 506.6
-     - 369.5
-     - 693.4
-     - 219.0
+     - 468.3
+     - 405.1
+     - 669.9
+     - 241.4
    * - ``u_gate_port2``
-     - 465.2
-     - 409.6
-     - 672.1
-     - 238.4
+     - 427.8
+     - 443.9
+     - 648.8
+     - 260.3
    * - ``u_gate_port3``
-     - 506.2
-     - 369.6
-     - 692.1
-     - 220.0
+     - 475.7
+     - 397.9
+     - 674.1
+     - 237.7
    * - ``u_gate_memory``
-     - 507.1
-     - 368.2
-     - 693.7
-     - 219.1
+     - 471.0
+     - 401.7
+     - 671.1
+     - 240.4
    * - ``u_gate_local``
-     - 506.9
-     - 368.5
-     - 693.5
-     - 219.4
+     - 470.8
+     - 402.0
+     - 670.9
+     - 240.7
 
 Regions
 ~~~~~~~
@@ -182,69 +183,76 @@ The regions hold all 8,868 registers of the top.
      - FF insertion, skew (ps)
    * - port 0, with ``u_port0``
      - 537
-     - 520.6, 88.2
-     - 328.2, 55.7
+     - 489.1, 41.2
+     - 326.2, 37.6
    * - port 1, with ``u_port1``
      - 537
-     - 485.7, 37.8
-     - 322.7, 41.2
+     - 480.2, 39.0
+     - 318.9, 43.1
    * - port 2, with ``u_port2``
      - 537
-     - 526.1, 84.9
-     - 341.9, 58.2
+     - 491.5, 57.9
+     - 331.9, 44.8
    * - port 3, with ``u_port3``
      - 537
-     - 492.5, 37.8
-     - 333.3, 40.7
+     - 487.9, 37.8
+     - 330.4, 40.2
    * - memory
      - 4,096
-     - 531.6, 66.9
-     - 350.7, 54.1
+     - 502.4, 46.1
+     - 347.9, 58.9
    * - local
      - 575
-     - 518.9, 77.8
-     - 319.9, 44.0
+     - 484.2, 42.0
+     - 303.9, 30.2
    * - ungated
      - 739
-     - 509.0, 53.5
-     - 328.5, 39.4
+     - 496.4, 42.0
+     - 314.7, 27.4
    * - inferred
      - 75
-     - 497.1, 7.1
-     - 305.7, 4.0
+     - 510.8, 4.8
+     - 314.5, 4.7
    * - west tap
      - 722
-     - 474.2, 25.1
-     - 287.0, 23.7
+     - 473.0, 27.0
+     - 287.5, 25.6
    * - east tap
      - 513
-     - 469.2, 19.2
-     - 309.5, 20.8
+     - 465.7, 26.5
+     - 311.1, 29.0
    * - whole ``core_clk``, top and partitions
      - 8,868 and the partitions'
-     - 432.4 to 531.6, 99.1
-     - 263.4 to 350.7, 87.4
+     - 433.7 to 510.8, 77.1
+     - 261.9 to 347.9, 86.0
 
 Every region is inside the 595 ps insertion limit, and the whole clock is
-inside the 100 ps skew limit at both corners, by 0.9 ps at SS.
-The latest registers are the memory pair registers of ``u_pair_port2``
-(480.1 to 531.5 ps at SS), and the earliest are port 0's word registers.
-The mean arrival at the top's registers is 479.1 ps at SS, and the tap
-registers arrive at 449.2 to 474.2 ps, ahead of it.
+inside the 100 ps skew limit at both corners, by 22.9 ps at SS and 14.0 ps at
+FF.
+At SS the latest registers are the 75 below ``trunk_inferred`` (506.0 to
+510.8 ps), and the earliest are port 2's word registers (433.7 ps).
+At FF the memory registers are the latest (up to 347.9 ps), and the west
+tap's registers the earliest (261.9 ps).
+The mean arrival at the top's registers is 469.3 ps at SS.
+The tap registers arrive at 439.1 to 473.0 ps, so they lie between 30.2 ps
+ahead of that mean and 3.7 ps after it.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
 
 The SRAM clock pins are meant to lead the registers that launch into them by
 about 45 ps at FF, to cover the SRAM model's 50 ps of input hold.
-In r6 they lead the mean of those registers by -3.7 to 53.5 ps at SS and
--13.7 to 38.1 ps at FF (``make check-clocks-skara_ct``).
-The local pair reaches 18.4 to 21.5 ps at FF, the pairs of ports 0, 2 and 3
-9.3 to 38.1 ps, and the pair of port 1 -13.7 to 2.2 ps, so its pong SRAM is
-clocked 13.7 ps after the mean of its launching registers.
+In r9 they lead the mean of those registers by -3.1 to 56.3 ps at SS and
+-12.2 to 31.9 ps at FF (``make check-clocks-skara_ct``).
+The local pair reaches 13.5 to 20.7 ps at FF, the pairs of ports 0, 2 and 3
+7.9 to 31.9 ps, and the pair of port 1 -12.2 to -1.7 ps.
+Both SRAMs of port 1 are therefore clocked after the mean of their launching
+registers, the pong SRAM by 12.2 ps.
 Where the offset falls short, the SRAM inputs' hold is met by hold buffers in
-the column channels, with 1.8 ps left on the worst hold path of the block at
-FF.
+the column channels.
+In sign-off's timing of r9 at FF the worst SRAM input
+(``u_pair_local/u_pong``) keeps 12.6 ps of hold slack, and the worst hold path
+of the block, 3.6 ps, is an ingest input.
 The SRAM timing model is typical-only and abstract, so these figures are
 estimates.
 
@@ -257,9 +265,9 @@ Every regional gate has its test enable on ``scan_enable``, so all regions
 shift together.
 The partitions receive ``scan_clk`` on their ``core_clk`` pins and clock their
 lane registers from it through their own lane clock muxes.
-The mux's ``scan_clk`` input adds 16.8 ps at SS, so the gates see the shift
-clock at 163.3 to 164.4 ps at SS (107.4 to 108.4 ps at FF), and the top's
-registers at 449.3 to 548.4 ps, a skew of 99.1 ps.
+The mux's ``scan_clk`` input adds 16.5 to 16.6 ps at SS, so the gates see the
+shift clock at 158.1 to 159.0 ps at SS (103.7 to 104.7 ps at FF), and the
+top's registers at 450.2 to 527.3 ps, a skew of 77.1 ps.
 These figures hold ``scan_enable`` at 1, as sign-off reads shift.
 The kit's clock gate passes no clock edge in OpenSTA once its test enable is
 held at 1, so the hand-off reports read a run-time copy of the kit's

@@ -17,16 +17,16 @@ ct_port,wire_length_um,200071
 skara_ct,bench_beam_words_per_kcycle,1000
 skara_ct,bench_cycles,5510
 skara_ct,bench_port_words_per_kcycle,200
-skara_ct,cell_area_um2,6593.29
+skara_ct,cell_area_um2,6628.37
 skara_ct,core_area_um2,110314
 skara_ct,die_area_um2,113262
 skara_ct,excepted_endpoints,104
 skara_ct,exceptions,7
-skara_ct,hold_slack_ns,0.001576
+skara_ct,hold_slack_ns,0.003023
 skara_ct,max_delays_ns,1
 skara_ct,period_ns,1
-skara_ct,power_mw,170.474
-skara_ct,setup_slack_ns,0.007349
+skara_ct,power_mw,170.903
+skara_ct,setup_slack_ns,0.022568
 skara_ct,synth_cells,33087
 skara_ct,timed_endpoints,45398
-skara_ct,wire_length_um,1.14383e+06
+skara_ct,wire_length_um,1.1452e+06

@@ -1,8 +1,65 @@
 skara_ct hand-off views
 =======================
 
+Clean-checkout run (r9)
+-----------------------
+
+After its own checks, the ``make signoff`` of r9 (clean_r9.rst, flow of
+1cd1517) ran ``make handoff`` through to its checksums.
+It wrote every view of both levels into ``build/handoff/<level>/``: the GDS,
+LEF, netlist, Liberty and SPEF at SS, TT and FF, the SDC of each mode, the
+timing and clock-tree reports, the summary and ``sha256.txt``.
+The top's views come from r9's final database, the layout of record, and
+replace the views of r6 below.
+The partition's views come from its third routed run, and its summary is the
+same as before (runs/ct_port/handoff.rst).
+The top's summary, with the extraction of the final database, one mode and
+corner a session::
+
+    summary: func slow setup WNS 22.6 ps, TNS 0.0 ps, 0 failing endpoints
+    summary: func fast hold WNS 3.6 ps, TNS 0.0 ps, 0 failing endpoints
+    summary: shift slow setup WNS 768.5 ps, TNS 0.0 ps, 0 failing endpoints
+    summary: shift fast hold WNS 3.0 ps, TNS 0.0 ps, 0 failing endpoints
+    clock: func core_clk       slow       8868 registers, insertion  433.7 to  510.8 ps, mean  469.3 ps, skew  77.1 ps
+    clock: func core_clk       fast       8868 registers, insertion  261.9 to  347.9 ps, mean  299.4 ps, skew  86.0 ps
+    clock: shift scan_clk       slow       8868 registers, insertion  450.2 to  527.3 ps, mean  485.9 ps, skew  77.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hand-off reports
+     - sign-off of r9
+   * - setup, func, SS
+     - +22.6 ps
+     - +22.6 ps
+   * - hold, func, FF
+     - +3.6 ps
+     - +3.6 ps
+   * - hold, shift, FF
+     - +3.0 ps
+     - +3.0 ps
+   * - worst hold endpoint at FF, both modes
+     - ``ingest_data[20]`` to ``u_ingest/word_data[20]``
+     - the same
+   * - ``core_clk`` mean arrival, SS and FF
+     - 469.3 and 299.4 ps
+     - 469.3 and 299.4 ps
+   * - ``core_clk`` skew at FF
+     - 86.0 ps
+     - 86.0 ps
+
+The reports load one corner a session, as sign-off does, and read the worst
+hold path at FF as sign-off reads it.
+The flow's own fast-corner step had read shift hold at FF on the layout that
+it wrote as 5.6 ps (clean_r9.rst), 2.6 ps better than these reports and
+sign-off.
+The top's GDS is byte for byte r9's final GDS (``8714c98d...``).
+
 Third routed run (r6)
 ---------------------
+
+r6 was the top's layout of record until r9.
 
 ``make handoff`` wrote both levels' views and reports again, the top from
 the final database of its third routed run (route_r6.rst, flow of 7f31165)

@@ -141,3 +141,22 @@ partition are used.
      - 0
      - 0 router violations
      - 52.0% at the floorplan
+   * - `clean-checkout run (r9), r8's route with the tree balanced again in the repair round <clean_r9.rst>`_
+     - GDS and whole sign-off: slack fails on one input path, hold -1.3 ps
+       at FF in func and -1.8 ps in shift (``ingest_data[20]``), which the
+       repair sessions with both corners loaded read as +5.0 ps
+     - met (value not kept: the next run wrote over its reports)
+     - 0 (sign-off)
+     - -1.3, shift -1.8 (sign-off)
+     - 0
+     - 0 router violations after the round's 8 passes
+     - 52.0% at the floorplan
+   * - `clean-checkout run (r9), with the fast-corner hold step <clean_r9.rst>`_
+     - GDS and whole sign-off: SIGNOFF PASS (29 checks); every own check
+       passes, core_clk skew 77.1 ps at SS and 86.0 ps at FF
+     - +22.6 (sign-off)
+     - 0 (sign-off)
+     - +3.6, shift +3.0 (sign-off)
+     - 0
+     - 0 router violations
+     - 52.0% at the floorplan
