@@ -9,8 +9,8 @@ Both levels are signed off.
 The partition's layout is its third routed run (runs/ct_port/route_r3.rst),
 with SIGNOFF PASS on a whole sign-off run and on a release run.
 The top's layout of record is r9 (runs/skara_ct/clean_r9.rst, flow of commit
-1cd1517), built by ``make signoff``, whose whole sign-off run gives SIGNOFF
-PASS.
+1cd1517), built by ``make signoff``, with SIGNOFF PASS on a whole sign-off run
+and on a release run (release 1.2).
 It replaces the top's third routed run, r6 (runs/skara_ct/route_r6.rst, flow
 of commit 7f31165).
 The top's figures below are from r9 unless another run is named.
@@ -643,7 +643,7 @@ What was run
      - r9's final layout
      - SIGNOFF PASS (29 checks), with nothing pending
    * - ``signoff run signoff/skara_ct.toml --release``
-     - r6's final layout, the earlier layout of record
+     - r9's final layout
      - SIGNOFF PASS (30 checks)
    * - ``make handoff``
      - the partition's third routed run and r9's final layout
@@ -672,7 +672,6 @@ The repair round, the finish stage and everything after it are r9's
 (runs/skara_ct/clean_r9.rst).
 
 Not run: a chip-level reading of the views.
-No release run of r9 is recorded, so the release row above is r6's.
 
 Open items
 ----------

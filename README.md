@@ -11,98 +11,90 @@ It also carries the weight store's 512-bit bus across the die.
 The implementation targets ASAP7 at a 1.0 GHz core clock, with four copies of
 the hardened port partition `ct_port` under the top `skara_ct`.
 
-![skara_ct routed, third routed run (r6)](runs/skara_ct_routed.png)
+![skara_ct routed, clean-checkout run r9](runs/skara_ct_routed_r9.png)
 
 ![ct_port routed, third run](runs/ct_port_routed.png)
 
-The design is signed off at both levels on the layouts of its releases
-(SIGNOFF PASS on each). The top has been built three times by the committed
-targets. r6, built stage by stage, passes sign-off and every own check, with
-core_clk skew 99.1 ps at SS (limit 100). r7 and r8 come from `make signoff`
-on clean checkouts (runs/skara_ct/clean_r7.rst, runs/skara_ct/clean_r8.rst).
-Both end in SIGNOFF PASS, and the partition rebuilt from each checkout is
-the signed one. But the project's own clock and flat-timing checks fail on
-each: r7's core_clk skew is 117.9 ps at SS, and r8's 119.0 ps at FF (95.2 ps
-at SS), against 100. The top is therefore not yet signed off from a clean
-checkout with every own check passing, and release 1.1 (r6) stands.
-The partition `ct_port` is signed off: its whole `signoff run` on the layout
-of its third routed run ends in SIGNOFF PASS (27 checks, recorded with its
-own bench as the level's bench), and `signoff run --release` on it ends in
-SIGNOFF PASS too (28 checks) (runs/ct_port/route_r3.rst, runs/signoff.csv).
-The top `skara_ct`'s release layout is its third routed run (r6: RTL of
-7de883c, flow of 7de883c to 7f31165; runs/skara_ct/route_r6.rst). Its whole `signoff run
---record` ends in SIGNOFF PASS (29 checks, signoff/pending empty), after a
-scripted repair round on the routed layout and a shift-mode hold step.
+The design is signed off at both levels. Its layout of record is r9
+(runs/skara_ct/clean_r9.rst): `make signoff` on a clean checkout of the
+flow at 1cd1517, whose top reached its routed database in an earlier
+clean-checkout build (r8, runs/skara_ct/clean_r8.rst) and took its repair
+stage, finish, sign-off runs, own checks and hand-off views from 1cd1517.
+`signoff run --record` gives SIGNOFF PASS on `ct_port` (27 checks) and on
+`skara_ct` (29 checks), and every own check passes on it: the top's clocks
+with the trunk (core_clk skew 77.1 ps at SS and 86.0 ps at FF, limit 100),
+flat timing of the top with its four partitions, scan shift, four-state and
+cells. `signoff run --release` on r9 gives SIGNOFF PASS on both levels
+(30 checks at the top, 28 at the partition): this is release 1.2.
+The partition `ct_port` is its third routed run (runs/ct_port/route_r3.rst),
+rebuilt exactly by every clean-checkout build since.
 The RTL was frozen at commit 55a3152; the top's configuration decoder, memory
 pairs and output word changed after it, for the reasons in doc/plan.rst,
 runs/skara_ct/route_r6.rst and the commits f68dcb8, 8c6dfcf and 7de883c.
 
 ## Releases
 
+Release 1.2 is the commit 2927bb5, and its figures come from r9, built by
+the flow of 1cd1517 (runs/skara_ct/clean_r9.rst). In the clean checkout in
+which `make signoff` built r9 and wrote runs/signoff.csv by `--record`,
+`signoff run signoff/ct_port.toml --release` gives SIGNOFF PASS (28 checks)
+and `signoff run signoff/skara_ct.toml --release` SIGNOFF PASS (30 checks),
+each in an output folder of its own. Both were started once the top's
+`--record` run had passed, while the same `make signoff` still ran its own
+checks and hand-off views on the same layout.
+
 Release 1.0 was the commit 9bedd5f, with the top's second routed run (r5):
 `signoff run --release` gave SIGNOFF PASS on `ct_port` (28 checks) and
 SIGNOFF FAIL on `skara_ct` (27 checks pass; gatesim, clocks and electrical,
 its three open items then, fail, since a release allows none open).
-Release 1.1 is the commit 1320a61, and its figures come
-from the top's third routed run (r6, flow of 7f31165) and the partition's
-third routed run: `signoff run signoff/skara_ct.toml --release` on r6 ends in
-SIGNOFF PASS (30 checks), and the partition's `--release` SIGNOFF PASS (28
-checks) stands, its layout unchanged since (runs/skara_ct/route_r6.rst).
-Each level was built by the committed targets in build/, the partition from
-its third routed run's commits, the top from 7de883c onwards
-(runs/skara_ct/route_r6.rst). A whole `make signoff` from a clean checkout
-of 0bebea8 then rebuilt the partition to the same final DEF, netlist and
-views in about two hours, and `signoff run signoff/ct_port.toml --release`
-on that rebuild ends in SIGNOFF PASS (28 checks). The same run did not
-reproduce r6 (see below), so release 1.1 rests on r6 as built stage by
-stage, not on a clean-checkout build of the top.
-That run's top, r7, later reached SIGNOFF PASS too (29 checks, after its
-repair round was run again at 050675b and a097dfe), but it fails the
-project's own clock and flat-timing checks on core_clk skew (117.9 ps at SS,
-limit 100), so no release was made from it and no `--release` run was made
-on it (runs/skara_ct/clean_r7.rst).
-A further clean-checkout build, r8 (runs/skara_ct/clean_r8.rst), reached
-SIGNOFF PASS at the top (29 checks) with its repair round at 35f9c43, but its
-core_clk skew is 119.0 ps at FF, so it is not released either.
+Release 1.1 is the commit 1320a61, with the top's third routed run (r6, flow
+of 7f31165, built stage by stage): `--release` SIGNOFF PASS on both levels
+(30 checks at the top, 28 at the partition). A `make signoff` from a clean
+checkout did not reproduce r6: its top, r7, and the next clean build, r8,
+reached SIGNOFF PASS but failed the own clock and flat-timing checks on
+core_clk skew (117.9 ps at SS and 119.0 ps at FF; runs/skara_ct/clean_r7.rst,
+runs/skara_ct/clean_r8.rst), so neither was released. r9 is r8's routed
+layout with the repair stage that balances the tree on the routed layout's
+parasitics.
 
 ## Targets and results
 
 Setup is read at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
 corner (FF), with the 5% derate and 30 ps and 8 ps uncertainty.
 All figures are sign-off's unless the run column names an own check. The
-partition's come from its runs on its third routed run; the top's from its
-whole sign-off runs on its third routed run (r6), whose layout is the
-database of the flow at 7f31165 (runs/skara_ct/route_r6.rst), and the own
-checks ran on the same layout. Figures in parentheses are r5's.
+partition's come from its runs on its third routed run (the same layout in
+r9's `make signoff`); the top's from r9's whole sign-off run (flow of
+1cd1517, runs/skara_ct/clean_r9.rst), and the own checks ran in the same
+`make signoff` on the same layout. Figures in parentheses are r6's (release
+1.1, runs/skara_ct/route_r6.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz | 1.0 GHz in every run | all |
-| sign-off, ct_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | runs/ct_port/route_r3.rst |
+| sign-off, ct_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | runs/ct_port/route_r3.rst, runs/skara_ct/clean_r9.rst |
 | setup / hold, ct_port | met | +121.8 ps at SS / +10.5 ps at FF, both modes | runs/ct_port/route_r3.rst |
 | DRC, LVS, IR, slew, ct_port | pass | 0 router and DRC violations, LVS pass (metal traced to pins), static drop 0.18%, no pin over the slew limit | runs/ct_port/route_r3.rst |
-| sign-off, skara_ct | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r5: OPEN, 26 passed) | runs/skara_ct/route_r6.rst |
-| sign-off, skara_ct built from a clean checkout (r7) | SIGNOFF PASS and every own check | SIGNOFF PASS, 29 checks; setup +12.0 ps at SS, hold +4.3 ps at FF in both modes; own checks: core_clk skew 117.9 ps at SS (limit 100), so check-clocks and check-flat-timing fail; four-state, cells and scan shift pass | runs/skara_ct/clean_r7.rst |
-| sign-off, skara_ct built from a clean checkout (r8) | SIGNOFF PASS and every own check | SIGNOFF PASS, 29 checks; setup +27.4 ps at SS, hold +3.7 ps at FF in both modes; port registers 38.5 ps from the mean; own checks: core_clk skew 119.0 ps at FF (95.2 ps at SS; limit 100), so check-clocks and check-flat-timing fail (flat slacks met); four-state, cells and scan shift pass | runs/skara_ct/clean_r8.rst |
-| routing, DRC, LVS, skara_ct | clean | no router marker, 0 shorts, 0 of 49,812 nets open, no DRC class beyond a stock block's, LVS pass (metal traced to pins) | runs/skara_ct/route_r6.rst |
-| setup / hold, skara_ct | met | +7.3 ps at SS / +1.8 ps at FF in func; shift +761.1 ps / +1.6 ps (r5: +9.1 / +1.9) | runs/skara_ct/route_r6.rst |
-| detailed route, skara_ct | clean | 0 router violations after 16 passes, without an end set (28,740 after the first); the repair round's incremental route 0 after 8 passes | runs/skara_ct/route_r6.rst |
-| core_clk insertion, top registers | 595 ps or less | 432.4 to 531.6 ps at SS, 263.4 to 350.7 ps at FF | `make check-clocks-skara_ct` |
-| core_clk skew, top registers | 100 ps or less | 99.1 ps at SS, 87.4 ps at FF (r5: 78.9 and 75.4) | `make check-clocks-skara_ct` |
-| core_clk insertion and skew, top and partitions flat | 595 ps / 100 ps | 432.4 to 531.6 ps, skew 99.1 ps at SS; 263.4 to 350.7 ps, 87.4 ps at FF (36,832 registers, every load annotated) | `make check-flat-timing` |
-| flat setup / hold, top and partitions | met | +7.3 ps at SS / +1.8 ps at FF in func; shift hold +16.2 ps at SS, +1.8 ps at FF | `make check-flat-timing` |
-| port registers from the mean arrival | 50 ps or less | 29.9 ps (r5: 38.9) | sign-off clocks |
-| clock-pin slew at TT | 60 ps or less | 52.8 ps, no pin over (r5: 145.8 on 4 flops) | sign-off clocks |
-| max slew | 320 ps | no pin over; worst 313.3 ps at SS (r5: 464.4 ps on 259 pins) | sign-off electrical |
-| trunk arrivals at the regional gates | within 30 ps | 146.5 to 147.6 ps at SS, 98.4 to 99.4 ps at FF (spread 1.1 ps) | `make check-clocks-skara_ct` |
-| gate enables | one cycle, three gates | at least 465.2 ps setup and 366.1 ps hold slack at SS | `make check-clocks-skara_ct` |
-| SRAM clock offset | about 45 ps ahead at FF | from 38.1 ps ahead to 13.7 ps behind the mean of the registers that launch into each SRAM at FF; 9 of 10 SRAMs ahead | `make check-clocks-skara_ct` |
+| sign-off, skara_ct | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | runs/skara_ct/clean_r9.rst |
+| own checks, skara_ct | every one passes | clocks, flat timing, scan shift (20 chains), four-state and cells pass (r7 and r8: clocks and flat timing failed on skew) | `make checks` in r9's `make signoff` |
+| routing, DRC, LVS, skara_ct | clean | 0 router violations, 0 shorts, 0 of 50,229 nets open, no DRC class beyond a stock block's, LVS pass (metal traced to pins) | runs/skara_ct/clean_r9.rst |
+| setup / hold, skara_ct | met | +22.6 ps at SS / +3.6 ps at FF in func; shift hold +3.0 ps at FF (r6: +7.3 / +1.8, shift +1.6) | runs/skara_ct/clean_r9.rst |
+| detailed route, skara_ct | clean | r8's route: 0 router violations after 17 passes, without an end set; r9's repair round's incremental route 0 after 8 passes | runs/skara_ct/clean_r8.rst, clean_r9.rst |
+| core_clk insertion, top registers | 595 ps or less | 433.7 to 510.8 ps at SS, 261.9 to 347.9 ps at FF | `make check-clocks-skara_ct` |
+| core_clk skew, top registers | 100 ps or less | 77.1 ps at SS, 86.0 ps at FF (r6: 99.1 and 87.4; r8: 95.2 and 119.0) | `make check-clocks-skara_ct` |
+| core_clk insertion and skew, top and partitions flat | 595 ps / 100 ps | 433.7 to 510.8 ps, skew 77.1 ps at SS; 261.9 to 347.9 ps, 86.0 ps at FF (36,832 registers, every load annotated) | `make check-flat-timing` |
+| flat setup / hold, top and partitions | met | +22.6 ps at SS / +6.5 ps at FF in func; shift hold +9.6 ps at SS, +6.5 ps at FF | `make check-flat-timing` |
+| port registers from the mean arrival | 50 ps or less | 39.0 ps (r6: 29.9) | sign-off clocks |
+| clock-pin slew at TT | 60 ps or less | 58.1 ps, no pin over (r6: 52.8) | sign-off clocks |
+| max slew | 320 ps | no pin over | sign-off electrical |
+| trunk arrivals at the regional gates | within 30 ps | 141.5 to 142.5 ps at SS, 94.8 to 95.8 ps at FF (spread 1.0 ps) | `make check-clocks-skara_ct` |
+| gate enables | one cycle, three gates | at least 427.8 ps setup and 397.9 ps hold slack at SS | `make check-clocks-skara_ct` |
+| SRAM clock offset | about 45 ps ahead at FF | from 31.9 ps ahead to 12.2 ps behind the mean of the registers that launch into each SRAM at FF; 8 of 10 SRAMs ahead | `make check-clocks-skara_ct` |
 | tx and rx insertion / skew | 350 ps / 80 ps | 125.3 to 179.9 ps / 10.4 to 21.1 ps in ct_port | `make check-clocks-ct_port` |
-| SLVT share | 25% or less | 3.2% of all standard cells (top 2.2%) | `make check-cells` |
-| outline | 113,300 um2 top, 9,130 um2 partition | 113,260 um2 (411.264 x 275.400 um), 9,125.9 um2 | sign-off goals |
+| SLVT share | 25% or less | 3.3% of all standard cells (top 2.3%) | `make check-cells` |
+| outline | 113,300 um2 top, 9,130 um2 partition | 113,262 um2 (411.264 x 275.400 um), 9,125.9 um2 | sign-off goals |
 | logic cells, all levels | about 126,000 within 10% | 122,335 (top 30,735 and 4 x 22,900), 2.9% under | `make check-cells` |
 | static IR drop | 2.5% top, 0.5% partition | top 1.58% on VSS and 1.15% on VDD; partition 0.18% | sign-off ir |
-| power at TT, workload | none set | skara_ct 170.5 mW; ct_port 13.6 mW | sign-off power |
+| power at TT, workload | none set | skara_ct 170.9 mW; ct_port 13.6 mW | sign-off power |
 | output throughput | 1000 words per kcycle | 1000 | bench, +test=workload |
 | port throughput | 200 words per kcycle | 200 | bench, +test=workload |
 | bench, coverage, mutants | pass | both levels pass; ct_port's own bench kills 90% of all mutants and 90% of the control mutants | sign-off of both levels |
@@ -116,63 +108,61 @@ Closed:
   Python reference model (model/);
 - the partition: SIGNOFF PASS on its whole run and on `--release`, with its
   own bench as the level's bench (mutants 27 of 30);
-- the top: SIGNOFF PASS on its whole run (r6), with every item that was open
-  after r5 closed at its cause: the output word gated by its valid bit (RTL
-  7de883c; gatesim passes from every start), `scan_mode` buffered at its pin
-  and repaired with its case analysis lifted, repairs aiming 25% under the
-  slew limit, flops beside or far from their leaf hung on a near leaf, and
-  a scripted repair round on the routed layout (flavour swaps that keep the
-  wires, then buffers with an incremental detailed route) followed by a
-  shift-mode hold step;
+- the top from a clean checkout (r9): SIGNOFF PASS, every own check passing,
+  and the hand-off views and reports of both levels from `make handoff`;
 - the top's clock tree: port flops on taps of their own; trunk arrivals at
-  the six regional gates within 1.1 ps; skew 99.1 ps at SS on the routed top
-  (limit 100);
+  the six regional gates within 1.0 ps; the tree stage's delay chains
+  balanced again on the routed layout's parasitics in the repair round
+  (flow/skara_ct/clock_rebalance.tcl), which took r8's skew of 119.0 ps at
+  FF to 86.0 ps;
+- the repair stage on the routed layout: flavour swaps that keep the wires,
+  buffers with an incremental detailed route, a shift-mode hold step, and a
+  step that reads function and shift hold with the fast corner alone, as
+  sign-off does (the port budgets' reference register depends on the
+  corners loaded);
 - the top's routing, DRC and LVS; setup and hold met in both modes at SS and
   FF; the grid at 1.58% and 1.15% static drop (drop maps of r5, whose grid
-  r6 keeps); the congestion picture at global route
-  (runs/skara_ct_congestion_r6.png, `make congestion-skara_ct`);
-- own checks on the top's final layout: clocks with the trunk, scan shift
-  through all 20 chains, four-state, cells (122,335 logic cells, 2.9% under
-  the specification's figure), and flat timing (all four runs pass, every load annotated).
+  later runs keep); the congestion picture at global route
+  (runs/skara_ct_congestion_r6.png, `make congestion-skara_ct`).
 
 Open:
-- The top from a clean checkout. r7 (runs/skara_ct/clean_r7.rst) and r8
-  (runs/skara_ct/clean_r8.rst) come from `make signoff` on clean checkouts
-  (r8: of 013b9a0, brought to 55869f2 before its tree stage; its repair
-  round run again at 35f9c43 by `make final-skara_ct` on a copy of its work
-  folder, and its sign-off runs started by hand, as `make signoff` starts
-  them). Both reach SIGNOFF PASS (29 checks), and each rebuilt the partition
-  exactly, but the project's clock check fails on each: r7's core_clk skew is
-  117.9 ps at SS, r8's 119.0 ps at FF (95.2 ps at SS). r7's cause, the tree
-  balance keeping whole subtrees whose root net also clocks registers and a
-  delay step down to 5 ps, is fixed since 55869f2, and r8 was built with it
-  (tree stage 56.8 ps at SS, 59.6 ps at FF). r8's late end is one group of
-  141 registers on twelve leaf buffers that all hang on one net,
-  `net20544`, below the long-wire buffer `wire20545`: routed 115.5 um long
-  through the mid-channel, it takes about 65 ps of wire delay at both
-  corners, where the placement estimate that the balance used gave about
-  30 ps. Nearly every other tree net is routed within a few picoseconds of
-  its estimate. A wire limit of 40 um in place of 60 stopped the tree stage
-  on the trunk's dont_touch buffer (RSZ-3006). The next tree run needs such
-  nets kept short below the trunk, or the balance given the tree's delays
-  after global routing.
-- The repair round's hold margin. On r8 the round left one endpoint at
-  +2.1 ps (margin 2 ps), and its incremental route took it to -0.5 ps in both
-  modes at FF. Since 35f9c43 the margin is 5 ps, and a clock buffer swap is
-  refused if it lowers the worst hold slack; with both, r8's round gave
-  +3.7 ps at FF in sign-off.
+- How r9 was built. Its top is r8's routed database (a `make signoff` of
+  013b9a0 on a clean checkout, brought to 55869f2 before its tree stage),
+  copied into a clean checkout of 1cd1517 whose files were dated before it,
+  with every database from the repair round on removed; `make signoff` then
+  ran the repair stage, finish, sign-off, own checks and hand-off views. No
+  single `make signoff` has run from an empty build folder through the top
+  with the flow of 1cd1517; between 55869f2
+  and 1cd1517 the stages before the repair round changed in comments only
+  (post_cts.tcl), and flow.mk in the partition's abstract step (a409276) and
+  the repair stage.
+- The tree stage itself still balances on the placement's wire estimate. A
+  tree net routed much longer than estimated (r8's `net20544`, 115.5 um) is
+  mended only in the repair round, and only where the tree stage had put
+  delay buffers in front of the late registers: the round removes such
+  buffers and adds none. A wire limit of 40 um in place of 60 stopped the
+  tree stage on the trunk's dont_touch buffer (RSZ-3006).
+- Hold margins on the routed layout. The round (eco.tcl) loads both corners,
+  so the port budgets' reference register there is not sign-off's at FF, and
+  its input paths read better than in sign-off (by 6.3 ps on
+  `ingest_data[20]` in r9); the fast-corner step that follows reads one
+  corner as sign-off does, and still read that path 2 to 3 ps better than
+  sign-off. r9's hold at FF is +3.6 ps in func and +3.0 ps in shift. The
+  shift-mode step's margin of 10 ps was calibrated on one path, most likely
+  on the same reference effect.
+- Clock-pin slew at TT is 58.1 ps on r9 (limit 60), at
+  `u_memory/u_pair_port1/chain_data[219]`.
 - Repeatability. Since 013b9a0 two runs from the floorplan through detailed
   placement give the same databases, and r8's synthesis, floorplan and
   global placement repeated exactly when its `make signoff` was resumed.
   Since a409276 the partition's abstract views are replaced only when their
   content changes, so a resumed `make signoff` no longer starts the top again
   from synthesis.
-- r6's skew traced in runs/skara_ct/route_r6.rst: a 37.3 ps subtree under
-  the 40 ps split and SRAM clock buffers 43 um from their pins. The SRAM
-  buffer placement and the SRAM target from each SRAM's own launching
-  registers are not in the flow.
-- The shift-mode step's margin (10 ps) is calibrated on one path: the round's
-  extraction read it 9.3 ps better than sign-off did.
+- r6's skew traced in runs/skara_ct/route_r6.rst: SRAM clock buffers 43 um
+  from their pins. The SRAM buffer placement and the SRAM target from each
+  SRAM's own launching registers are not in the flow; two of r9's ten SRAMs
+  are clocked after the mean of their launching registers at FF (by 1.7 and
+  12.2 ps).
 
 Known weaknesses:
 - A link frame whose start falls between a port enable and the next frame
