@@ -2,6 +2,7 @@
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 CHECKS := lock,design,bench,mutants,coverage
 
