@@ -349,7 +349,8 @@ Slot 0 is the sync slot:
      - zero
      - zero
 
-The flags describe the previous link frame:
+The flags describe the previous link frame, except that an overflow can be
+reported with an earlier link frame (see TX timing):
 
 .. list-table::
    :header-rows: 1
@@ -357,13 +358,14 @@ The flags describe the previous link frame:
    * - bit
      - meaning
    * - 0
-     - incomplete: a word of it came from an empty position
+     - incomplete: a word sent in it came from an empty position
    * - 1
      - late: a word arrived after its data slot and was dropped
    * - 2
-     - missing: a data slot was sent empty because its word had not arrived
+     - missing: a data slot was sent idle because its word had not arrived or
+       was dropped
    * - 3
-     - overflow: the TX word FIFO was full and a word was dropped
+     - overflow: a word met a full TX word FIFO and was dropped
    * - 4
      - no previous frame: the CRC field is not valid
    * - 7:5
@@ -402,6 +404,48 @@ A word whose slot has passed is dropped, a data slot whose word has not arrived
 is sent idle, and a word that meets a full FIFO is dropped.
 Each case sets its flag in the next sync slot and disturbs no other word.
 
+A dropped word is never sent, so its data slot goes out idle and also sets
+missing for the word's own link frame.
+Incomplete is set only by a word from an empty position that is sent, so a
+dropped word from an empty position sets overflow and missing but not
+incomplete.
+The overflow flag goes into the first sync slot that starts after the drop.
+With T below 319, a word that meets a full FIFO before its own link frame starts
+therefore sets overflow in the sync slot that opens its own link frame, where the
+flags describe the link frame before it.
+The missing flag of the dropped word's slot always comes in the sync slot after
+its own link frame, so the frame that lost the word is flagged either way.
+For a link frame with no other event, and T below 319, one word dropped at a full
+FIFO gives these flags:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dropped word
+     - empty-position word sent in the same link frame
+     - flags after the link frame
+     - flags in the sync slot that opens it
+   * - sample word, after the link frame starts
+     - no
+     - ``0x0C``
+     - unchanged
+   * - word from an empty position, after the link frame starts
+     - no
+     - ``0x0C``
+     - unchanged
+   * - either kind, after the link frame starts
+     - yes
+     - ``0x0D``
+     - unchanged
+   * - either kind, before the link frame starts
+     - no
+     - ``0x04``
+     - overflow (bit 3) added
+   * - either kind, before the link frame starts
+     - yes
+     - ``0x05``
+     - overflow (bit 3) added
+
 A disabled port sends zero beats.
 When a port is disabled, the link frame in progress is finished first.
 When a port is enabled, its FIFO and its word register at the top are emptied,
@@ -423,9 +467,52 @@ buffer of ``ELASTIC_DEPTH`` entries.
 The received link frame is released for frame k in cycle F\ :sub:`k` + D, where D
 is the port's link delay.
 Both lanes are released together.
-For the release to succeed, beat 0 of the frame must enter each lane's pins
-between ``ELASTIC_DEPTH`` - 4 and 12 cycles before the release, which gives about
-one nanosecond of skew range per entry.
+A lane's offset is the number of cycles from the cycle in which beat 0 of a sync
+slot enters the lane's pins (the cycle in which the ``rx_clk`` edge that samples
+it falls) to the release, counted to the latest beat 0 that enters no later than
+the release cycle.
+For the release to succeed at every phase of the lane clocks, the offset of each
+lane must be between 8 and ``ELASTIC_DEPTH`` - 3 cycles (8 to 29 at the default
+depth), which gives about one nanosecond of skew range per entry.
+
+With ideal clock edges a lane that searches holds beat 0 ready for the release
+seven cycles after it enters the pins, so the earliest offset released is 7.
+Its buffer counts as full when ``ELASTIC_DEPTH`` - 6 entries wait behind beat 0,
+which at the release is the case from an offset of ``ELASTIC_DEPTH`` - 1, and a
+frame released at that level is closed as not aligned two cycles later.
+The latest offset released with ideal clock edges is therefore
+``ELASTIC_DEPTH`` - 2.
+Each lane's write pointer reaches ``core_clk`` through a two-flop synchronizer.
+Depending on the phase of ``rx_clk`` against ``core_clk``, the synchronizer can see
+a step of the pointer one cycle earlier or later than with ideal edges, which
+moves both ends of that lane's window by one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset of a lane
+     - outcome
+   * - 0 to 5
+     - refused
+   * - 6
+     - refused with ideal clock edges, released at some phases
+   * - 7
+     - released with ideal clock edges, refused at some phases
+   * - 8 to ``ELASTIC_DEPTH`` - 3
+     - released
+   * - ``ELASTIC_DEPTH`` - 2
+     - released with ideal clock edges, refused at some phases
+   * - ``ELASTIC_DEPTH`` - 1
+     - refused with ideal clock edges, released at some phases
+   * - ``ELASTIC_DEPTH`` to 319
+     - refused
+
+The frame is released only when the offsets of both lanes allow it, each at its
+own phase.
+The window is the same whether the lanes search for beat 0 or run on from an
+aligned frame with a longer link delay.
+A refused frame writes none of its words, its status shows alignment lost, and the
+port searches again for marks to release at the next frame.
 A released frame is aligned when the next marks of both lanes are read exactly
 320 cycles after the release.
 Otherwise, or when a lane's buffer runs full or empty, the port is not aligned
@@ -871,3 +958,9 @@ A word for ingest position p arrives at ``txw_`` no later than cycle
 F\ :sub:`k` + p + 6.
 A status for frame k reaches ``status_`` within 12 cycles of beat 2 of the next
 sync slot leaving the elastic buffers.
+The status of a refused release reaches ``status_`` within 6 cycles of
+F\ :sub:`k` + D, and the word of data slot σ of a released frame is on ``rxw_`` in
+cycle F\ :sub:`k` + D + 4 σ + 6.
+A word on ``txw_`` in cycle F\ :sub:`k` + T - 1 or earlier that meets a full FIFO
+sets overflow in the sync slot of link frame k, and one from cycle
+F\ :sub:`k` + T on in the sync slot of link frame k + 1.

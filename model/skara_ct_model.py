@@ -36,8 +36,8 @@ STATUS_SEQUENCE = 1 << 3
 TX_FIFO_WORDS = 16
 TX_ARRIVAL_LEAD = 12
 TXW_LATEST = 6
-RELEASE_LATEST = 12
-RELEASE_MARGIN = 4
+RELEASE_FIRST = 7
+RELEASE_FULL_MARGIN = 2
 LOCAL_READY = 16
 PORT_COMPLETE = 4
 PORT_READY = 20
@@ -52,7 +52,7 @@ UNDEFINED = "undefined"
 TX_STATE_FLAGS = {
     "late": FLAG_LATE | FLAG_MISSING,
     "missing": FLAG_MISSING,
-    "overflow": FLAG_OVERFLOW | FLAG_MISSING,
+    "overflow": FLAG_MISSING,
 }
 
 ADDRESS_COMMIT = 0x0000
@@ -395,9 +395,12 @@ def minimum_tx_offset(channel_map, port, slot_mask):
 # block model
 
 class SkaraCt:
-    def __init__(self, elastic_depth=32):
+    def __init__(self, elastic_depth=32, pointer_shift=None):
         assert elastic_depth % 2 == 0 and 24 <= elastic_depth <= 48
         self.elastic_depth = elastic_depth
+        # cycles by which a lane's synchronizer sees its write pointer later (+1) or
+        # earlier (-1) than with ideal clock edges, by (port, lane)
+        self.pointer_shift = dict(pointer_shift or {})
         self.registers = Registers()
         self.frames = []
         self.outputs = []
@@ -581,19 +584,27 @@ class SkaraCt:
             else:
                 states[index] = "sent"
 
-        # fifo occupancy in order of arrival
+        # fifo occupancy in order of arrival; a drop before the link frame starts is
+        # reported in the sync slot that opens it
         held = self.tx_held[port]
         waiting = sorted((words[index].arrival, index) for index, state in states.items()
                          if state in ("sent", UNDEFINED))
+        early_overflow = 0
         for arrival, index in waiting:
             enter = arrival + TXW_LATEST
             if sum(1 for begin, end in held if begin <= enter < end) >= TX_FIFO_WORDS:
                 states[index] = "overflow"
+                if enter < link.start:
+                    early_overflow = FLAG_OVERFLOW
             else:
                 held.append((enter, link.start + SLOT_BEATS * link.slots[index]))
 
-        flags = FLAG_INCOMPLETE if port in frame.incomplete else 0
-        flags |= FLAG_LATE if any(index >= len(link.slots) for index in words) else 0
+        flags = FLAG_LATE if any(index >= len(link.slots) for index in words) else 0
+        if any(state == "overflow" and words[index].arrival + TXW_LATEST >= link.start
+               for index, state in states.items()):
+            flags |= FLAG_OVERFLOW
+        if any(state == "sent" and words[index].empty for index, state in states.items()):
+            flags |= FLAG_INCOMPLETE
         slot_words = []
         for index in range(len(link.slots)):
             state = states[index]
@@ -605,11 +616,15 @@ class SkaraCt:
                 slot_words.append(None if state == UNDEFINED else 0)
         link.word_states = states
 
-        previous_flags = self.link_flags[port] | (FLAG_NO_PREVIOUS if link.first else 0)
+        previous_flags = self.link_flags[port] | early_overflow
+        previous_flags |= FLAG_NO_PREVIOUS if link.first else 0
         previous_crc = None if link.first else self.link_crc[port]
         link.beats = assemble_link_frame(slot_words, link.slots, link.number,
                                          previous_flags, previous_crc)
         link.flags = flags if link.exact else None
+        previous = self.links[port][-2] if len(self.links[port]) > 1 else None
+        if early_overflow and previous is not None and previous.flags is not None:
+            previous.flags |= early_overflow
         link.crc = data_slot_crc(link.beats, link.slots)
         self.link_flags[port] = flags
         self.link_crc[port] = link.crc
@@ -643,13 +658,16 @@ class SkaraCt:
                 self.try_release(port, frame.number, cycle, active["rx_slots"])
             self.release_next[port] += 1
 
+    def release_window(self, port, lane):
+        shift = self.pointer_shift.get((port, lane), 0)
+        return RELEASE_FIRST + shift, self.elastic_depth - RELEASE_FULL_MARGIN + shift
+
     def try_release(self, port, frame_number, cycle, slot_mask):
-        earliest = cycle - (self.elastic_depth - RELEASE_MARGIN)
-        latest = cycle - RELEASE_LATEST
         chosen = []
         for lane in range(2):
+            first, last = self.release_window(port, lane)
             found = [index for index, arrival in self.marks[port][lane].items()
-                     if earliest <= arrival <= latest]
+                     if first <= cycle - arrival <= last]
             if not found:
                 return
             chosen.append(found[0])
@@ -913,6 +931,65 @@ def check_windows():
           "port D+249-s..D+400-s")
 
 
+def check_release_window():
+    stream = peer_frames(0, 3, 1000, 0, 0, 0)
+    skewed = peer_frames(0, 3, 1000, 0, 0, 10)
+    offsets = list(range(60)) + [100, 319]
+    for depth in (24, 32, 48):
+        for shift in (-1, 0, 1):
+            expected = list(range(7 + shift, depth - 1 + shift))
+            for frames, lane_skew in ((stream, 0), (skewed, 10)):
+                released = []
+                for offset in offsets:
+                    model = SkaraCt(depth, {(0, 0): shift, (0, 1): shift})
+                    model.receive(0, frames)
+                    model.try_release(0, 1, 1320 + offset, reset_slot_mask())
+                    if 1 in model.releases[0]:
+                        released.append(offset)
+                both = [offset for offset in expected if offset - lane_skew in expected]
+                assert released == both, (depth, shift, lane_skew, released)
+    print("release window: offsets 7+s..ELASTIC_DEPTH-2+s at depths 24, 32, 48, s = -1, 0, 1")
+
+
+def check_overflow_flags():
+    tx_offset = 40
+    mask = [slot for slot in range(8, 72)]
+    for drop, dropped_empty, other_empty in [(22, False, False), (22, True, False), (22, False, True),
+                                             (22, True, True), (-10, False, False),
+                                             (-10, True, True), (-1, False, False),
+                                             (0, False, False)]:
+        model = SkaraCt()
+        model.frames = [Frame(0, 0, reset_map(), [True] * PORTS),
+                        Frame(1, FRAME_CYCLES, reset_map(), [True] * PORTS)]
+        start = FRAME_CYCLES + tx_offset
+        previous = LinkFrame(0, tx_offset, 0, False, mask)
+        link = LinkFrame(1, start, 1, False, mask)
+        model.links[0] = [previous, link]
+        model.frames[0].words[0] = {
+            index: SentWord(0, index, tx_offset + SLOT_BEATS * mask[index] - 16, index + 1, False)
+            for index in range(WORDS_PER_FRAME)}
+        model.finish_link(0, previous)
+        words = {}
+        for index in range(WORDS_PER_FRAME):
+            if index <= 16:
+                enter = start + drop - 20 + index if index < 16 else start + drop
+            else:
+                enter = start + SLOT_BEATS * mask[index] - 10
+            empty = (index == 16 and dropped_empty) or (index == 30 and other_empty)
+            words[index] = SentWord(1, index, enter - TXW_LATEST, 0 if empty else index + 1, empty)
+        model.frames[1].words[0] = words
+        model.finish_link(0, link)
+        own = FLAG_MISSING | (FLAG_INCOMPLETE if other_empty else 0)
+        own |= FLAG_OVERFLOW if drop >= 0 else 0
+        opening = FLAG_OVERFLOW if drop < 0 else 0
+        assert link.word_states[16] == "overflow"
+        assert link.flags == own, (drop, hex(link.flags))
+        assert (link.beats[1] >> 32) & 0xFF == opening, (drop, hex(link.beats[1]))
+        assert previous.flags == opening
+    print("overflow flags: 0x0C or 0x0D after the link frame, or 0x04 or 0x05 with overflow "
+          "in the sync slot that opens it")
+
+
 def check_weight_bus():
     generator = random.Random(3)
     inputs = [(generator.getrandbits(1), generator.getrandbits(512)) for _ in range(64)]
@@ -948,6 +1025,8 @@ def check_refused_writes():
 def self_check():
     check_crc()
     check_windows()
+    check_release_window()
+    check_overflow_flags()
     check_weight_bus()
     check_refused_writes()
     enables = [config_word(port_address(port, PORT_ENABLE), 1) for port in range(PORTS)]
