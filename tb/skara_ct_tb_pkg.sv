@@ -934,8 +934,10 @@ package skara_ct_tb_pkg;
         end
       end
     end
+    // a word dropped at a full FIFO may come from an empty position, and then sets no incomplete flag
     if (overflow) begin
       care[3:1] = 3'b000;
+      care[0] = !value[0];
     end
     if (link_loose[port][shelf]) begin
       care[3:1] = 3'b000;

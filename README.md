@@ -171,13 +171,26 @@ Known weaknesses:
   a time sample, but the configuration decoder now refuses every map that
   would give one (doc/interface.rst, "Refused writes"), so that logic can no
   longer be reached.
-- The partition accepts the first beat of a link frame from 30 down to 7
-  cycles before its release, where doc/interface.rst gives 28 down to 12; the
-  partition bench tests 12, 28 and 32 cycles only, which both agree on.
-- An empty-position word that a TX FIFO overflow drops seems to lose its
-  incomplete flag (flags 0x0c where 0x01 was expected on port 2 in a trial of
-  the frame_step run); the specification does not settle the case and no run
-  checks it.
+- The receive window of doc/interface.rst (RX timing) is checked by the
+  partition bench's rx_window run with ideal clock edges only, at lane clocks
+  0.55 and 0.80, then 0.95 and 0.25 of a cycle behind core_clk. That each end
+  moves by one cycle with the phase at the write-pointer synchronizer rests on
+  reading the RTL, which no RTL run can show. The bench may not override
+  ELASTIC_DEPTH, so it runs the default of 32; windows of 7 to 22 and 7 to 46
+  at depths 24 and 48 came from hand runs of a copy of the bench that set the
+  parameter, which the repository does not keep.
+- rx_window takes 1.7 s of the partition bench's 2.5 s of simulation (133,130
+  cycles), and gate-level simulation and mutants repeat it.
+- A word that meets a full TX FIFO before its own link frame starts sets
+  overflow in the sync slot that opens that frame, so the peer also marks the
+  link frame before it as bad (doc/interface.rst, TX timing).
+- By reading port_tx_fifo.sv, a word that arrives after its own link frame has
+  ended sets late one sync slot after the one that carries its missing flag.
+  The specification does not state this and no run checks it.
+- The top bench cannot tell which word an overflow drops, so where its model
+  allows an overflow it checks none of flag bits 3:1, nor incomplete when the
+  link frame has an empty position; the partition's tx_overflow run checks
+  these flags exactly.
 - Partition mutants that no run of the partition bench kills (5 of 30, by
   that bench alone, which a release counts): a busy flag one cycle late after
   idle, lane 0's write side kept through a core reset while the port is
