@@ -81,7 +81,9 @@
       "+test=core_reset",
       "+test=config",
       "+test=window",
-      "+test=offset_high"
+      "+test=offset_high",
+      "+test=tx_overflow",
+      "+test=rx_window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,7 +4,7 @@ module ct_port_tb;
 
   localparam int FRAME_CYCLES  = 320;
   localparam int FIRST_START   = 100;
-  localparam int FRAMES        = 32;
+  localparam int FRAMES        = 448;
   localparam int HISTORY       = 256;
   localparam int STATUS_REACH  = 14;
   localparam int EVALUATE_LAG  = 2 * FRAME_CYCLES + 140;
@@ -148,6 +148,44 @@ module ct_port_tb;
   int          rx_shift = 0;
   int          link_base [FRAMES];
   int          reset_cycle = -1;
+
+  // words from empty positions besides empty_index
+  logic [63:0] empty_words [FRAMES] = '{default: '0};
+
+  // receive window sweep: offsets from beat 0 at the lane pins to the release
+  localparam int ELASTIC_DEPTH = 32;
+  localparam int WINDOW_LATE   = 7;
+  localparam int WINDOW_EARLY  = ELASTIC_DEPTH - 2;
+  localparam int SWEEP_SKEW    = (WINDOW_EARLY - WINDOW_LATE) / 2;
+  localparam int REFUSE_REACH  = 6;
+  localparam int SETTLE_DELAY  = 160;
+  localparam int SETTLE_FRAMES = 5;
+  localparam int SWEEP_WRITE_LAG = 6;
+
+  typedef enum int {
+    SWEEP_SETTLE,
+    SWEEP_POINT,
+    SWEEP_REFUSE,
+    SWEEP_STEP
+  } sweep_kind_t;
+
+  bit           rx_plan_checked = 1'b1;
+  bit           sweep_done = 1'b1;
+  real          rx_step [2] = '{0.0, 0.0};
+  int           sync_entry [2][int];
+  int           sweep_delay [int];
+  sweep_kind_t  sweep_kind [int];
+  string        sweep_name [int];
+  int           sweep_frame = 1;
+  int           sweep_entry [2];
+  int           sweep_counts [2];
+  int           seen_status_cycle [$];
+  logic         seen_status_parity [$];
+  logic [3:0]   seen_status_flags [$];
+  int           seen_write_cycle [$];
+  int           seen_write_address [$];
+  logic         seen_write_bank [$];
+  logic [255:0] seen_write_data [$];
 
   // loop path faults
   int          corrupt_frame [$];
@@ -436,6 +474,39 @@ module ct_port_tb;
     end
   endfunction
 
+  // data slots first to first + count - 1
+  function automatic logic [79:0] slot_range_table(int first, int count);
+    logic [79:0] slots = '0;
+    for (int slot = first; slot < first + count; slot++) begin
+      slots[slot] = 1'b1;
+    end
+    return slots;
+  endfunction
+
+  // Words 0 to 15 fill the TX FIFO ahead of the first data slot, and word 16 meets it full on txw_
+  // drop cycles after the link frame start F_k + T (negative before it). The later words come
+  // 10 cycles ahead of their slots.
+  function automatic void plan_overflow(int frame, int drop, bit dropped_empty, bit other_empty);
+    int start = frame_start(frame) + tx_offset[frame];
+    tx_enabled[frame] = 1'b0;
+    for (int index = 0; index < 16; index++) begin
+      schedule_word(start + drop - 20 + index, frame, index);
+    end
+    schedule_word(start + drop, frame, 16);
+    for (int index = 17; index < 64; index++) begin
+      schedule_word(framer_slot_cycle(frame, index) - 10, frame, index);
+    end
+    word_kind[frame][16] = WORD_ZERO;
+    empty_words[frame][16] = dropped_empty;
+    if (other_empty) begin
+      empty_words[frame][30] = 1'b1;
+      word_kind[frame][30] = WORD_ZERO;
+      tx_flags[frame][FLAG_INCOMPLETE] = 1'b1;
+    end
+    tx_flags[frame][FLAG_MISSING] = 1'b1;
+    tx_flags[(drop < 0) ? frame - 1 : frame][FLAG_OVERFLOW] = 1'b1;
+  endfunction
+
   // scenarios
   function automatic void plan_test();
     plan_defaults();
@@ -599,6 +670,41 @@ module ct_port_tb;
         end
       end
 
+      // Each case drops word 16 at a full FIFO, a sample word or one from an empty position, alone or
+      // beside an empty-position word that is sent. The dropped word's slot goes out idle and sets
+      // missing. Overflow goes into the next sync slot, which opens the word's own link frame when
+      // the word comes before that frame starts. Incomplete stands only for words that are sent.
+      "tx_overflow": begin
+        last_frame = 23;
+        write_config(frame_start(0) + 120, 8'h01, 32'd40);
+        write_config(frame_start(0) + 122, 8'h02, 32'd88);
+        write_slots(frame_start(0) + 124, 8'h10, slot_range_table(8, 64));
+        write_slots(frame_start(0) + 130, 8'h20, slot_range_table(8, 64));
+        set_offsets(0, 40, 88);
+        set_tables(0, slot_range_table(8, 64));
+        for (int frame = 0; frame < FRAMES; frame++) begin
+          arrival[frame] = ARRIVE_SLOT;
+        end
+        plan_overflow(3, 22, 1'b0, 1'b0);
+        plan_overflow(5, 22, 1'b1, 1'b0);
+        plan_overflow(7, 22, 1'b0, 1'b1);
+        plan_overflow(9, 22, 1'b1, 1'b1);
+        plan_overflow(11, -10, 1'b0, 1'b0);
+        plan_overflow(13, -10, 1'b1, 1'b0);
+        plan_overflow(15, -10, 1'b0, 1'b1);
+        plan_overflow(17, -10, 1'b1, 1'b1);
+        plan_overflow(19, -1, 1'b0, 1'b0);
+        plan_overflow(21, 0, 1'b0, 1'b0);
+      end
+
+      // beat 0 steps one cycle at a time across both ends of the window, checked by the sweep below
+      "rx_window": begin
+        last_frame = 0;
+        rx_plan_checked = 1'b0;
+        sweep_done = 1'b0;
+        lane_delay = '{28, 28};
+      end
+
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -641,6 +747,10 @@ module ct_port_tb;
           #(period);
           rx_hold[lane] = 1'b0;
         end
+        if (rx_step[lane] != 0.0) begin
+          #(rx_step[lane] * period);
+          rx_step[lane] = 0.0;
+        end
         rx_clk[lane] = 1'b1;
         #(period / 2.0);
         rx_clk[lane] = 1'b0;
@@ -677,8 +787,9 @@ module ct_port_tb;
       txw_valid  <= 1'b1;
       txw_index  <= 6'(index);
       txw_parity <= 1'(word_frame);
-      txw_empty  <= index == empty_index[word_frame];
-      txw_data   <= (index == empty_index[word_frame]) ? '0 : word_value(word_frame, index);
+      txw_empty  <= index == empty_index[word_frame] || empty_words[word_frame][index];
+      txw_data   <= (index == empty_index[word_frame] || empty_words[word_frame][index]) ? '0
+                    : word_value(word_frame, index);
     end
 
     if (config_address.exists(cycle)) begin
@@ -871,6 +982,14 @@ module ct_port_tb;
     end
   end
 
+  // flags of each sync slot in the overflow run
+  always @(negedge tx_clk) begin
+    if (test_name == "tx_overflow" && link_found && link_position == 1 && link_frame > 0) begin
+      $display("tx frame %0d: sync slot flags %h for link frame %0d, expected %h", link_frame, link_flags_seen,
+               link_frame - 1, tx_flags[link_frame - 1]);
+    end
+  end
+
   // receive side monitor
   function automatic int written_frame(int at_cycle, int index);
     for (int frame = FRAMES - 1; frame >= 0; frame--) begin
@@ -892,7 +1011,7 @@ module ct_port_tb;
     int open;
     bit early;
 
-    if (core_rst_n === 1'b1 && rxw_valid === 1'b1) begin
+    if (rx_plan_checked && core_rst_n === 1'b1 && rxw_valid === 1'b1) begin
       frame = written_frame(cycle, int'(rxw_addr));
       if (frame < 0) begin
         fail($sformatf("rxw write of address %0d belongs to no frame", rxw_addr));
@@ -908,7 +1027,7 @@ module ct_port_tb;
       end
     end
 
-    if (core_rst_n === 1'b1 && status_valid === 1'b1) begin
+    if (rx_plan_checked && core_rst_n === 1'b1 && status_valid === 1'b1) begin
       frame = -1;
       early = 1'b0;
       for (int window = 0; window < FRAMES; window++) begin
@@ -1075,6 +1194,200 @@ module ct_port_tb;
     endcase
   endfunction
 
+  // receive window sweep
+  for (genvar lane = 0; lane < 2; lane++) begin : g_entry
+    always @(posedge rx_clk[lane]) begin
+      if (rx_data[lane] == SYNC_PATTERN && cycle >= FIRST_START) begin
+        sync_entry[lane][(cycle - FIRST_START) / FRAME_CYCLES] = cycle;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (!rx_plan_checked && core_rst_n === 1'b1) begin
+      if (status_valid === 1'b1) begin
+        seen_status_cycle.push_back(cycle);
+        seen_status_parity.push_back(status_parity);
+        seen_status_flags.push_back(status_flags);
+      end
+      if (rxw_valid === 1'b1) begin
+        seen_write_cycle.push_back(cycle);
+        seen_write_address.push_back(int'(rxw_addr));
+        seen_write_bank.push_back(rxw_bank);
+        seen_write_data.push_back(rxw_data);
+      end
+    end
+  end
+
+  function automatic bit in_window(int offset);
+    return offset >= WINDOW_LATE && offset <= WINDOW_EARLY;
+  endfunction
+
+  // outcome of one frame of the sweep: released with every word at its slot, or refused
+  function automatic void sweep_check(int frame);
+    int release_cycle = frame_start(frame) + sweep_delay[frame];
+    int offset [2];
+    bit accept = 1'b1;
+    int statuses = 0;
+    int status_lag = -1;
+    logic [3:0] flags = '0;
+    int words = 0;
+    int misplaced = 0;
+    string outcome;
+
+    if (sweep_kind[frame] == SWEEP_SETTLE) begin
+      return;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!sync_entry[lane].exists(frame)) begin
+        fail($sformatf("rx window frame %0d: no beat 0 on lane %0d", frame, lane));
+        return;
+      end
+      offset[lane] = release_cycle - sync_entry[lane][frame];
+      accept = accept && in_window(offset[lane]);
+    end
+    if (sweep_kind[frame] == SWEEP_REFUSE && accept) begin
+      fail($sformatf("rx window frame %0d: refusing frame has offsets %0d %0d", frame, offset[0], offset[1]));
+    end
+
+    foreach (seen_status_cycle[entry]) begin
+      if (seen_status_parity[entry] == 1'(frame) && seen_status_cycle[entry] >= release_cycle
+          && seen_status_cycle[entry] < release_cycle + FRAME_CYCLES + 40) begin
+        statuses++;
+        flags = seen_status_flags[entry];
+        status_lag = seen_status_cycle[entry] - release_cycle;
+      end
+    end
+    foreach (seen_write_cycle[entry]) begin
+      int lag = seen_write_cycle[entry] - release_cycle;
+      if (seen_write_bank[entry] == 1'(frame) && lag > 0 && lag < FRAME_CYCLES + 12) begin
+        int address = seen_write_address[entry];
+        words++;
+        if (lag != 4 * slot_of(default_table(), address) + SWEEP_WRITE_LAG
+            || seen_write_data[entry] != sent_word(frame, address)) begin
+          misplaced++;
+        end
+      end
+    end
+
+    if (statuses == 1 && !flags[STATUS_ALIGN]) begin
+      outcome = $sformatf("released, status %b, %0d words, %0d off their slot or data", flags, words, misplaced);
+    end else if (statuses == 1) begin
+      outcome = $sformatf("refused, status %b %0d cycles after the release, %0d words", flags, status_lag, words);
+    end else begin
+      outcome = $sformatf("%0d statuses, %0d words", statuses, words);
+    end
+    $display("rx window %s: frame %0d D %0d lane offsets %0d %0d: %s", sweep_name[frame], frame,
+             sweep_delay[frame], offset[0], offset[1], outcome);
+
+    if (accept) begin
+      if (statuses != 1 || flags != 4'b0001 || words != 64 || misplaced != 0) begin
+        fail($sformatf("rx window frame %0d: offsets %0d %0d must be released and aligned", frame, offset[0],
+                       offset[1]));
+      end
+    end else if (statuses != 1 || flags != 4'b0010 || status_lag > REFUSE_REACH || words != 0) begin
+      fail($sformatf("rx window frame %0d: offsets %0d %0d must be refused at the release", frame, offset[0],
+                     offset[1]));
+    end
+    if (sweep_kind[frame] != SWEEP_REFUSE) begin
+      sweep_counts[accept]++;
+    end
+  endfunction
+
+  // Frame sweep_frame runs with link delay D, written in the frame before it once that frame has
+  // tried its release. The frame two back has closed by then and is checked.
+  task automatic sweep_run(int delay, sweep_kind_t kind, string name);
+    int frame = sweep_frame;
+    wait_cycle(frame_start(frame - 1) + 230);
+    write_config(frame_start(frame - 1) + 240, 8'h02, 32'(delay));
+    write_commit(frame_start(frame - 1) + 242);
+    sweep_delay[frame] = delay;
+    sweep_kind[frame] = kind;
+    sweep_name[frame] = name;
+    if (sweep_delay.exists(frame - 2)) begin
+      sweep_check(frame - 2);
+    end
+    sweep_frame++;
+  endtask
+
+  // settle frames refuse every release while the lanes lock again, and the last one gives the
+  // cycles of each frame in which the lanes take beat 0
+  task automatic sweep_settle();
+    int last;
+    for (int frame = 0; frame < SETTLE_FRAMES; frame++) begin
+      sweep_run(SETTLE_DELAY, SWEEP_SETTLE, "settle");
+    end
+    last = sweep_frame - 2;
+    wait_cycle(frame_start(last) + 200);
+    for (int lane = 0; lane < 2; lane++) begin
+      sweep_entry[lane] = sync_entry[lane].exists(last) ? sync_entry[lane][last] - frame_start(last) : -1;
+    end
+  endtask
+
+  // lanes moved by their loop delays to enter at these cycles, once the last planned frame has
+  // tried its release and the one before it has been received
+  task automatic sweep_place(int entry0, int entry1);
+    wait_cycle(frame_start(sweep_frame - 1) + 200);
+    lane_delay[0] = lane_delay[0] + entry0 - sweep_entry[0];
+    lane_delay[1] = lane_delay[1] + entry1 - sweep_entry[1];
+    sweep_settle();
+    if (sweep_entry[0] != entry0 || sweep_entry[1] != entry1) begin
+      fail($sformatf("rx window: lanes enter at %0d %0d, planned %0d %0d", sweep_entry[0], sweep_entry[1],
+                     entry0, entry1));
+    end
+  endtask
+
+  // one frame from a search at each offset, and a refused frame after it so that the next one
+  // searches again
+  task automatic sweep_points(int lane, int first, int last, string name);
+    for (int offset = first; offset <= last; offset++) begin
+      sweep_run(sweep_entry[lane] + offset, SWEEP_POINT, name);
+      sweep_run(sweep_entry[lane] + offset + WINDOW_EARLY + 10, SWEEP_REFUSE, "refuse");
+    end
+  endtask
+
+  task automatic run_rx_window();
+    int base;
+    sweep_settle();
+
+    // lane clocks 0.55 and 0.80 of a cycle behind core_clk, then 0.95 and 0.25
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) begin
+        wait_cycle(frame_start(sweep_frame - 1) + 200);
+        rx_step = '{0.4, 0.45};
+        sweep_settle();
+      end
+      base = sweep_entry[0];
+      sweep_place(base, base);
+      sweep_points(0, WINDOW_LATE - 3, WINDOW_EARLY + 4, $sformatf("phase %0d both lanes", phase));
+      for (int offset = WINDOW_LATE - 3; offset <= WINDOW_EARLY + 4; offset++) begin
+        sweep_run(base + offset, SWEEP_STEP, $sformatf("phase %0d both lanes running on", phase));
+      end
+      sweep_place(base, base - SWEEP_SKEW);
+      sweep_points(0, WINDOW_LATE - 3, WINDOW_LATE + 7, $sformatf("phase %0d lane 0 late", phase));
+      sweep_place(base, base + SWEEP_SKEW);
+      sweep_points(0, WINDOW_EARLY - 5, WINDOW_EARLY + 4, $sformatf("phase %0d lane 0 early", phase));
+      sweep_place(base - SWEEP_SKEW, base);
+      sweep_points(1, WINDOW_LATE - 3, WINDOW_LATE + 7, $sformatf("phase %0d lane 1 late", phase));
+      sweep_place(base + SWEEP_SKEW, base);
+      sweep_points(1, WINDOW_EARLY - 5, WINDOW_EARLY + 4, $sformatf("phase %0d lane 1 early", phase));
+    end
+
+    // the last two frames close
+    sweep_run(SETTLE_DELAY, SWEEP_SETTLE, "settle");
+    sweep_run(SETTLE_DELAY, SWEEP_SETTLE, "settle");
+    $display("rx window: %0d frames refused and %0d released as the window of %0d to %0d cycles expects",
+             sweep_counts[0], sweep_counts[1], WINDOW_LATE, WINDOW_EARLY);
+    sweep_done = 1'b1;
+  endtask
+
+  initial begin
+    wait (clocks_ready);
+    if (test_name == "rx_window") begin
+      run_rx_window();
+    end
+  end
+
   // lane faults of the scenarios
   task automatic wait_cycle(int at_cycle);
     while (cycle < at_cycle) begin
@@ -1124,6 +1437,8 @@ module ct_port_tb;
       @(negedge core_clk);
       evaluate(frame);
     end
+
+    wait (sweep_done);
 
     // throughput over the frames after the lanes have locked
     if (test_name == "workload") begin
