@@ -37,13 +37,18 @@ ci-top-early: ci-abstract
 flow: final-ct_port abstract-ct_port final-skara_ct
 
 # Every level is judged and every own check runs, whatever failed before it,
-# and the target fails if any of them did.
+# and the target fails if any of them did. Release 1.2 is built and judged
+# first, then the ECO on its top (flow/eco.mk).
 signoff: flow
 	status=0; \
 	signoff run signoff/ct_port.toml --record || status=1; \
 	signoff run signoff/skara_ct.toml --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run signoff/skara_ct_eco.toml --record || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(MAKE) --no-print-directory handoff-eco || status=1; \
 	test $$status = 0
 
 clean:

@@ -107,3 +107,23 @@ eco-repair: eco-import
 eco-finish: eco-repair
 	cd $(ECO_RESULTS) && { test 6_final.odb -nt 5_route.odb -a 6_final.gds -nt 5_route.odb || \
 	  { $(eco_orfs) do-finish && $(eco_orfs) do-gds; }; }
+
+# own checks on the ECO's layout: the clock trees, flat timing with the
+# partitions from the ECO's sign-off run, scan shift through every chain
+# (the chains are the release's) and cell counts; the RTL and its four-state
+# check do not change
+ECO_SIGNOFF := $(BUILD_DIR)/signoff/$(ECO_LEVEL)_eco
+.PHONY: checks-eco handoff-eco
+checks-eco: ANALYSIS_CORES = 2
+checks-eco:
+	test -f $(ECO_RESULTS)/6_final.odb || { echo "checks-eco FAIL: no ECO database $(ECO_RESULTS)/6_final.odb"; false; }
+	status=0; \
+	{ $(call check_clocks,$(ECO_LEVEL),$(ECO_RESULTS)/6_final.odb,clocks_eco); } || status=1; \
+	{ $(call flat_timing,$(ECO_SIGNOFF)/layout/final.v,$(ECO_SIGNOFF)/parasitics,$(FLAT_RUNS),$(CHECKS_DIR)/flat_timing_eco); } || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift-skara_ct SCAN_TOP_ODB=$(ECO_RESULTS)/6_final.odb SCAN_DIR=$(CHECKS_DIR)/scan_shift_eco || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_TOP_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	test $$status = 0
+
+# hand-off views of the ECO's top beside the release's partition
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(BUILD_DIR)/handoff_eco HANDOFF_RESULTS_$(ECO_LEVEL)=$(ECO_RESULTS)

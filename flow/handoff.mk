@@ -2,7 +2,8 @@ HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-handoff_final = $(call results,$(1),$(BUILD_DIR)/$(1))
+# HANDOFF_RESULTS_<level> points a level at another final database (the ECO's)
+handoff_final = $(or $(HANDOFF_RESULTS_$(1)),$(call results,$(1),$(BUILD_DIR)/$(1)))
 handoff_work = $(HANDOFF_DIR)/$(1)/work
 handoff_run = $(call orfs_run,$(1),$(call handoff_work,$(1)),$(2),$(3)) HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) $(handoff_args_$(1))
 
