@@ -609,30 +609,31 @@ Receive path
 Each lane searches for the sync pattern, locks when it sees the pattern twice 320
 beats apart, and marks beat 0 of each sync slot in its elastic buffer.
 The received frame is released for frame k in cycle F\ :sub:`k` + D, and it succeeds
-when beat 0 entered each lane's pins between ``ELASTIC_DEPTH`` - 4 and 12 cycles
-before.
+at every phase of the lane clocks when beat 0 entered each lane's pins between 8 and
+``ELASTIC_DEPTH`` - 3 cycles before (the interface specification, RX timing, gives the
+outcome at every offset).
 
 Elastic depth and skew range
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The acceptance window is ``ELASTIC_DEPTH`` - 16 cycles wide, 16 cycles at the planned
+The acceptance window is ``ELASTIC_DEPTH`` - 10 cycles wide, 22 cycles at the planned
 depth of 32.
 It must hold the skew between the two lanes and the spread of the link latency.
 The peer's first beat leaves its pins 8 to 14 cycles after its framer cycle, a
 spread of six cycles that is fixed while the lane runs but can change when the link
 restarts.
-So the lane skew range is about ``ELASTIC_DEPTH`` - 22 ns, 10 ns at 32 entries, and
+So the lane skew range is about ``ELASTIC_DEPTH`` - 16 ns, 16 ns at 32 entries, and
 every entry adds about 1 ns.
-The accepted depths 24 to 48 give 2 to 26 ns.
+The accepted depths 24 to 48 give 8 to 32 ns.
 
 With the peer's offset T\ :sub:`p` and a link latency L (peer SerDes, cable, local
 SerDes and the difference between the two cards' frame pulses), the link delay must
 satisfy
 
-   T\ :sub:`p` + L + 26 <= D <= T\ :sub:`p` + L + ``ELASTIC_DEPTH`` + 4.
+   T\ :sub:`p` + L + 22 <= D <= T\ :sub:`p` + L + ``ELASTIC_DEPTH`` + 5.
 
-At the reset values (T\ :sub:`p` = 16, D = 64, depth 32), links with a latency of 12 to
-22 cycles are accepted at any phase of the TX crossing.
+At the reset values (T\ :sub:`p` = 16, D = 64, depth 32), links with a latency of 11 to
+26 cycles are accepted at any phase of the TX crossing and of the lane clocks.
 
 ``ELASTIC_DEPTH`` must be even.
 The pointers count through the middle 2 x ``ELASTIC_DEPTH`` codes of the reflected
