@@ -83,7 +83,10 @@
       "+test=window",
       "+test=offset_high",
       "+test=tx_overflow",
-      "+test=rx_window"
+      "+test=rx_window",
+      "+test=reset_enable",
+      "+test=reset_release",
+      "+test=tx_clock_pause"
     ]
   },
   "spec": "doc/interface.rst",

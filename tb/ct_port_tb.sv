@@ -194,6 +194,20 @@ module ct_port_tb;
   logic [31:0] corrupt_mask [$];
   int          lane_delay [2] = '{16, 20};
 
+  // core resets and enables of the scenarios
+  int          core_reset_at [$];
+  int          core_reset_length = 20;
+  int          busy_quiet_from [$];
+  int          busy_rise_at [$];
+
+  // tx_clk pauses and the beats checked after each
+  int          pause_at [$];
+  int          pause_length = 16;
+  int          pause_frame = 0;
+  int          pause_next = 0;
+  int          pause_gap = -1;
+  int          pause_left = 0;
+
   // observations
   int           write_count [FRAMES][64];
   logic [255:0] write_data [FRAMES][64];
@@ -385,6 +399,49 @@ module ct_port_tb;
     if (first_link > 0) begin
       tx_flags[first_link - 1] = 5'(1 << FLAG_NO_PREVIOUS);
     end
+  endfunction
+
+  // status_busy stays low from quiet_from and rises one cycle ahead of the link frame start
+  function automatic void expect_busy_rise(int quiet_from, int frame);
+    busy_quiet_from.push_back(quiet_from);
+    busy_rise_at.push_back(frame_start(frame) + tx_offset[frame] - 1);
+  endfunction
+
+  // a core reset in cut_frame and the enable written again at enable_at, so that link frame
+  // first_link is the first one sent and the frames between are neither sent nor received
+  function automatic void plan_core_reset(int at_cycle, int enable_at, int cut_frame, int first_link);
+    core_reset_at.push_back(at_cycle);
+    write_config(enable_at, 8'h00, 32'h1);
+    write_commit(enable_at + 1);
+    tx_checked[cut_frame] = 1'b0;
+    rx_kind[cut_frame] = RX_CUT;
+    for (int frame = cut_frame; frame < first_link; frame++) begin
+      tx_enabled[frame] = 1'b0;
+    end
+    for (int frame = cut_frame + 1; frame < first_link; frame++) begin
+      rx_enabled[frame] = 1'b0;
+      rx_kind[frame] = RX_NONE;
+    end
+    for (int frame = first_link; frame < FRAMES; frame++) begin
+      link_base[frame] = first_link;
+    end
+    tx_flags[first_link - 1] = 5'(1 << FLAG_NO_PREVIOUS);
+  endfunction
+
+  // beat of a data or idle slot of a link frame as the framer forms it
+  function automatic logic [63:0] formed_beat(int frame, int position);
+    int slot = position / 4;
+    int index = 0;
+    if (slot >= 80 || !tx_table[frame][slot]) begin
+      return '0;
+    end
+    for (int earlier = 1; earlier < slot; earlier++) begin
+      index += int'(tx_table[frame][earlier]);
+    end
+    if (index >= 64) begin
+      return '0;
+    end
+    return sent_word(frame, index)[64 * (position % 4) +: 64];
   endfunction
 
   // ingest position of word index i of port 0 under the map after reset
@@ -703,6 +760,62 @@ module ct_port_tb;
         rx_plan_checked = 1'b0;
         sweep_done = 1'b0;
         lane_delay = '{28, 28};
+      end
+
+      // the lanes keep their lock through each core reset, so the first frame after the port is
+      // enabled again is received whole, with the enable in the first cycle after the reset and
+      // 240 cycles after it. status_busy rises one cycle ahead of the first link frame after
+      // each enable.
+      "reset_enable": begin
+        last_frame = 11;
+        expect_busy_rise(frame_start(0) + 156, first_link);
+        plan_core_reset(frame_start(3) + 200, frame_start(3) + 220, 3, 4);
+        expect_busy_rise(frame_start(3) + 225, 4);
+        plan_core_reset(frame_start(6) + 200, frame_start(7) + 140, 6, 8);
+        expect_busy_rise(frame_start(7) + 145, 8);
+      end
+
+      // beat 0 of link frame 5 enters lane 0 at the first rx0_clk edge after core_rst_n is
+      // sampled high, which is one beat before the lane takes beats again, so the release
+      // of frame 6 must fail although lane 1 holds its mark
+      "reset_release": begin
+        int release_at;
+        last_frame = 10;
+        rx_shift = 1;
+        lane_delay = '{245, 249};
+        write_config(frame_start(0) + 120, 8'h01, 32'd60);
+        write_config(frame_start(0) + 122, 8'h02, 32'd20);
+        set_offsets(0, 60, 20);
+        expect_rx(1, 2, RX_LOST);
+        expect_rx(3, 3, RX_MAYBE);
+
+        release_at = frame_start(6) - 7;
+        plan_core_reset(release_at - core_reset_length, release_at, 5, 6);
+        write_config(release_at + 2, 8'h02, 32'd20);
+        write_config(release_at + 3, 8'h01, 32'd60);
+        write_commit(release_at + 4);
+        rx_kind[6] = RX_REFUSED;
+      end
+
+      // tx_clk stops for 16 cycles among the data slots of every third link frame from 4 on.
+      // The TX crossing FIFO runs full, keeps its beats and drops those formed later, so the
+      // lanes go on with one gap and the peer flags or loses the next frames. Each pause starts
+      // one cycle later in its frame, so the oldest beat held sits once in each entry.
+      "tx_clock_pause": begin
+        last_frame = 29;
+        write_slots(frame_start(0) + 124, 8'h10, first_slots_table(64));
+        write_slots(frame_start(0) + 130, 8'h20, first_slots_table(64));
+        set_tables(0, first_slots_table(64));
+        for (int frame = 0; frame < FRAMES; frame++) begin
+          arrival[frame] = ARRIVE_SLOT;
+        end
+        for (int pause = 0; pause < 8; pause++) begin
+          int frame = 4 + 3 * pause;
+          pause_at.push_back(frame_start(frame) + 150 + pause);
+          tx_flags[frame][FLAG_MISSING] = 1'b1;
+          expect_rx(frame, frame, RX_FLAGGED);
+          expect_rx(frame + 1, frame + 2, RX_MAYBE);
+        end
       end
 
       default: begin
@@ -1484,6 +1597,74 @@ module ct_port_tb;
       lane_delay[1] = lane_delay[1] + 1;
       wait_cycle(frame_start(23) + 64 + 150);
       rx_hold[0] = 1'b1;
+    end
+  end
+
+  // core resets of the scenarios, changed between clock edges
+  initial begin
+    wait (clocks_ready);
+    foreach (core_reset_at[index]) begin
+      wait_cycle(core_reset_at[index]);
+      @(negedge core_clk);
+      reset_cycle = core_reset_at[index];
+      core_rst_n = 1'b0;
+      wait_cycle(core_reset_at[index] + core_reset_length);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end
+  end
+
+  // status_busy before the first link frame after an enable
+  always @(negedge core_clk) begin
+    foreach (busy_rise_at[entry]) begin
+      if (cycle >= busy_quiet_from[entry] && cycle < busy_rise_at[entry] && status_busy !== 1'b0) begin
+        fail($sformatf("status_busy set %0d cycles before the link frame start", busy_rise_at[entry] + 1 - cycle));
+      end
+      if (cycle == busy_rise_at[entry] && status_busy !== 1'b1) begin
+        fail("status_busy not set one cycle before the link frame start");
+      end
+    end
+  end
+
+  // tx_clk held low between two of its edges, after which the lane monitor looks for the
+  // next sync slot
+  initial begin
+    wait (clocks_ready);
+    foreach (pause_at[index]) begin
+      wait_cycle(pause_at[index]);
+      #(0.9 * period);
+      pause_frame = link_frame;
+      pause_next = link_position + 1;
+      pause_gap = -1;
+      force tx_clk = 1'b0;
+      #(pause_length * period);
+      release tx_clk;
+      link_found = 1'b0;
+      link_resumed = 1'b1;
+      pause_left = 24;
+    end
+  end
+
+  // beats after the pause go on from the last one before it, with exactly one gap
+  always @(posedge tx_clk) begin
+    logic [63:0] beat;
+    if (pause_left > 0) begin
+      beat = {tx_data[1], tx_data[0]};
+      if (pause_gap < 0 && beat !== formed_beat(pause_frame, pause_next)) begin
+        for (int gap = 1; gap <= 40 && pause_gap < 0; gap++) begin
+          if (beat === formed_beat(pause_frame, pause_next + gap)) begin
+            pause_gap = gap;
+          end
+        end
+      end
+      if (beat !== formed_beat(pause_frame, pause_next + ((pause_gap < 0) ? 0 : pause_gap))) begin
+        fail($sformatf("tx frame %0d: beat %h after the tx_clk pause is out of order", pause_frame, beat));
+        pause_left = 1;
+      end else if (pause_left == 1 && pause_gap < 0) begin
+        fail($sformatf("tx frame %0d: no beat dropped in the tx_clk pause", pause_frame));
+      end
+      pause_next++;
+      pause_left--;
     end
   end
 
