@@ -84,7 +84,6 @@
       "+test=offset_high",
       "+test=tx_overflow",
       "+test=rx_window",
-      "+test=reset_enable",
       "+test=reset_release",
       "+test=tx_clock_pause"
     ]

@@ -197,7 +197,7 @@ module ct_port_tb;
   // core resets and enables of the scenarios
   int          core_reset_at [$];
   int          core_reset_length = 20;
-  int          busy_quiet_from [$];
+  int          busy_commit_at [$];
   int          busy_rise_at [$];
 
   // tx_clk pauses and the beats checked after each
@@ -401,18 +401,21 @@ module ct_port_tb;
     end
   endfunction
 
-  // status_busy stays low from quiet_from and rises one cycle ahead of the link frame start
-  function automatic void expect_busy_rise(int quiet_from, int frame);
-    busy_quiet_from.push_back(quiet_from);
+  // With no frame in progress, a commit in commit_at sets status_busy for the third cycle after
+  // it alone, and status_busy rises again one cycle ahead of the link frame start.
+  function automatic void expect_busy_rise(int commit_at, int frame);
+    busy_commit_at.push_back(commit_at);
     busy_rise_at.push_back(frame_start(frame) + tx_offset[frame] - 1);
   endfunction
 
-  // a core reset in cut_frame and the enable written again at enable_at, so that link frame
-  // first_link is the first one sent and the frames between are neither sent nor received
-  function automatic void plan_core_reset(int at_cycle, int enable_at, int cut_frame, int first_link);
+  // a core reset in cut_frame and the enable written again at enable_at and committed at
+  // commit_at, so that link frame first_link is the first one sent and the frames between are
+  // neither sent nor received
+  function automatic void plan_core_reset(int at_cycle, int enable_at, int commit_at, int cut_frame,
+                                          int first_link);
     core_reset_at.push_back(at_cycle);
     write_config(enable_at, 8'h00, 32'h1);
-    write_commit(enable_at + 1);
+    write_commit(commit_at);
     tx_checked[cut_frame] = 1'b0;
     rx_kind[cut_frame] = RX_CUT;
     for (int frame = cut_frame; frame < first_link; frame++) begin
@@ -641,23 +644,19 @@ module ct_port_tb;
         expect_rx(26, 26, RX_MAYBE);
       end
 
-      // the lanes keep their lock through a core reset and see the new first link frame in place
+      // The lanes keep their lock through each core reset, so the first frame after the port is
+      // enabled again is received whole. The enable comes in the first cycle after the reset, 240
+      // cycles after it, and at F_k + 150 of the next frame with its commit two cycles later.
+      // status_busy rises one cycle ahead of the first link frame after each enable.
       "core_reset": begin
-        last_frame = 11;
-        reset_cycle = frame_start(5) + 200;
-        write_config(frame_start(6) + 150, 8'h00, 32'h1);
-        write_commit(frame_start(6) + 152);
-        tx_enabled[5] = 1'b0;
-        tx_enabled[6] = 1'b0;
-        rx_enabled[6] = 1'b0;
-        tx_checked[5] = 1'b0;
-        tx_flags[6] = 5'(1 << FLAG_NO_PREVIOUS);
-        for (int frame = 7; frame < FRAMES; frame++) begin
-          link_base[frame] = 7;
-        end
-        rx_kind[5] = RX_CUT;
-        rx_kind[6] = RX_NONE;
-        expect_rx(7, 8, RX_MAYBE);
+        last_frame = 19;
+        expect_busy_rise(frame_start(0) + 152, first_link);
+        plan_core_reset(frame_start(3) + 200, frame_start(3) + 220, frame_start(3) + 221, 3, 4);
+        expect_busy_rise(frame_start(3) + 221, 4);
+        plan_core_reset(frame_start(6) + 200, frame_start(7) + 140, frame_start(7) + 141, 6, 8);
+        expect_busy_rise(frame_start(7) + 141, 8);
+        plan_core_reset(frame_start(13) + 200, frame_start(14) + 150, frame_start(14) + 152, 13, 15);
+        expect_busy_rise(frame_start(14) + 152, 15);
       end
 
       "config": begin
@@ -762,19 +761,6 @@ module ct_port_tb;
         lane_delay = '{28, 28};
       end
 
-      // the lanes keep their lock through each core reset, so the first frame after the port is
-      // enabled again is received whole, with the enable in the first cycle after the reset and
-      // 240 cycles after it. status_busy rises one cycle ahead of the first link frame after
-      // each enable.
-      "reset_enable": begin
-        last_frame = 11;
-        expect_busy_rise(frame_start(0) + 156, first_link);
-        plan_core_reset(frame_start(3) + 200, frame_start(3) + 220, 3, 4);
-        expect_busy_rise(frame_start(3) + 225, 4);
-        plan_core_reset(frame_start(6) + 200, frame_start(7) + 140, 6, 8);
-        expect_busy_rise(frame_start(7) + 145, 8);
-      end
-
       // beat 0 of link frame 5 enters lane 0 at the first rx0_clk edge after core_rst_n is
       // sampled high, which is one beat before the lane takes beats again, so the release
       // of frame 6 must fail although lane 1 holds its mark
@@ -790,7 +776,7 @@ module ct_port_tb;
         expect_rx(3, 3, RX_MAYBE);
 
         release_at = frame_start(6) - 7;
-        plan_core_reset(release_at - core_reset_length, release_at, 5, 6);
+        plan_core_reset(release_at - core_reset_length, release_at, release_at + 1, 5, 6);
         write_config(release_at + 2, 8'h02, 32'd20);
         write_config(release_at + 3, 8'h01, 32'd60);
         write_commit(release_at + 4);
@@ -1583,12 +1569,6 @@ module ct_port_tb;
       lane_reset(1, frame_start(19) + 64 - 6);
       lane_reset(0, frame_start(24) + 64 + 103);
     end
-    if (test_name == "core_reset") begin
-      wait_cycle(reset_cycle);
-      core_rst_n <= 1'b0;
-      wait_cycle(reset_cycle + 20);
-      core_rst_n <= 1'b1;
-    end
     if (test_name == "alignment") begin
       wait_cycle(frame_start(15) + 64 + 150);
       lane_delay[1] = lane_delay[1] + 2;
@@ -1614,10 +1594,13 @@ module ct_port_tb;
     end
   end
 
-  // status_busy before the first link frame after an enable
+  // status_busy from the enable's commit to the first link frame after it
   always @(negedge core_clk) begin
     foreach (busy_rise_at[entry]) begin
-      if (cycle >= busy_quiet_from[entry] && cycle < busy_rise_at[entry] && status_busy !== 1'b0) begin
+      if (cycle == busy_commit_at[entry] + 3 && status_busy !== 1'b1) begin
+        fail("status_busy not set in the third cycle after cfg_commit");
+      end
+      if (cycle > busy_commit_at[entry] + 3 && cycle < busy_rise_at[entry] && status_busy !== 1'b0) begin
         fail($sformatf("status_busy set %0d cycles before the link frame start", busy_rise_at[entry] + 1 - cycle));
       end
       if (cycle == busy_rise_at[entry] && status_busy !== 1'b1) begin
