@@ -363,7 +363,7 @@ reported with an earlier link frame (see TX timing):
      - late: a word arrived after its data slot and was dropped
    * - 2
      - missing: a data slot was sent idle because its word had not arrived or
-       was dropped
+       was dropped, or beats were dropped at the TX crossing FIFO
    * - 3
      - overflow: a word met a full TX word FIFO and was dropped
    * - 4
@@ -454,6 +454,17 @@ The port's framer starts counting at the first frame start after the enable is
 applied, so its first link frame is the first one that starts after that frame
 start, and a link frame whose start falls between the enable and that frame
 start is not sent.
+
+A stopped TX lane clock is outside normal operation, because every clock of the
+shelf is locked to the shelf reference.
+If ``p{k}_tx_clk`` stops, the TX crossing FIFO keeps the beats that it holds and
+sends them in order when the clock returns.
+Beats that the framer forms while the FIFO is full are dropped and set missing
+(flag bit 2) in the next sync slot, so the link frame that lost them is shorter
+at the pins.
+Once the clock runs again, each link frame leaves the pins 8 to 14 cycles after
+its start at a constant distance, which can differ from the distance before the
+stop.
 
 RX timing
 ~~~~~~~~~
@@ -748,6 +759,13 @@ disabled.
 No reset changes the weight bus except ``core_rst_n``, which clears its valid
 bit.
 
+After the partition's ``core_rst_n`` is sampled high at a ``core_clk`` edge, RX
+lane l takes beats again from the second rising edge of ``rx{l}_clk`` after that
+edge, or from the third when its synchronizer resolves late.
+A beat sampled at an earlier edge is not taken.
+When beat 0 of a sync slot comes at such an edge, the lane holds no mark for that
+link frame and its release is refused.
+
 Order where requests meet
 -------------------------
 
@@ -939,8 +957,7 @@ and ``scan_mode`` selects ``core_clk`` for the three lane domains.
      - out
      - 1
      - ``core_clk``
-     - the port still needs its clock: a link or received frame is in
-       progress, a crossing FIFO is not empty, or a group is pending
+     - the port still needs its clock
    * - ``scan_mode``, ``scan_enable``
      - in
      - 1 each
@@ -964,3 +981,13 @@ cycle F\ :sub:`k` + D + 4 σ + 6.
 A word on ``txw_`` in cycle F\ :sub:`k` + T - 1 or earlier that meets a full FIFO
 sets overflow in the sync slot of link frame k, and one from cycle
 F\ :sub:`k` + T on in the sync slot of link frame k + 1.
+
+``status_busy`` is registered.
+It is 1 from cycle F\ :sub:`k` + T - 1, one cycle ahead of each link frame that
+starts at F\ :sub:`k` + T, and stays 1 while that link frame is formed and sent.
+With ``cfg_commit`` high in cycle c, it is 1 from cycle c + 3 until the port's
+groups are applied, which is cycle c + 3 alone when no frame is in progress.
+It is 0 in a cycle only when in the cycle before no group was pending, no link
+frame or received frame was in progress and the TX crossing FIFO was empty.
+The RX elastic buffers and the TX word FIFO are not counted, so ``status_busy``
+can be 0 while they hold data.
