@@ -193,12 +193,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=config_midframe",
+      "+test=commit_cutoff",
       "+test=tx_late",
       "+test=tx_offset",
       "+test=local_window",
       "+test=elastic_skew",
-      "+test=port_enable",
+      "+test=config_before_pulse",
       "+test=crc_frame",
       "+test=resets",
       "+test=frame_step",

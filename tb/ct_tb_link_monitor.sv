@@ -224,6 +224,7 @@ module ct_tb_link_monitor
     end
     if (beat_number == FRAME_CYCLES - 1) begin
       seen_whole[shelf] = 1'b1;
+      link_seen[PORT][shelf] = 1'b1;
       seen_crc[shelf] = crc_running;
       whole_frames++;
       data_words += frame_words;

@@ -68,6 +68,7 @@ module ct_tb_scoreboard
     for (int source = 0; source < 5; source++) begin
       mode = out_mode[source];
       mode_count[mode]++;
+      checked_mode[source][shelf] = mode;
       case (mode)
         EXPECT_GOOD: pass = !error_bits[source] && mismatches[source] == 0;
         EXPECT_BAD: pass = error_bits[source];

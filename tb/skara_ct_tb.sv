@@ -616,7 +616,11 @@ module skara_ct_tb;
     // after a core reset in mid-frame, again a write to a disabled port first
     cursor = shelf_start(6) + 100 + 20 + 2;
     put_port(2, 1, 32'd28);
+    put_port(2, 2, 32'(peer_delay[2]));
     enable_ports(4'b0111);
+
+    // a map with 17 local channels, refused at the first frame start
+    put(16'h0010, {8'h0, 3'd4, 21'(default_map())});
     put_commit();
     end_cycle = shelf_start(12) + 320 + 330;
   endfunction
@@ -793,6 +797,328 @@ module skara_ct_tb;
     end_cycle = shelf_start(11) + 320 + 330;
   endfunction
 
+  // configuration words around the first frame pulse after a core reset. Each epoch sends one kind
+  // of word in the pulse cycle F0 - 1 and another in F0, and every other kind well before the pulse.
+  localparam int KIND_COMMIT    = 0;
+  localparam int KIND_READ      = 1;
+  localparam int KIND_CLEAR     = 2;
+  localparam int KIND_MAP       = 3;
+  localparam int KIND_ENABLE    = 4;
+  localparam int KIND_OFFSET    = 5;
+  localparam int KIND_DELAY     = 6;
+  localparam int KIND_REFUSED   = 7;
+  localparam int KIND_TX_SLOTS  = 8;
+  localparam int KIND_RX_SLOTS  = 9;
+  localparam int KINDS          = 10;
+  localparam int EPOCHS         = 10;
+  localparam int FIRST_EPOCH    = 15;
+  localparam int NEW_READ       = 340;
+  localparam int NEW_OFFSET     = 48;
+  localparam int NEW_DELAY      = 48;
+
+  int pulse_kind [EPOCHS] = '{KIND_COMMIT, KIND_READ, KIND_MAP, KIND_ENABLE, KIND_OFFSET, KIND_TX_SLOTS,
+                              KIND_DELAY, KIND_REFUSED, KIND_RX_SLOTS, KIND_CLEAR};
+  int start_kind [EPOCHS] = '{KIND_READ, KIND_COMMIT, KIND_ENABLE, KIND_MAP, KIND_TX_SLOTS, KIND_OFFSET,
+                              KIND_REFUSED, KIND_RX_SLOTS, KIND_CLEAR, KIND_DELAY};
+
+  function automatic int epoch_shelf(int epoch);
+    return FIRST_EPOCH + 4 * epoch;
+  endfunction
+
+  // channels 0 and 1 swap destinations, and slot 5 carries data in place of slot 4
+  function automatic logic [31:0] new_map_word();
+    map_t map_bits = default_map();
+    map_bits[2:0] = 3'd0;
+    map_bits[5:3] = 3'd4;
+    return {8'h0, map_bits[23:0]};
+  endfunction
+
+  function automatic slots_t moved_slots();
+    slots_t table_bits = default_slots();
+    table_bits[4] = 1'b0;
+    table_bits[5] = 1'b1;
+    return table_bits;
+  endfunction
+
+  function automatic map_t new_map();
+    map_t map_bits = default_map();
+    map_bits[23:0] = new_map_word();
+    return map_bits;
+  endfunction
+
+  function automatic void put_kind(int kind);
+    slots_t moved = moved_slots();
+    case (kind)
+      KIND_COMMIT: put_commit();
+      KIND_READ: put(16'h0001, 32'(NEW_READ));
+      KIND_CLEAR: put(16'h0002, 32'h1);
+      KIND_MAP: put(16'h0010, new_map_word());
+      KIND_ENABLE: put_port(3, 0, 32'h1);
+      KIND_OFFSET: put_port(0, 1, 32'(NEW_OFFSET));
+      KIND_DELAY: put_port(2, 2, 32'(NEW_DELAY));
+      KIND_REFUSED: put_port(0, 2, 32'd15);
+      KIND_TX_SLOTS: put_port(1, 16, moved[31:0]);
+      default: put_port(3, 32, moved[31:0]);
+    endcase
+  endfunction
+
+  function automatic void setup_config_before_pulse();
+    int shelf;
+    int pulse;
+    bit late [KINDS];
+    peer_delay[2] = NEW_DELAY;
+    setup_port_enable();
+    for (int entry = peer_entry(FIRST_EPOCH); entry < MAX_FRAMES + PEER_BASE; entry++) begin
+      peer_slots[3][entry] = moved_slots();
+    end
+
+    for (int epoch = 0; epoch < EPOCHS; epoch++) begin
+      shelf = epoch_shelf(epoch);
+      pulse = shelf_start(shelf) - 1;
+      for (int kind = 0; kind < KINDS; kind++) begin
+        late[kind] = kind == pulse_kind[epoch] || kind == start_kind[epoch];
+      end
+
+      // config_error bit 0 set, cleared, and set again where a clear comes at the pulse
+      cursor = pulse - 70;
+      put_kind(KIND_REFUSED);
+      cursor = pulse - 55;
+      put_kind(KIND_CLEAR);
+      if (late[KIND_CLEAR]) begin
+        cursor = pulse - 40;
+        put_port(1, 2, 32'd1023);
+      end
+
+      // every other kind well before the pulse, and a commit unless one comes at the pulse
+      cursor = pulse - 35;
+      enable_ports({!late[KIND_ENABLE], 3'b111});
+      for (int kind = KIND_READ; kind < KINDS; kind++) begin
+        if (!late[kind] && kind != KIND_CLEAR && kind != KIND_REFUSED && kind != KIND_ENABLE) begin
+          put_kind(kind);
+        end
+      end
+      if (!late[KIND_COMMIT]) begin
+        put_commit();
+      end
+
+      cursor = pulse;
+      put_kind(pulse_kind[epoch]);
+      put_kind(start_kind[epoch]);
+      if (start_kind[epoch] != KIND_COMMIT) begin
+        put_commit();
+      end
+    end
+    end_cycle = shelf_start(epoch_shelf(EPOCHS - 1) + 3) + 40;
+  endfunction
+
+  task automatic run_config_before_pulse();
+    core_reset(shelf_start(6) + 100, 20, 0.4);
+    for (int epoch = 0; epoch < EPOCHS; epoch++) begin
+      core_reset(shelf_start(epoch_shelf(epoch) - 1) + 25, 20, 0.3 + 0.05 * epoch);
+    end
+  endtask
+
+  function automatic void outcome(bit condition, string text);
+    if (!condition) begin
+      fail($sformatf("outcome: %s", text));
+    end
+  endfunction
+
+  // what frames 0 and 1 of each epoch run under
+  function automatic void check_config_before_pulse();
+    int shelf;
+    int start;
+    int map_frame;
+    logic [3:0] enable_first;
+    bit port_late;
+    string where;
+    for (int epoch = 0; epoch < EPOCHS; epoch++) begin
+      shelf = epoch_shelf(epoch);
+      start = shelf_start(shelf);
+      where = $sformatf("epoch %0d (F0 = %0d, kinds %0d at F0 - 1 and %0d at F0)", epoch, start, pulse_kind[epoch],
+                        start_kind[epoch]);
+      map_frame = (start_kind[epoch] == KIND_COMMIT || pulse_kind[epoch] == KIND_MAP
+                   || start_kind[epoch] == KIND_MAP) ? 1 : 0;
+      enable_first = (start_kind[epoch] == KIND_COMMIT) ? 4'b0000
+                     : (pulse_kind[epoch] == KIND_ENABLE || start_kind[epoch] == KIND_ENABLE) ? 4'b0111 : 4'b1111;
+      port_late = pulse_kind[epoch] == KIND_ENABLE || start_kind[epoch] == KIND_ENABLE;
+      outcome(frame_run[shelf] && frame_number[shelf] == 0, $sformatf("%s: frame 0 runs", where));
+      outcome(frame_map[shelf] == (map_frame == 0 ? new_map() : default_map()),
+              $sformatf("%s: map of frame 0", where));
+      outcome(frame_map[shelf + 1] == new_map(), $sformatf("%s: map of frame 1", where));
+      outcome(frame_enable[shelf] == enable_first, $sformatf("%s: enables of frame 0 are %b", where,
+                                                             frame_enable[shelf]));
+      outcome(frame_enable[shelf + 1] == 4'b1111, $sformatf("%s: enables of frame 1", where));
+      for (int frame = 0; frame < 2; frame++) begin
+        outcome(out_start[shelf + frame] == shelf_start(shelf + frame) + NEW_READ,
+                $sformatf("%s: output frame %0d starts at %0d", where, frame, out_start[shelf + frame]));
+        outcome(link_start[0][shelf + frame] < 0 || link_start[0][shelf + frame] == shelf_start(shelf + frame) + NEW_OFFSET,
+                $sformatf("%s: link frame %0d of port 0 starts at %0d", where, frame, link_start[0][shelf + frame]));
+        outcome(link_start[1][shelf + frame] < 0 || link_slots[1][shelf + frame] == usable_slots(moved_slots()),
+                $sformatf("%s: slot table of link frame %0d of port 1", where, frame));
+        outcome(rx_start[2][shelf + frame] == shelf_start(shelf + frame) + NEW_DELAY,
+                $sformatf("%s: received frame %0d of port 2 released at %0d", where, frame, rx_start[2][shelf + frame]));
+        outcome(rx_slots[3][shelf + frame] == usable_slots(moved_slots()),
+                $sformatf("%s: slot table of received frame %0d of port 3", where, frame));
+        for (int source = 0; source < 5; source++) begin
+          outcome(checked_mode[source][shelf + frame] >= 0 && checked_mode[source][shelf + frame] != EXPECT_EITHER,
+                  $sformatf("%s: output frame %0d source %0d checked exactly (mode %0d)", where, frame, source,
+                            checked_mode[source][shelf + frame]));
+        end
+      end
+      for (int port = 0; port < 4; port++) begin
+        outcome(link_seen[port][shelf] == !(port == 3 && port_late),
+                $sformatf("%s: link frame 0 of port %0d seen whole: %b", where, port, link_seen[port][shelf]));
+        outcome(link_seen[port][shelf + 1], $sformatf("%s: link frame 1 of port %0d seen whole", where, port));
+      end
+      outcome(checked_mode[3][shelf + 1] == EXPECT_GOOD && checked_mode[4][shelf + 1] == EXPECT_GOOD,
+              $sformatf("%s: ports 2 and 3 good in output frame 1", where));
+    end
+  endfunction
+
+  // commits and writes in the last cycle that each group takes before its next frame, and in the
+  // first cycle that it does not
+  function automatic slots_t other_slots();
+    slots_t table_bits = default_slots();
+    table_bits[4] = 1'b0;
+    table_bits[10] = 1'b1;
+    return table_bits;
+  endfunction
+
+  function automatic logic [31:0] swapped_map_word(int word);
+    map_t map_bits = default_map();
+    logic [23:0] value = map_bits[24*word +: 24];
+    return {8'h0, value[23:6], value[2:0], value[5:3]};
+  endfunction
+
+  function automatic map_t swapped_map(int words);
+    map_t map_bits = default_map();
+    for (int word = 0; word < words; word++) begin
+      map_bits[24*word +: 24] = swapped_map_word(word)[23:0];
+    end
+    return map_bits;
+  endfunction
+
+  function automatic void setup_commit_cutoff();
+    slots_t moved = moved_slots();
+    slots_t other = other_slots();
+    setup_config_midframe();
+
+    // TX offsets one apart on ports 0 and 1, and link delays one apart on ports 0 and 1
+    at_frame(12, 100);
+    put_port(0, 1, 32'd24);
+    put_port(1, 1, 32'd23);
+    put_port(2, 1, 32'd32);
+    put_port(3, 1, 32'd34);
+    put_port(0, 2, 32'd65);
+    put_commit();
+
+    // the marks after the last frame at D = 64 are read 321 cycles after its release, so that
+    // frame is not aligned
+    out_override[1][12] = EXPECT_BAD;
+
+    // TX group: one commit in port 0's last cycle (F + T + 312) and port 1's first late cycle
+    at_frame(13, 100);
+    put_port(0, 16, moved[31:0]);
+    put_port(1, 16, moved[31:0]);
+    at_frame(13, 24 + 312);
+    put_commit();
+
+    // RX group: one commit in port 0's last cycle (F + D + 314) and port 1's first late cycle
+    at_frame(14, 100);
+    put_port(0, 32, moved[31:0]);
+    put_port(1, 32, moved[31:0]);
+    at_frame(14, 65 + 314);
+    put_commit();
+    for (int shelf = 15; shelf < MAX_FRAMES; shelf++) begin
+      peer_slots[0][peer_entry(shelf)] = moved;
+      if (shelf >= 16) begin
+        peer_slots[1][peer_entry(shelf)] = moved;
+      end
+    end
+
+    // writes to port 2 in the last TX cycle and the first late one, then in the RX cycles
+    at_frame(15, 100);
+    put_commit();
+    at_frame(15, 32 + 312);
+    put_port(2, 16, moved[31:0]);
+    put_port(2, 16, other[31:0]);
+    at_frame(16, 100);
+    put_commit();
+    at_frame(16, 64 + 314);
+    put_port(2, 32, moved[31:0]);
+    put_port(2, 32, other[31:0]);
+    for (int shelf = 17; shelf < MAX_FRAMES; shelf++) begin
+      peer_slots[2][peer_entry(shelf)] = (shelf < 19) ? moved : other;
+    end
+
+    // read group: a commit in the last cycle (F + R + 307), one in the first late cycle, then writes
+    at_frame(17, 100);
+    put(16'h0001, 32'd345);
+    at_frame(17, 330 + 307);
+    put_commit();
+    at_frame(19, 100);
+    put(16'h0001, 32'd360);
+    at_frame(19, 345 + 308);
+    put_commit();
+    at_frame(22, 100);
+    put_commit();
+    at_frame(21, 360 + 306);
+    put(16'h0001, 32'd375);
+    put(16'h0001, 32'd390);
+
+    // ingest group: a commit in F - 1, one in F, then writes in F - 2 and F - 1
+    at_frame(24, 100);
+    put(16'h0010, swapped_map_word(0));
+    at_frame(25, -1);
+    put_commit();
+    at_frame(26, 100);
+    put(16'h0011, swapped_map_word(1));
+    at_frame(27, 0);
+    put_commit();
+    at_frame(28, 100);
+    put_commit();
+    at_frame(29, -2);
+    put(16'h0012, swapped_map_word(2));
+    put(16'h0013, swapped_map_word(3));
+    at_frame(30, 100);
+    put_commit();
+    end_cycle = shelf_start(31) + 390 + 330;
+  endfunction
+
+  function automatic void check_commit_cutoff();
+    int read_offset [13] = '{330, 345, 345, 345, 360, 375, 375, 390, 390, 390, 390, 390, 390};
+    int map_words [8] = '{0, 1, 1, 1, 2, 3, 3, 4};
+    slots_t moved = usable_slots(moved_slots());
+    slots_t other = usable_slots(other_slots());
+    slots_t usual = usable_slots(default_slots());
+    outcome(link_slots[0][13] == usual && link_slots[0][14] == moved, "TX port 0 takes the commit at F + T + 312");
+    outcome(link_slots[1][14] == usual && link_slots[1][15] == moved, "TX port 1 leaves the commit at F + T + 313");
+    outcome(rx_slots[0][14] == usual && rx_slots[0][15] == moved, "RX port 0 takes the commit at F + D + 314");
+    outcome(rx_slots[1][15] == usual && rx_slots[1][16] == moved, "RX port 1 leaves the commit at F + D + 315");
+    outcome(link_slots[2][15] == usual && link_slots[2][16] == moved && link_slots[2][17] == other,
+            "TX port 2 takes the write at F + T + 312 and leaves the one at F + T + 313");
+    outcome(rx_slots[2][16] == usual && rx_slots[2][17] == moved && rx_slots[2][18] == moved
+            && rx_slots[2][19] == other, "RX port 2 takes the write at F + D + 314 and leaves the one at F + D + 315");
+    for (int shelf = 17; shelf < 30; shelf++) begin
+      outcome(out_offset[shelf] == read_offset[shelf - 17], $sformatf("output frame of shelf %0d runs at R = %0d",
+                                                                     shelf, out_offset[shelf]));
+    end
+    for (int shelf = 24; shelf < 32; shelf++) begin
+      outcome(frame_map[shelf] == swapped_map(map_words[shelf - 24]), $sformatf("map of shelf %0d", shelf));
+    end
+    for (int shelf = 13; shelf < 31; shelf++) begin
+      for (int source = 0; source < 5; source++) begin
+        outcome(checked_mode[source][shelf] >= 0 && checked_mode[source][shelf] != EXPECT_EITHER,
+                $sformatf("output frame of shelf %0d source %0d checked exactly (mode %0d)", shelf, source,
+                          checked_mode[source][shelf]));
+      end
+      for (int port = 0; port < 4; port++) begin
+        outcome(link_seen[port][shelf], $sformatf("link frame of shelf %0d of port %0d seen whole", shelf, port));
+      end
+    end
+  endfunction
+
   // resets in traffic, with lane resets 49 cycles apart so that the eight TX resets meet each
   // phase of the 8-entry crossing FIFO once
   task automatic run_resets();
@@ -864,12 +1190,12 @@ module skara_ct_tb;
     set_phases(int'(seed % 12));
     case (test_name)
       "workload": setup_workload();
-      "config_midframe": setup_config_midframe();
+      "commit_cutoff": setup_commit_cutoff();
       "tx_late": setup_tx_late();
       "tx_offset": setup_tx_offset();
       "local_window": setup_local_window();
       "elastic_skew": setup_elastic_skew();
-      "port_enable": setup_port_enable();
+      "config_before_pulse": setup_config_before_pulse();
       "crc_frame": setup_crc_frame();
       "resets": setup_resets();
       "frame_step": setup_frame_step();
@@ -886,12 +1212,18 @@ module skara_ct_tb;
     power_up();
     case (test_name)
       "resets": run_resets();
-      "port_enable": core_reset(shelf_start(6) + 100, 20, 0.4);
+      "config_before_pulse": run_config_before_pulse();
       "tx_offset": core_reset(shelf_start(12) + 20, 20, 0.4);
       "lane_reset_disabled": run_lane_reset_disabled();
       default: ;
     endcase
     wait_cycle(end_cycle);
+    if (test_name == "config_before_pulse") begin
+      check_config_before_pulse();
+    end
+    if (test_name == "commit_cutoff") begin
+      check_commit_cutoff();
+    end
 
     // results
     $display("note: %0d output frames checked, flagged per source %0d %0d %0d %0d %0d", u_scoreboard.frames_checked,

@@ -6,8 +6,8 @@ package skara_ct_tb_pkg;
   localparam int FRAME_CYCLES   = 320;
   localparam int ELASTIC_DEPTH  = 32;
   localparam int DATA_SLOTS     = 64;
-  localparam int MAX_CYCLES     = 16384;
-  localparam int MAX_FRAMES     = 52;
+  localparam int MAX_CYCLES     = 20480;
+  localparam int MAX_FRAMES     = 60;
   localparam int PEER_BASE      = 8;
   localparam int ON_TIME_SLACK  = 12;
   localparam int LATE_SLACK     = -3;
@@ -87,8 +87,28 @@ package skara_ct_tb_pkg;
   bit          ingest_config_log [MAX_CYCLES];
   logic [255:0] ingest_data_log [MAX_CYCLES];
 
-  // configuration model
-  config_t    shadow;
+  // configuration model, with each group's own view of the words on the pins
+  localparam int GROUP_INGEST = 0;
+  localparam int GROUP_READ   = 1;
+  localparam int GROUP_TX     = 2;
+  localparam int GROUP_RX     = 3;
+
+  // a group takes a COMMIT whose word reached the pins at least COMMIT_LEAD cycles before its apply
+  // cycle (the frame start for ingest, the next frame's start for the others), and a register write
+  // WRITE_LEAD cycles before it
+  localparam int COMMIT_LEAD [4] = '{1, 13, 8, 6};
+  localparam int WRITE_LEAD [4]  = '{2, 14, 8, 6};
+
+  int          word_cycle [$];
+  logic [15:0] word_address [$];
+  logic [31:0] word_data [$];
+  config_t     view [4];
+  int          view_next [4];
+  int          view_commit [4];
+
+  // a disabled port's framer starts at the first frame start no earlier than the COMMIT that
+  // enables it, and runs on while either side of the port is enabled
+  int          port_start [4];
   map_t       active_map;
   logic [3:0] active_top_enable;
   int         active_read_offset;
@@ -102,7 +122,6 @@ package skara_ct_tb_pkg;
   bit         pending_read;
   bit         pending_tx [4];
   bit         pending_rx [4];
-  int         commit_cycle = -1000;
 
   // expected config_error, exact once the cycle passes its settle cycle
   logic [1:0] error_expect = 2'b00;
@@ -156,6 +175,10 @@ package skara_ct_tb_pkg;
   int           link_class [4][64];
   logic [4:0]   link_flag_value [4][MAX_FRAMES];
   logic [4:0]   link_flag_care [4][MAX_FRAMES];
+
+  // what the checkers saw, for the outcome checks of a scenario
+  int           checked_mode [5][MAX_FRAMES];
+  bit           link_seen [4][MAX_FRAMES];
 
   function automatic void fail(string text);
     failures++;
@@ -292,14 +315,25 @@ package skara_ct_tb_pkg;
 
   // configuration registers
   function automatic void reset_config();
-    shadow.channel_map = default_map();
-    shadow.read_offset = 10'd320;
-    shadow.enable = 4'b0000;
+    config_t values;
+    values.channel_map = default_map();
+    values.read_offset = 10'd320;
+    values.enable = 4'b0000;
     for (int port = 0; port < 4; port++) begin
-      shadow.tx_offset[port] = 10'd16;
-      shadow.link_delay[port] = 10'd64;
-      shadow.tx_slots[port] = default_slots();
-      shadow.rx_slots[port] = default_slots();
+      values.tx_offset[port] = 10'd16;
+      values.link_delay[port] = 10'd64;
+      values.tx_slots[port] = default_slots();
+      values.rx_slots[port] = default_slots();
+    end
+    for (int group = 0; group < 4; group++) begin
+      view[group] = values;
+      view_next[group] = 0;
+      view_commit[group] = -1;
+    end
+    word_cycle.delete();
+    word_address.delete();
+    word_data.delete();
+    for (int port = 0; port < 4; port++) begin
       active_tx_enable[port] = 1'b0;
       active_tx_offset[port] = 16;
       active_tx_slots[port] = default_slots();
@@ -314,6 +348,7 @@ package skara_ct_tb_pkg;
       tx_first[port] = 1'b0;
       tx_last[port] = -1;
       rx_first_pending[port] = 1'b0;
+      port_start[port] = -1;
     end
     active_map = default_map();
     active_top_enable = 4'b0000;
@@ -345,58 +380,83 @@ package skara_ct_tb_pkg;
   endfunction
 
   function automatic void register_write(int at_cycle, logic [15:0] address, logic [31:0] data);
-    int port;
-    int word;
     if (address == 16'h0002) begin
       for (int bit_index = 0; bit_index < 2; bit_index++) begin
         if (data[bit_index]) begin
           expect_error(at_cycle, bit_index, 1'b0);
         end
       end
-    end else if (address == 16'h0000) begin
-      pending_ingest = 1'b1;
-      pending_read = 1'b1;
-      for (int index = 0; index < 4; index++) begin
-        pending_tx[index] = 1'b1;
-        pending_rx[index] = 1'b1;
-      end
-      commit_cycle = at_cycle;
-    end else if (address == 16'h0001) begin
-      shadow.read_offset = data[9:0];
+      return;
+    end
+    if (address[15:8] >= 8'd1 && address[15:8] <= 8'd4 && address[7:0] == 8'h02
+        && (data[9:0] < 10'(MIN_LINK_DELAY) || data[9:0] > 10'(MAX_LINK_DELAY))) begin
+      note($sformatf("link delay %0d of port %0d refused", data[9:0], int'(address[15:8]) - 1));
+      expect_error(at_cycle, ERROR_DELAY, 1'b1);
+      return;
+    end
+    word_cycle.push_back(at_cycle);
+    word_address.push_back(address);
+    word_data.push_back(data);
+  endfunction
+
+  function automatic void write_view(inout config_t values, input logic [15:0] address, input logic [31:0] data);
+    int port;
+    int word;
+    if (address == 16'h0001) begin
+      values.read_offset = data[9:0];
     end else if (address >= 16'h0010 && address <= 16'h0019) begin
       word = int'(address) - 16;
-      shadow.channel_map[24*word +: 24] = data[23:0];
+      values.channel_map[24*word +: 24] = data[23:0];
     end else if (address[15:8] >= 8'd1 && address[15:8] <= 8'd4) begin
       port = int'(address[15:8]) - 1;
       case (address[7:0])
-        8'h00: shadow.enable[port] = data[0];
-        8'h01: shadow.tx_offset[port] = data[9:0];
-        8'h02: begin
-          if (data[9:0] < 10'(MIN_LINK_DELAY) || data[9:0] > 10'(MAX_LINK_DELAY)) begin
-            note($sformatf("link delay %0d of port %0d refused", data[9:0], port));
-            expect_error(at_cycle, ERROR_DELAY, 1'b1);
-          end else begin
-            shadow.link_delay[port] = data[9:0];
-          end
-        end
+        8'h00: values.enable[port] = data[0];
+        8'h01: values.tx_offset[port] = data[9:0];
+        8'h02: values.link_delay[port] = data[9:0];
         8'h10, 8'h11, 8'h12: begin
           word = int'(address[7:0]) - 16;
-          shadow.tx_slots[port][32*word +: 32] = data;
+          values.tx_slots[port][32*word +: 32] = data;
         end
         8'h20, 8'h21, 8'h22: begin
           word = int'(address[7:0]) - 32;
-          shadow.rx_slots[port][32*word +: 32] = data;
+          values.rx_slots[port][32*word +: 32] = data;
         end
         default: ;
       endcase
     end
   endfunction
 
-  // a changed group applied close to its commit could fall on either side of a boundary
-  function automatic void check_apply_distance(int at_cycle, string group);
-    if (at_cycle - commit_cycle < 24) begin
-      fail($sformatf("scenario: %s group applied at cycle %0d, %0d cycles after its commit", group, at_cycle,
-                     at_cycle - commit_cycle));
+  // the words that a group can take by this cycle, in the order of their cycles
+  function automatic void update_view(int group, int at_cycle);
+    int next;
+    while (view_next[group] < word_cycle.size()) begin
+      next = view_next[group];
+      if (word_address[next] == 16'h0000) begin
+        if (word_cycle[next] + COMMIT_LEAD[group] > at_cycle) begin
+          return;
+        end
+        view_commit[group] = word_cycle[next];
+        case (group)
+          GROUP_INGEST: pending_ingest = 1'b1;
+          GROUP_READ: pending_read = 1'b1;
+          GROUP_TX: begin
+            for (int port = 0; port < 4; port++) begin
+              pending_tx[port] = 1'b1;
+            end
+          end
+          default: begin
+            for (int port = 0; port < 4; port++) begin
+              pending_rx[port] = 1'b1;
+            end
+          end
+        endcase
+      end else begin
+        if (word_cycle[next] + WRITE_LEAD[group] > at_cycle) begin
+          return;
+        end
+        write_view(view[group], word_address[next], word_data[next]);
+      end
+      view_next[group]++;
     end
   endfunction
 
@@ -452,6 +512,10 @@ package skara_ct_tb_pkg;
     int candidate;
     bit enable;
 
+    for (int group = 0; group < 4; group++) begin
+      update_view(group, at_cycle);
+    end
+
     // frame pulse and frame start
     if (!core_in_reset && at_cycle >= core_accept_from && !epoch_started) begin
       if (is_frame_start(at_cycle + 1, shelf)) begin
@@ -461,16 +525,13 @@ package skara_ct_tb_pkg;
     end
     if (epoch_started && is_frame_start(at_cycle, shelf) && shelf >= epoch_first) begin
       if (pending_ingest) begin
-        if (active_map != shadow.channel_map || active_top_enable != shadow.enable) begin
-          check_apply_distance(at_cycle, "ingest");
-        end
-        if (map_legal(shadow.channel_map)) begin
-          active_map = shadow.channel_map;
+        if (map_legal(view[GROUP_INGEST].channel_map)) begin
+          active_map = view[GROUP_INGEST].channel_map;
         end else begin
           note($sformatf("channel map refused at the start of shelf frame %0d", shelf));
           expect_error(at_cycle, ERROR_MAP, 1'b1);
         end
-        active_top_enable = shadow.enable;
+        active_top_enable = view[GROUP_INGEST].enable;
         pending_ingest = 1'b0;
       end
       frame_run[shelf] = 1'b1;
@@ -485,10 +546,7 @@ package skara_ct_tb_pkg;
       out_current = -1;
     end
     if (out_current < 0 && pending_read) begin
-      if (at_cycle != commit_cycle && active_read_offset != int'(shadow.read_offset)) begin
-        check_apply_distance(at_cycle, "read");
-      end
-      active_read_offset = int'(shadow.read_offset);
+      active_read_offset = int'(view[GROUP_READ].read_offset);
       pending_read = 1'b0;
     end
     candidate = frame_starting_at(at_cycle - active_read_offset);
@@ -509,24 +567,22 @@ package skara_ct_tb_pkg;
         tx_current[port] = -1;
       end
       if (tx_current[port] < 0 && pending_tx[port]) begin
-        if (at_cycle != commit_cycle && (active_tx_enable[port] != shadow.enable[port]
-            || active_tx_offset[port] != int'(shadow.tx_offset[port])
-            || active_tx_slots[port] != usable_slots(shadow.tx_slots[port]))) begin
-          check_apply_distance(at_cycle, $sformatf("TX %0d", port));
+        enable = view[GROUP_TX].enable[port];
+        if (enable && !active_tx_enable[port] && !active_rx_enable[port]) begin
+          port_start[port] = shelf_start(shelf_of(view_commit[GROUP_TX] - 1) + 1);
         end
-        enable = shadow.enable[port];
         if (enable && !active_tx_enable[port]) begin
           tx_count[port] = 0;
           tx_first[port] = 1'b1;
           tx_last[port] = -1;
         end
         active_tx_enable[port] = enable;
-        active_tx_offset[port] = int'(shadow.tx_offset[port]);
-        active_tx_slots[port] = usable_slots(shadow.tx_slots[port]);
+        active_tx_offset[port] = int'(view[GROUP_TX].tx_offset[port]);
+        active_tx_slots[port] = usable_slots(view[GROUP_TX].tx_slots[port]);
         pending_tx[port] = 1'b0;
       end
       candidate = frame_starting_at(at_cycle - active_tx_offset[port]);
-      if (candidate >= 0 && active_tx_enable[port]) begin
+      if (candidate >= 0 && active_tx_enable[port] && at_cycle > port_start[port]) begin
         if (tx_current[port] >= 0) begin
           note($sformatf("link frame of shelf %0d skipped on port %0d", candidate, port));
         end else begin
@@ -547,18 +603,16 @@ package skara_ct_tb_pkg;
         rx_current[port] = -1;
       end
       if (rx_current[port] < 0 && pending_rx[port]) begin
-        if (at_cycle != commit_cycle && (active_rx_enable[port] != shadow.enable[port]
-            || active_rx_delay[port] != int'(shadow.link_delay[port])
-            || active_rx_slots[port] != usable_slots(shadow.rx_slots[port]))) begin
-          check_apply_distance(at_cycle, $sformatf("RX %0d", port));
+        enable = view[GROUP_RX].enable[port];
+        if (enable && !active_rx_enable[port] && !active_tx_enable[port]) begin
+          port_start[port] = shelf_start(shelf_of(view_commit[GROUP_RX] - 1) + 1);
         end
-        enable = shadow.enable[port];
         if (enable && !active_rx_enable[port]) begin
           rx_first_pending[port] = 1'b1;
         end
         active_rx_enable[port] = enable;
-        active_rx_delay[port] = int'(shadow.link_delay[port]);
-        active_rx_slots[port] = usable_slots(shadow.rx_slots[port]);
+        active_rx_delay[port] = int'(view[GROUP_RX].link_delay[port]);
+        active_rx_slots[port] = usable_slots(view[GROUP_RX].rx_slots[port]);
         pending_rx[port] = 1'b0;
       end
       candidate = frame_starting_at(at_cycle - active_rx_delay[port]);
@@ -962,6 +1016,7 @@ package skara_ct_tb_pkg;
       out_offset[shelf] = 0;
       for (int source = 0; source < 5; source++) begin
         out_override[source][shelf] = -1;
+        checked_mode[source][shelf] = -1;
       end
       for (int port = 0; port < 4; port++) begin
         link_start[port][shelf] = -1;
@@ -970,6 +1025,7 @@ package skara_ct_tb_pkg;
         link_force_set[port][shelf] = '0;
         link_force_clear[port][shelf] = '0;
         link_loose[port][shelf] = 1'b0;
+        link_seen[port][shelf] = 1'b0;
         rx_start[port][shelf] = -1;
         rx_first[port][shelf] = 1'b0;
       end
