@@ -68,6 +68,12 @@ LINK_DELAY_RANGE = range(16, 320)
 ERROR_LINK_DELAY = 0
 ERROR_CHANNEL_MAP = 1
 
+# a group takes a COMMIT that was on the pins this many cycles before its apply cycle (the frame
+# start for ingest, the start of the next frame for the others), and a register write WRITE_LEAD
+# cycles before it
+COMMIT_LEAD = {"ingest": 1, "read": 13, "tx": 8, "rx": 6}
+WRITE_LEAD = {"ingest": 2, "read": 14, "tx": 8, "rx": 6}
+
 
 def reset_map():
     return [LOCAL if channel % 5 == 0 else channel % 5 - 1 for channel in range(CHANNELS)]
@@ -124,19 +130,65 @@ def output_index(source, time, index_in_time):
 
 # registers
 
+def reset_shadow():
+    return {
+        "read_offset": 320,
+        "channel_map": reset_map(),
+        "port_enable": [0] * PORTS,
+        "tx_offset": [16] * PORTS,
+        "link_delay": [64] * PORTS,
+        "tx_slots": [reset_slot_mask()] * PORTS,
+        "rx_slots": [reset_slot_mask()] * PORTS,
+    }
+
+
+def merge_slots(mask, word, data):
+    mask &= ~(LANE_MASK << (32 * word))
+    return mask | (data << (32 * word))
+
+
+def write_shadow(shadow, address, data):
+    if address == ADDRESS_READ_OFFSET:
+        shadow["read_offset"] = data & 0x3FF
+    elif ADDRESS_MAP <= address < ADDRESS_MAP + CHANNELS // 8:
+        base = 8 * (address - ADDRESS_MAP)
+        for member in range(8):
+            shadow["channel_map"][base + member] = (data >> (3 * member)) & 7
+    elif 0x100 <= address < 0x100 * (PORTS + 1):
+        port = (address >> 8) - 1
+        register = address & 0xFF
+        if register == PORT_ENABLE:
+            shadow["port_enable"][port] = data & 1
+        elif register == PORT_TX_OFFSET:
+            shadow["tx_offset"][port] = data & 0x3FF
+        elif register == PORT_LINK_DELAY:
+            shadow["link_delay"][port] = data & 0x3FF
+        elif PORT_TX_SLOTS <= register < PORT_TX_SLOTS + 3:
+            shadow["tx_slots"][port] = merge_slots(
+                shadow["tx_slots"][port], register - PORT_TX_SLOTS, data)
+        elif PORT_RX_SLOTS <= register < PORT_RX_SLOTS + 3:
+            shadow["rx_slots"][port] = merge_slots(
+                shadow["rx_slots"][port], register - PORT_RX_SLOTS, data)
+
+
+def copy_shadow(shadow):
+    return {name: list(value) if isinstance(value, list) else value
+            for name, value in shadow.items()}
+
+
+def group_kind(group):
+    return group if isinstance(group, str) else group[0]
+
+
 class Registers:
     def __init__(self):
-        self.shadow = {
-            "read_offset": 320,
-            "channel_map": reset_map(),
-            "port_enable": [0] * PORTS,
-            "tx_offset": [16] * PORTS,
-            "link_delay": [64] * PORTS,
-            "tx_slots": [reset_slot_mask()] * PORTS,
-            "rx_slots": [reset_slot_mask()] * PORTS,
-        }
+        self.shadow = reset_shadow()
+        self.words = []
         self.groups = ["ingest", "read"] + [("tx", port) for port in range(PORTS)]
         self.groups += [("rx", port) for port in range(PORTS)]
+        self.views = {group: copy_shadow(self.shadow) for group in self.groups}
+        self.view_next = {group: 0 for group in self.groups}
+        self.view_commit = {group: None for group in self.groups}
         self.active = {}
         for group in self.groups:
             self.active[group] = self.group_values(group)
@@ -144,7 +196,7 @@ class Registers:
         self.config_error = [0, 0]
 
     def group_values(self, group):
-        shadow = self.shadow
+        shadow = self.views[group]
         if group == "ingest":
             return {"channel_map": list(shadow["channel_map"]),
                     "port_enable": list(shadow["port_enable"])}
@@ -159,46 +211,39 @@ class Registers:
                 "rx_slots": shadow["rx_slots"][port],
                 "port_enable": shadow["port_enable"][port]}
 
-    def write(self, address, data):
-        shadow = self.shadow
+    # the words on ingest_data, in order; ERROR_CLEAR and a refused link delay act at once
+    def write(self, address, data, cycle=0):
         data &= LANE_MASK
-        if address == ADDRESS_COMMIT:
-            self.pending = set(self.groups)
-        elif address == ADDRESS_ERROR_CLEAR:
+        if address == ADDRESS_ERROR_CLEAR:
             for bit in (ERROR_LINK_DELAY, ERROR_CHANNEL_MAP):
                 if (data >> bit) & 1:
                     self.config_error[bit] = 0
-        elif address == ADDRESS_READ_OFFSET:
-            shadow["read_offset"] = data & 0x3FF
-        elif ADDRESS_MAP <= address < ADDRESS_MAP + CHANNELS // 8:
-            base = 8 * (address - ADDRESS_MAP)
-            for member in range(8):
-                shadow["channel_map"][base + member] = (data >> (3 * member)) & 7
-        elif 0x100 <= address < 0x100 * (PORTS + 1):
-            port = (address >> 8) - 1
-            register = address & 0xFF
-            if register == PORT_ENABLE:
-                shadow["port_enable"][port] = data & 1
-            elif register == PORT_TX_OFFSET:
-                shadow["tx_offset"][port] = data & 0x3FF
-            elif register == PORT_LINK_DELAY:
-                if data & 0x3FF in LINK_DELAY_RANGE:
-                    shadow["link_delay"][port] = data & 0x3FF
-                else:
-                    self.config_error[ERROR_LINK_DELAY] = 1
-            elif PORT_TX_SLOTS <= register < PORT_TX_SLOTS + 3:
-                shadow["tx_slots"][port] = self.merge_slots(
-                    shadow["tx_slots"][port], register - PORT_TX_SLOTS, data)
-            elif PORT_RX_SLOTS <= register < PORT_RX_SLOTS + 3:
-                shadow["rx_slots"][port] = self.merge_slots(
-                    shadow["rx_slots"][port], register - PORT_RX_SLOTS, data)
+            return
+        if address >> 8 in range(1, PORTS + 1) and address & 0xFF == PORT_LINK_DELAY \
+                and data & 0x3FF not in LINK_DELAY_RANGE:
+            self.config_error[ERROR_LINK_DELAY] = 1
+            return
+        if address != ADDRESS_COMMIT:
+            write_shadow(self.shadow, address, data)
+        self.words.append((cycle, address, data))
 
-    @staticmethod
-    def merge_slots(mask, word, data):
-        mask &= ~(LANE_MASK << (32 * word))
-        return mask | (data << (32 * word))
+    def update(self, group, cycle):
+        kind = group_kind(group)
+        while self.view_next[group] < len(self.words):
+            word_cycle, address, data = self.words[self.view_next[group]]
+            if address == ADDRESS_COMMIT:
+                if word_cycle + COMMIT_LEAD[kind] > cycle:
+                    break
+                self.pending.add(group)
+                self.view_commit[group] = word_cycle
+            else:
+                if word_cycle + WRITE_LEAD[kind] > cycle:
+                    break
+                write_shadow(self.views[group], address, data)
+            self.view_next[group] += 1
 
-    def apply(self, group):
+    def apply(self, group, cycle):
+        self.update(group, cycle)
         if group in self.pending:
             values = self.group_values(group)
             if group == "ingest" and not map_legal(values["channel_map"]):
@@ -414,6 +459,7 @@ class SkaraCt:
         self.link_first = [False] * PORTS
         self.link_flush = [None] * PORTS
         self.link_flags = [0] * PORTS
+        self.port_commit = [None] * PORTS
         self.link_crc = [None] * PORTS
         self.tx_held = [[] for _ in range(PORTS)]
         self.releases = [{} for _ in range(PORTS)]
@@ -486,7 +532,7 @@ class SkaraCt:
         if current is not None:
             current.end = cycle
             current.cut_short = cycle < current.start + FRAME_CYCLES
-        self.registers.apply("ingest")
+        self.registers.apply("ingest", cycle)
         active = self.registers.active["ingest"]
         frame = Frame(len(self.frames), cycle, list(active["channel_map"]),
                       list(active["port_enable"]))
@@ -494,12 +540,12 @@ class SkaraCt:
 
     def ingest(self, cycle, inputs):
         _, valid, config, data = inputs
+        if valid and config:
+            self.registers.write((data >> 32) & 0xFFFF, data & LANE_MASK, cycle)
         if not self.frames:
             return
         frame = self.frames[-1]
         position = cycle - frame.start
-        if valid and config:
-            self.registers.write((data >> 32) & 0xFFFF, data & LANE_MASK)
         time, channel = divmod(position, CHANNELS)
         destination = frame.channel_map[channel]
         if destination > LOCAL:
@@ -524,7 +570,7 @@ class SkaraCt:
         if current is not None and cycle == current.start + FRAME_CYCLES:
             self.output_current = None
         if self.output_current is None:
-            self.registers.apply("read")
+            self.registers.apply("read", cycle)
         read_offset = self.registers.active["read"]["read_offset"]
         while self.output_next < len(self.frames):
             frame = self.frames[self.output_next]
@@ -547,19 +593,21 @@ class SkaraCt:
             self.link_current[port] = None
         if self.link_current[port] is None:
             enabled_before = self.registers.active[("tx", port)]["port_enable"]
-            if self.registers.apply(("tx", port)):
+            if self.registers.apply(("tx", port), cycle):
                 enabled = self.registers.active[("tx", port)]["port_enable"]
                 if enabled and not enabled_before:
                     self.link_first[port] = True
                     self.link_number[port] = 0
                     self.link_flush[port] = cycle
+                    self.time_base_enable(port, ("rx", port), ("tx", port))
         active = self.registers.active[("tx", port)]
         while self.link_next[port] < len(self.frames):
             frame = self.frames[self.link_next[port]]
             start = frame.start + active["tx_offset"]
             if start > cycle:
                 break
-            if start == cycle and self.link_current[port] is None and active["port_enable"]:
+            if start == cycle and self.link_current[port] is None and active["port_enable"] \
+                    and self.time_base_running(port, cycle):
                 link = LinkFrame(frame.number, cycle, self.link_number[port] & 0xFFFF,
                                  self.link_first[port], data_slots(active["tx_slots"]))
                 self.link_current[port] = link
@@ -647,7 +695,10 @@ class SkaraCt:
         if current is not None and cycle == current.cycle + FRAME_CYCLES:
             self.release_current[port] = None
         if self.release_current[port] is None:
-            self.registers.apply(("rx", port))
+            enabled_before = self.registers.active[("rx", port)]["port_enable"]
+            if self.registers.apply(("rx", port), cycle):
+                if self.registers.active[("rx", port)]["port_enable"] and not enabled_before:
+                    self.time_base_enable(port, ("tx", port), ("rx", port))
         active = self.registers.active[("rx", port)]
         while self.release_next[port] < len(self.frames):
             frame = self.frames[self.release_next[port]]
@@ -661,6 +712,17 @@ class SkaraCt:
     def release_window(self, port, lane):
         shift = self.pointer_shift.get((port, lane), 0)
         return RELEASE_FIRST + shift, self.elastic_depth - RELEASE_FULL_MARGIN + shift
+
+    # a disabled port's framer starts at the first frame start no earlier than the COMMIT that
+    # enables it, and runs on while either side of the port is enabled
+    def time_base_enable(self, port, other, group):
+        if not self.registers.active[other]["port_enable"]:
+            self.port_commit[port] = self.registers.view_commit[group]
+
+    def time_base_running(self, port, cycle):
+        commit = self.port_commit[port]
+        starts = [frame.start for frame in self.frames if frame.start >= commit]
+        return bool(starts) and cycle > starts[0]
 
     def try_release(self, port, frame_number, cycle, slot_mask):
         chosen = []
@@ -1001,25 +1063,172 @@ def check_weight_bus():
 
 def check_refused_writes():
     registers = Registers()
+    cycle = 0
+
+    def send(address, data):
+        nonlocal cycle
+        registers.write(address, data, cycle)
+        cycle += 1
+
     for port, delay in enumerate([15, 320, 1023, 319]):
-        registers.write(port_address(port, PORT_LINK_DELAY), delay)
+        send(port_address(port, PORT_LINK_DELAY), delay)
     assert registers.shadow["link_delay"] == [64, 64, 64, 319]
     assert registers.config_error == [1, 0]
-    registers.write(ADDRESS_ERROR_CLEAR, 1)
+    send(ADDRESS_ERROR_CLEAR, 1)
     assert registers.config_error == [0, 0]
     crowded = reset_map()
     crowded[5] = 0
     for word in map_words(crowded):
-        registers.write((word >> 32) & 0xFFFF, word & LANE_MASK)
-    registers.write(ADDRESS_COMMIT, 0)
-    registers.apply("ingest")
+        send((word >> 32) & 0xFFFF, word & LANE_MASK)
+    send(ADDRESS_COMMIT, 0)
+    registers.apply("ingest", cycle)
     assert registers.active["ingest"]["channel_map"] == reset_map()
     assert registers.config_error == [0, 1]
-    registers.write(ADDRESS_ERROR_CLEAR, 2)
-    registers.write(ADDRESS_COMMIT, 0)
-    registers.apply("ingest")
+    send(ADDRESS_ERROR_CLEAR, 2)
+    send(ADDRESS_COMMIT, 0)
+    registers.apply("ingest", cycle)
     assert registers.config_error == [0, 1]
     print("refused writes: link delay outside 16..319, map with 17 channels on port 0")
+
+
+# configuration words at chosen cycles, before the first pulse or in a frame's positions
+
+FIRST_PULSE = 700
+FRAME_ZERO = FIRST_PULSE + 1
+PEER_LEAD_FRAMES = 2
+
+
+def frame_cycle(frame, position):
+    return FRAME_ZERO + FRAME_CYCLES * frame + position
+
+
+def run_words(words_at, frames=6):
+    trace = ingest_trace(frames, FIRST_PULSE, {})
+    for cycle, word in words_at.items():
+        trace[cycle] = (trace[cycle][0], 1, 1, word)
+    model = SkaraCt()
+    peer_zero = FRAME_ZERO - PEER_LEAD_FRAMES * FRAME_CYCLES
+    for port in range(PORTS):
+        model.receive(port, peer_frames(port, frames + PEER_LEAD_FRAMES, peer_zero, 16, 24 + port,
+                                        port % 2))
+    return model.run(trace, len(trace) + 2 * FRAME_CYCLES)
+
+
+def words_from(first_cycle, words):
+    return {first_cycle + offset: word for offset, word in enumerate(words)}
+
+
+def swapped_map():
+    channel_map = reset_map()
+    channel_map[0], channel_map[1] = channel_map[1], channel_map[0]
+    return channel_map
+
+
+def moved_slot_mask():
+    return (reset_slot_mask() & ~(1 << 4)) | (1 << 5)
+
+
+def link_of(model, port, frame):
+    found = [link for link in model.links[port] if link.frame == frame]
+    return found[0] if found else None
+
+
+def output_of(model, frame):
+    found = [output for output in model.outputs if output.frame == frame]
+    return found[0] if found else None
+
+
+def check_before_first_pulse():
+    enables = [config_word(port_address(port, PORT_ENABLE), 1) for port in range(PORTS)]
+    offsets = [config_word(port_address(port, PORT_TX_OFFSET), 16 * port + 28)
+               for port in range(PORTS)]
+    setup = map_words(block_map()) + enables + offsets
+    setup += [config_word(ADDRESS_READ_OFFSET, 330),
+              config_word(port_address(0, PORT_LINK_DELAY), 15),
+              config_word(ADDRESS_ERROR_CLEAR, 1),
+              config_word(port_address(1, PORT_LINK_DELAY), 320)]
+    commit = config_word(ADDRESS_COMMIT, 0)
+
+    # every word before the pulse: frame 0 runs and is delivered under the new values
+    model = run_words(words_from(0, setup + [commit]))
+    frame = model.frames[0]
+    assert frame.start == FRAME_ZERO and frame.channel_map == block_map()
+    assert frame.port_enable == [1] * PORTS
+    assert model.registers.config_error == [1, 0]
+    output = output_of(model, 0)
+    assert output.start == FRAME_ZERO + 330 and output.error == [False] * SOURCES, output.error
+    for position, word in enumerate(output.words):
+        source, time, index_in_time, address = output_position(position)
+        if source == 0:
+            assert word == expected_output_word(block_map(), 0, source, time, index_in_time)
+        else:
+            assert word == peer_word(source - 1, PEER_LEAD_FRAMES, address)
+    for port in range(PORTS):
+        link = link_of(model, port, 0)
+        assert link.start == FRAME_ZERO + 16 * port + 28 and link.first and link.flags == 0
+        assert model.releases[port][0].cycle == FRAME_ZERO + 64
+
+    # a COMMIT in the pulse cycle, in F0 and in F0 + 1
+    for commit_cycle, map_frame, link_frame in ((FRAME_ZERO - 1, 0, 0), (FRAME_ZERO, 1, 0),
+                                                (FRAME_ZERO + 1, 1, 1)):
+        words = words_from(0, setup)
+        words[commit_cycle] = commit
+        model = run_words(words)
+        assert [frame.channel_map == block_map() for frame in model.frames[:2]] == \
+            [map_frame == 0, True], commit_cycle
+        assert output_of(model, 0).start == FRAME_ZERO + 330
+        for port in range(PORTS):
+            assert model.links[port][0].frame == link_frame, (commit_cycle, port)
+    print("before the first pulse: frame 0 runs under words sent ahead of it; a COMMIT in "
+          "F0 - 1 applies the ingest group at F0, and one in F0 + 1 starts the ports at F1")
+
+
+def check_cutoffs():
+    base = words_from(0, [config_word(port_address(port, PORT_ENABLE), 1) for port in range(PORTS)]
+                      + [config_word(ADDRESS_COMMIT, 0)])
+    commit = config_word(ADDRESS_COMMIT, 0)
+    map_word = map_words(swapped_map())[0]
+    tx_word = slot_table_words(1, PORT_TX_SLOTS, moved_slot_mask())[0]
+    rx_word = config_word(port_address(2, PORT_LINK_DELAY), 66)
+    read_word = config_word(ADDRESS_READ_OFFSET, 330)
+
+    # last cycle of each group's COMMIT in frame 2 (T = 16, D = 64, R = 320), and the next one
+    cases = [
+        ("ingest", map_word, frame_cycle(3, -1)),
+        ("read", read_word, frame_cycle(2, 320 + 307)),
+        ("tx", tx_word, frame_cycle(2, 16 + 312)),
+        ("rx", rx_word, frame_cycle(2, 64 + 314)),
+    ]
+
+    def first_new(model, group):
+        for frame in range(2, 6):
+            if group == "ingest" and model.frames[frame].channel_map == swapped_map():
+                return frame
+            if group == "read" and output_of(model, frame).start == model.frames[frame].start + 330:
+                return frame
+            if group == "tx" and link_of(model, 1, frame).slots == data_slots(moved_slot_mask()):
+                return frame
+            if group == "rx" and model.releases[2][frame].cycle == model.frames[frame].start + 66:
+                return frame
+        return None
+
+    for group, word, last in cases:
+        for late in (0, 1):
+            words = dict(base)
+            words[frame_cycle(2, 100)] = word
+            words[last + late] = commit
+            assert first_new(run_words(words), group) == 3 + late, (group, late)
+
+    # register writes after a COMMIT that the group holds pending, at the write's last cycle and
+    # one later; output frame 1 ends at F2 + 319, so the read group's COMMIT comes after it
+    for group, word, last in cases:
+        for late in (0, 1):
+            words = dict(base)
+            words[frame_cycle(2, 330 if group == "read" else 100)] = commit
+            words[last - (group in ("ingest", "read")) + late] = word
+            assert first_new(run_words(words), group) == (None if late else 3), (group, late)
+    print("cut-offs: COMMIT no later than F - 1, F + R + 307, F + T + 312, F + D + 314; "
+          "register writes one cycle earlier for ingest and read")
 
 
 def self_check():
@@ -1029,6 +1238,8 @@ def self_check():
     check_overflow_flags()
     check_weight_bus()
     check_refused_writes()
+    check_before_first_pulse()
+    check_cutoffs()
     enables = [config_word(port_address(port, PORT_ENABLE), 1) for port in range(PORTS)]
     run_scenario("map after reset", reset_map(), enables)
     setup = map_words(block_map()) + enables
