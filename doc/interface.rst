@@ -213,8 +213,12 @@ Frame k uses SRAM bank k mod 2 and status registers of parity k mod 2.
 A pulse in any other cycle starts a new frame in the next cycle, and the frame
 that it cuts short keeps its empty positions.
 A missing pulse is ignored and the frame count goes on.
-Before the first pulse after core reset no frame runs, ingest words are
+Before the first pulse after core reset no frame runs, sample words are
 ignored, and nothing is written, sent or output.
+Configuration words are taken in those cycles as at any other time (see
+Configuration), so that the chip's control path can configure the block
+between core reset and the first pulse and frame 0 already runs under the
+wanted map, offsets and enables.
 
 A position is empty when ``ingest_valid`` is low, or when the word is a
 configuration word.
@@ -450,10 +454,13 @@ A disabled port sends zero beats.
 When a port is disabled, the link frame in progress is finished first.
 When a port is enabled, its FIFO and its word register at the top are emptied,
 and its first link frame carries flag bit 4.
-The port's framer starts counting at the first frame start after the enable is
-applied, so its first link frame is the first one that starts after that frame
-start, and a link frame whose start falls between the enable and that frame
-start is not sent.
+The port's framer starts counting at the first frame start F\ :sub:`k` that is
+no earlier than the cycle of the ``COMMIT`` word that enables the port, so a
+``COMMIT`` in F\ :sub:`k` - 1 or F\ :sub:`k` starts it at F\ :sub:`k` and
+one in F\ :sub:`k` + 1 starts it at F\ :sub:`k+1`.
+Its first link frame is the first one that starts after that frame start, and
+a link frame whose start falls between the ``COMMIT`` and that frame start is
+not sent.
 
 A stopped TX lane clock is outside normal operation, because every clock of the
 shelf is locked to the shelf reference.
@@ -528,6 +535,8 @@ A released frame is aligned when the next marks of both lanes are read exactly
 320 cycles after the release.
 Otherwise, or when a lane's buffer runs full or empty, the port is not aligned
 and searches again for marks to release at the next frame.
+A change of D therefore marks the last frame released under the old D as not
+aligned, because the next marks are read at the new release.
 
 Data slot i of the received frame is written to address i of bank k mod 2 of
 the port's memory pair, whatever frame number the sync slot carries.
@@ -610,6 +619,41 @@ cycle in the table for the TX and RX groups, and no later than one cycle before
 it for the ingest and read groups.
 A write that comes after that, including one in the cycle of the apply, stays in
 its shadow register until the group is applied after the next ``COMMIT``.
+A group with no frame in progress applies a ``COMMIT`` at once, in time for a
+frame of its own that starts 15 or more cycles after the ``COMMIT`` word.
+
+Before the first frame pulse after core reset no frame of any group is in
+progress.
+Register writes then reach the shadow registers, ``ERROR_CLEAR`` and refused
+writes act, and a ``COMMIT`` applies the TX, RX and read groups at once and the
+ingest group at F\ :sub:`0`.
+The words in the pulse cycle and in F\ :sub:`0` follow the same rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - in F\ :sub:`0` - 1, the cycle of ``frame_pulse``
+     - in F\ :sub:`0`
+   * - ``COMMIT``
+     - the ingest group is applied at F\ :sub:`0`, so frame 0 runs under it;
+       the TX, RX and read groups are applied at once, and a port that it
+       enables sends link frame 0
+     - the ingest group is applied at F\ :sub:`1`, so frame 0 runs under the
+       map and port enables from before it; the TX, RX and read groups are
+       applied at once, and a port that it enables sends link frame 0 with
+       idle data slots and flag bit 2 in the next sync slot
+   * - register write
+     - not taken by the ingest group at F\ :sub:`0`; taken by every group with
+       the next ``COMMIT``
+     - taken by every group with the next ``COMMIT``
+   * - ``ERROR_CLEAR``, refused ``LINK_DELAY``
+     - acts at once
+     - acts at once
+
+A register write in either cycle followed by a ``COMMIT`` in F\ :sub:`0` + 1
+is applied to link frame 0, received frame 0 and output frame 0, and to the
+ingest group at F\ :sub:`1`.
 
 A new output frame whose start F\ :sub:`k` + R falls before the end of the output
 frame in progress is skipped, as is a link frame whose start falls before the
