@@ -636,24 +636,25 @@ The words in the pulse cycle and in F\ :sub:`0` follow the same rules:
      - in F\ :sub:`0` - 1, the cycle of ``frame_pulse``
      - in F\ :sub:`0`
    * - ``COMMIT``
-     - the ingest group is applied at F\ :sub:`0`, so frame 0 runs under it;
-       the TX, RX and read groups are applied at once, and a port that it
-       enables sends link frame 0
-     - the ingest group is applied at F\ :sub:`1`, so frame 0 runs under the
-       map and port enables from before it; the TX, RX and read groups are
-       applied at once, and a port that it enables sends link frame 0 with
-       idle data slots and flag bit 2 in the next sync slot
+     - The ingest group is applied at F\ :sub:`0`, so frame 0 runs under it.
+       The TX, RX and read groups are applied at once, and a port that it
+       enables sends link frame 0.
+     - The ingest group is applied at F\ :sub:`1`, so frame 0 runs under the
+       map and port enables from before it.
+       The TX, RX and read groups are applied at once, and a port that it
+       enables sends link frame 0 with idle data slots and flag bit 2 set in
+       the next sync slot.
    * - register write
-     - not taken by the ingest group at F\ :sub:`0`; taken by every group with
-       the next ``COMMIT``
-     - taken by every group with the next ``COMMIT``
+     - Not taken by the ingest group at F\ :sub:`0`, and taken by every group
+       with the next ``COMMIT``.
+     - Taken by every group with the next ``COMMIT``.
    * - ``ERROR_CLEAR``, refused ``LINK_DELAY``
      - acts at once
      - acts at once
 
 A register write in either cycle followed by a ``COMMIT`` in F\ :sub:`0` + 1
-is applied to link frame 0, received frame 0 and output frame 0, and to the
-ingest group at F\ :sub:`1`.
+is applied to link frame 0 when T is 16 or more, to received frame 0 and
+output frame 0, and to the ingest group at F\ :sub:`1`.
 
 A new output frame whose start F\ :sub:`k` + R falls before the end of the output
 frame in progress is skipped, as is a link frame whose start falls before the

@@ -211,7 +211,7 @@ class Registers:
                 "rx_slots": shadow["rx_slots"][port],
                 "port_enable": shadow["port_enable"][port]}
 
-    # the words on ingest_data, in order; ERROR_CLEAR and a refused link delay act at once
+    # words in the order of ingest_data, where ERROR_CLEAR and a refused link delay act at once
     def write(self, address, data, cycle=0):
         data &= LANE_MASK
         if address == ADDRESS_ERROR_CLEAR:
