@@ -28,7 +28,7 @@ by a testbench run (``+test=NAME``) or a layout run.
        A configuration word or an invalid cycle leaves its position empty, which is
        stored and sent as a zero word and flags the frame incomplete for that
        channel's destination.
-     - ``+test=config_midframe``
+     - ``+test=commit_cutoff``
    * - R2
      - Word 5 reaches the TX FIFO one cycle after its data slot has started.
        A plain FIFO sends it in slot 6 and shifts every later word by one address
@@ -86,7 +86,7 @@ by a testbench run (``+test=NAME``) or a layout run.
        pipeline, and from a configuration write until one cycle after it lands.
        Each source's error bit is derived at the top from the active port enable
        and the alignment.
-     - ``+test=port_enable`` (a write to a disabled port in the first cycle after
+     - ``+test=config_before_pulse`` (a write to a disabled port in the first cycle after
        reset, a port disabled mid-traffic), ``+test=resets``
    * - R7
      - With D = 60 and R = 400 the status of frame k + 1 (by cycle 714) arrives before

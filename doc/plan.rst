@@ -963,7 +963,41 @@ byte table and the 64-bit parallel equations.
 
 The top-level testbench is self-checking and drives peer link streams with
 programmed delays, lane skew, CRC errors and clock phases.
-The partition is tested where it stands, by the top's testbench.
+The partition has a testbench of its own (``tb/ct_port_tb.sv``), which drives its
+ports directly and checks the link beats, the received words and the status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition run
+     - checks
+   * - ``+test=workload``
+     - sustained traffic on both directions, activity for power
+   * - ``+test=link_errors``
+     - empty, skipped and late TX words, corrupt words and sync slots, frame
+       numbers out of sequence, a burst of words
+   * - ``+test=alignment``
+     - lock kept through one missed pattern and lost at two, repeated and lost
+       beats
+   * - ``+test=lane_resets``
+     - lane resets mid-traffic and just before a release
+   * - ``+test=core_reset``
+     - core resets with the port enabled again in the first cycle after them and
+       later, the first frame after each received whole, ``status_busy`` timing
+   * - ``+test=config``
+     - TX and RX offsets and slot tables changed while frames run
+   * - ``+test=window``
+     - beat 0 at three offsets before the release
+   * - ``+test=offset_high``
+     - a TX offset past one frame
+   * - ``+test=tx_overflow``
+     - the flags of each kind of word dropped at a full TX FIFO
+   * - ``+test=rx_window``
+     - beat 0 stepped one cycle at a time across both ends of the receive window
+   * - ``+test=reset_release``
+     - a beat at the first lane clock edge after a core reset is not taken
+   * - ``+test=tx_clock_pause``
+     - a stopped TX lane clock, with the TX crossing FIFO full
 
 .. list-table::
    :header-rows: 1
@@ -974,8 +1008,10 @@ The partition is tested where it stands, by the top's testbench.
      - at least eight frames of sustained traffic, prints ``FIGURE
        beam_words_per_kcycle`` (1000 when sustained) and ``FIGURE
        port_words_per_kcycle`` (200 when sustained), activity for power
-   * - ``+test=config_midframe``
-     - configuration packets mid-frame, empty positions and their flags
+   * - ``+test=commit_cutoff``
+     - configuration packets mid-frame, empty positions and their flags, then a
+       ``COMMIT`` and a register write in the last cycle taken and the first not
+       taken by each group
    * - ``+test=tx_late``
      - late and missing TX words, FIFO overflow, later frames unaffected
    * - ``+test=tx_offset``
@@ -984,9 +1020,10 @@ The partition is tested where it stands, by the top's testbench.
      - local block map with R at both ends of the window
    * - ``+test=elastic_skew``
      - lane skew across the acceptance window, Gray pointer steps at the wrap
-   * - ``+test=port_enable``
+   * - ``+test=config_before_pulse``
      - configuration write to a disabled port right after reset, port disabled
-       mid-traffic
+       mid-traffic, then every kind of configuration word before the first frame
+       pulse, in the pulse cycle and in F\ :sub:`0`, over ten core resets
    * - ``+test=crc_frame``
      - a CRC error in one frame at the late end of the window
    * - ``+test=resets``
