@@ -36,10 +36,6 @@ set before {}
 foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
-set placed_before {}
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
 remove_fillers
 global_route -start_incremental
@@ -79,13 +75,7 @@ proc edit_net {kind args} {
 }
 set ::open_outputs 0
 
-# the edit list of flow/eco/eco_cones.py
-# A register that loses its gate takes the gate's enable on D: the released
-# next state when the enable is high, else its own value (QN inverted).
-set new_cells {}
-set enable_low {}
-set made 0
-set enables 0
+# new cells, kept in a list for placement and routing
 proc eco_cell {master_name name} {
   global block new_cells
   set master [$::db findMaster $master_name]
@@ -97,6 +87,14 @@ proc eco_cell {master_name name} {
   dict set ::insts $name $inst
   return $inst
 }
+
+# the edit list of flow/eco/eco_cones.py
+# A register that loses its gate takes the gate's enable on D: the released
+# next state when the enable is high, else its own value (QN inverted).
+set new_cells {}
+set enable_low {}
+set made 0
+set enables 0
 set sweep_seeds {}
 set gates {}
 set inputs 0
@@ -108,14 +106,8 @@ while {[gets $file line] >= 0} {
   set words $line
   switch [lindex $words 0] {
     cell {
-      lassign $words - name master_name source
-      set master [$::db findMaster $master_name]
-      if {$master eq "NULL"} {
-        error "eco_import: no master $master_name"
-      }
-      set inst [odb::dbInst_create $block $master $name]
-      lappend new_cells $inst
-      dict set ::insts $name $inst
+      lassign $words - name master_name
+      eco_cell $master_name $name
     }
     net {
       lassign $words - name cell pin
