@@ -462,6 +462,18 @@ Its first link frame is the first one that starts after that frame start, and
 a link frame whose start falls between the ``COMMIT`` and that frame start is
 not sent.
 
+A link frame of an enabled port that is skipped or not started (see
+Configuration) is never sent, although its words reach the port.
+Up to 16 of them wait in the TX word FIFO until the next link frame starts and
+drops them as late, and the rest meet the full FIFO and are dropped as
+overflows.
+The sync slot that opens the next link frame therefore adds late, and overflow
+when the lost link frame had more than 16 words, to the flags that it carries
+for the link frame before it (or to flag bit 4 after an enable).
+Words of the next link frame that reach the FIFO while it is still full are
+dropped as overflows too, so that frame can lose its first words and then sets
+missing in the sync slot after it.
+
 A stopped TX lane clock is outside normal operation, because every clock of the
 shelf is locked to the shelf reference.
 If ``p{k}_tx_clk`` stops, the TX crossing FIFO keeps the beats that it holds and
@@ -619,8 +631,56 @@ cycle in the table for the TX and RX groups, and no later than one cycle before
 it for the ingest and read groups.
 A write that comes after that, including one in the cycle of the apply, stays in
 its shadow register until the group is applied after the next ``COMMIT``.
-A group with no frame in progress applies a ``COMMIT`` at once, in time for a
-frame of its own that starts 15 or more cycles after the ``COMMIT`` word.
+The cut-offs of the read, TX and RX groups in the table lie L cycles before the
+start of frame k + 1, with L = 13 for the read group, 8 for a TX group and 6 for
+an RX group.
+A read, TX or RX group with no frame in progress applies a ``COMMIT`` L cycles
+after the cycle c of its word, and its next frame runs under the values that are
+active when it starts.
+With S\ :sub:`old` the start of that frame (F\ :sub:`k` + R, F\ :sub:`k` + T or
+F\ :sub:`k` + D) under the values before the ``COMMIT`` and S\ :sub:`new` its
+start under the new values, the frame is handled as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle c of the ``COMMIT`` word
+     - the group's next frame
+   * - c <= S\ :sub:`new` - L
+     - runs under the new values
+   * - S\ :sub:`new` - L < c <= S\ :sub:`old` - L
+     - is not started
+   * - c > S\ :sub:`old` - L
+     - runs under the old values, and the group is applied at its end
+
+The middle case arises only when the new values move the start earlier, and it
+then spans S\ :sub:`old` - S\ :sub:`new` cycles.
+For example, when R is 390 after core reset and a ``COMMIT`` in frame 0 sets
+it to 340, the ``COMMIT`` in F\ :sub:`0` + 327 or earlier starts output frame 0
+at F\ :sub:`0` + 340.
+In F\ :sub:`0` + 328 to F\ :sub:`0` + 377 it loses output frame 0, so that the
+first ``beam_sof`` comes at F\ :sub:`1` + 340, and in F\ :sub:`0` + 378 or
+later it leaves output frame 0 at F\ :sub:`0` + 390.
+The frame after a lost frame starts under the new values.
+The frame after one that runs under the old values is skipped when its new start
+falls before the end of that frame, as below.
+A frame that is not started is seen as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - frame k not started
+   * - read
+     - No output frame k is delivered, and no error bit reports it.
+       ``beam_valid`` and ``beam_sof`` stay low until output frame k + 1.
+   * - TX of port n
+     - Link frame k is not sent, and the lanes carry zero beats in its place.
+       The next link frame carries the next frame number, and the words of
+       link frame k are dropped as described in TX timing.
+   * - RX of port n
+     - Received frame k is not released and none of its words is written, so
+       output frame k delivers zero words of port n with its error bit set.
 
 Before the first frame pulse after core reset no frame of any group is in
 progress.
@@ -657,8 +717,8 @@ is applied to link frame 0 when T is 16 or more, to received frame 0 and
 output frame 0, and to the ingest group at F\ :sub:`1`.
 
 A new output frame whose start F\ :sub:`k` + R falls before the end of the output
-frame in progress is skipped, as is a link frame whose start falls before the
-end of the one in progress.
+frame in progress is skipped, as is a link frame or a received frame whose start
+falls before the end of the one in progress.
 The registers can't be read back.
 A write to ``ERROR_CLEAR`` is not held in a shadow register and acts at once.
 
@@ -853,7 +913,7 @@ Order where requests meet
      - the status counts as not arrived for that frame and is discarded
    * - slip of a crossing FIFO
      - the link is reported and realigned at the next frame
-   * - frame start while the previous output or link frame runs
+   * - frame start while the previous output, link or received frame runs
      - the new frame is skipped
 
 Partition ports
