@@ -70,7 +70,7 @@ ERROR_CHANNEL_MAP = 1
 
 # a group takes a COMMIT that was on the pins this many cycles before its apply cycle (the frame
 # start for ingest, the start of the next frame for the others), and a register write WRITE_LEAD
-# cycles before it
+# cycles before it; a group with no frame in progress applies a COMMIT this many cycles after it
 COMMIT_LEAD = {"ingest": 1, "read": 13, "tx": 8, "rx": 6}
 WRITE_LEAD = {"ingest": 2, "read": 14, "tx": 8, "rx": 6}
 
@@ -462,6 +462,7 @@ class SkaraCt:
         self.port_commit = [None] * PORTS
         self.link_crc = [None] * PORTS
         self.tx_held = [[] for _ in range(PORTS)]
+        self.tx_unsent = [[] for _ in range(PORTS)]
         self.releases = [{} for _ in range(PORTS)]
         self.release_current = [None] * PORTS
         self.release_next = [0] * PORTS
@@ -606,13 +607,15 @@ class SkaraCt:
             start = frame.start + active["tx_offset"]
             if start > cycle:
                 break
-            if start == cycle and self.link_current[port] is None and active["port_enable"] \
-                    and self.time_base_running(port, cycle):
+            running = active["port_enable"] and self.time_base_running(port, cycle)
+            if start == cycle and self.link_current[port] is None and running:
                 link = LinkFrame(frame.number, cycle, self.link_number[port] & 0xFFFF,
                                  self.link_first[port], data_slots(active["tx_slots"]))
                 self.link_current[port] = link
                 self.links[port].append(link)
                 self.link_number[port] += 1
+            elif running and frame.port_enable[port]:
+                self.tx_unsent[port].append(frame.number)
             self.link_next[port] += 1
 
     def finish_link(self, port, link):
@@ -635,12 +638,33 @@ class SkaraCt:
         # fifo occupancy in order of arrival; a drop before the link frame starts is
         # reported in the sync slot that opens it
         held = self.tx_held[port]
+        early_overflow = 0
+
+        # words of a link frame that was not sent wait until this one starts and drops them as
+        # late, one every second cycle, and the rest meet the full FIFO
+        stale = []
+        for number in [number for number in self.tx_unsent[port] if number < link.frame]:
+            stale += self.frames[number].words.get(port, {}).values()
+            self.tx_unsent[port].remove(number)
+        kept = 0
+        for word in sorted(stale, key=lambda word: word.arrival):
+            enter = word.arrival + TXW_LATEST
+            if sum(1 for begin, end in held if begin <= enter < end) >= TX_FIFO_WORDS:
+                early_overflow = FLAG_OVERFLOW
+            else:
+                held.append((enter, link.start + 1 + 2 * kept))
+                kept += 1
+        early_late = FLAG_LATE if kept else 0
+        drained = link.start + 2 * kept + 4
+
         waiting = sorted((words[index].arrival, index) for index, state in states.items()
                          if state in ("sent", UNDEFINED))
-        early_overflow = 0
         for arrival, index in waiting:
             enter = arrival + TXW_LATEST
-            if sum(1 for begin, end in held if begin <= enter < end) >= TX_FIFO_WORDS:
+            if kept and link.start - TXW_LATEST <= enter <= drained:
+                states[index] = UNDEFINED
+                held.append((enter, link.start + SLOT_BEATS * link.slots[index]))
+            elif sum(1 for begin, end in held if begin <= enter < end) >= TX_FIFO_WORDS:
                 states[index] = "overflow"
                 if enter < link.start:
                     early_overflow = FLAG_OVERFLOW
@@ -664,15 +688,15 @@ class SkaraCt:
                 slot_words.append(None if state == UNDEFINED else 0)
         link.word_states = states
 
-        previous_flags = self.link_flags[port] | early_overflow
+        previous_flags = self.link_flags[port] | early_overflow | early_late
         previous_flags |= FLAG_NO_PREVIOUS if link.first else 0
         previous_crc = None if link.first else self.link_crc[port]
         link.beats = assemble_link_frame(slot_words, link.slots, link.number,
                                          previous_flags, previous_crc)
         link.flags = flags if link.exact else None
         previous = self.links[port][-2] if len(self.links[port]) > 1 else None
-        if early_overflow and previous is not None and previous.flags is not None:
-            previous.flags |= early_overflow
+        if previous is not None and previous.flags is not None:
+            previous.flags |= early_overflow | early_late
         link.crc = data_slot_crc(link.beats, link.slots)
         self.link_flags[port] = flags
         self.link_crc[port] = link.crc
@@ -821,6 +845,12 @@ class SkaraCt:
             source = port + 1
             release = self.releases[port].get(output.frame)
             if not frame.port_enable[port] or release is None:
+                bad[source] = True
+                continue
+
+            # a frame that no release follows 320 cycles later is closed as not aligned
+            following = self.releases[port].get(output.frame + 1)
+            if following is None or following.cycle != release.cycle + FRAME_CYCLES:
                 bad[source] = True
                 continue
             if release.status is None or release.status:
@@ -1231,6 +1261,88 @@ def check_cutoffs():
           "register writes one cycle earlier for ingest and read")
 
 
+# a COMMIT to groups with no frame in progress, in the last cycle that frame 0 takes, the first
+# and last cycles in which frame 0 is lost, and the first in which it keeps the old value
+
+IDLE_NEW, IDLE_LOST_FIRST, IDLE_LOST_LAST, IDLE_OLD = range(4)
+IDLE_TX_COMMIT = 20
+IDLE_RX_COMMIT = 58
+
+
+def idle_values(case, commit, lead, step):
+    if case == IDLE_NEW:
+        return commit + lead + step, commit + lead
+    if case == IDLE_LOST_FIRST:
+        return commit + lead - 1 + step, commit + lead - 1
+    if case == IDLE_LOST_LAST:
+        return commit + lead, commit + lead - step
+    return commit + lead - 1, commit + lead - 1 - step
+
+
+def idle_starts(case, old, new):
+    starts = [frame_cycle(frame, new) for frame in range(3)]
+    if case in (IDLE_LOST_FIRST, IDLE_LOST_LAST):
+        starts[0] = None
+    elif case == IDLE_OLD:
+        starts[0], starts[1] = frame_cycle(0, old), None
+    return starts
+
+
+def check_idle_apply():
+    read_old, read_new = 390, 340
+    lead = COMMIT_LEAD["read"]
+    read_commits = [read_new - lead, read_new - lead + 1, read_old - lead, read_old - lead + 1]
+    commit = config_word(ADDRESS_COMMIT, 0)
+    for epoch, read_commit in enumerate(read_commits):
+        tx_case = [(port + epoch) % 4 for port in range(PORTS)]
+        rx_case = [(epoch + 7 - port) % 4 for port in range(PORTS)]
+        tx = [idle_values(tx_case[port], IDLE_TX_COMMIT, COMMIT_LEAD["tx"], 10) for port in range(PORTS)]
+        rx = [idle_values(rx_case[port], IDLE_RX_COMMIT, COMMIT_LEAD["rx"], 4) for port in range(PORTS)]
+        setup = [config_word(port_address(port, PORT_ENABLE), 1) for port in range(PORTS)]
+        setup.append(config_word(ADDRESS_READ_OFFSET, read_old))
+        for port in range(PORTS):
+            setup += [config_word(port_address(port, PORT_TX_OFFSET), tx[port][0]),
+                      config_word(port_address(port, PORT_LINK_DELAY), rx[port][0])]
+        setup.append(commit)
+        setup += [config_word(port_address(port, PORT_TX_OFFSET), tx[port][1]) for port in range(PORTS)]
+        words = words_from(0, setup)
+        words[frame_cycle(0, IDLE_TX_COMMIT)] = commit
+        words.update(words_from(frame_cycle(0, 30), [config_word(port_address(port, PORT_LINK_DELAY),
+                                                                 rx[port][1]) for port in range(PORTS)]))
+        words[frame_cycle(0, IDLE_RX_COMMIT)] = commit
+        words[frame_cycle(0, 60)] = config_word(ADDRESS_READ_OFFSET, read_new)
+        words[frame_cycle(0, read_commit)] = commit
+        model = run_words(words)
+
+        # output frames, and the port sources that they carry
+        starts = idle_starts(epoch, read_old, read_new)
+        outputs = [output_of(model, frame) for frame in range(3)]
+        assert [output and output.start for output in outputs] == starts, (epoch, starts)
+        for port in range(PORTS):
+            released = idle_starts(rx_case[port], *rx[port])
+            cycles = [model.releases[port][frame].cycle if frame in model.releases[port] else None
+                      for frame in range(3)]
+            assert cycles == released, (epoch, port, cycles, released)
+            for frame, output in enumerate(outputs):
+                if output is not None:
+                    flagged = released[frame] is None or (frame == 0 and rx_case[port] == IDLE_OLD)
+                    assert output.error[port + 1] == flagged, (epoch, port, frame, output.error)
+
+            # link frames, and the late and overflow flags of the unsent frame's 64 words in the
+            # sync slot of the next one
+            sent = idle_starts(tx_case[port], *tx[port])
+            links = [link_of(model, port, frame) for frame in range(3)]
+            assert [link and link.start for link in links] == sent, (epoch, port, sent)
+            after = 1 if sent[0] is None else 2 if sent[1] is None else None
+            for frame in [frame for frame in range(1, 3) if links[frame] is not None]:
+                opening = (links[frame].beats[1] >> 32) & 0xFF
+                late = FLAG_LATE | FLAG_OVERFLOW if frame == after else 0
+                assert opening & (FLAG_LATE | FLAG_OVERFLOW) == late, (epoch, port, frame, hex(opening))
+    print("idle groups: frame 0 under the new value with the COMMIT no later than its new start "
+          "minus 13 (read), 8 (TX) or 6 (RX), lost up to its old start minus the same lead, "
+          "then under the old value")
+
+
 def self_check():
     check_crc()
     check_windows()
@@ -1240,6 +1352,7 @@ def self_check():
     check_refused_writes()
     check_before_first_pulse()
     check_cutoffs()
+    check_idle_apply()
     enables = [config_word(port_address(port, PORT_ENABLE), 1) for port in range(PORTS)]
     run_scenario("map after reset", reset_map(), enables)
     setup = map_words(block_map()) + enables
