@@ -90,6 +90,7 @@ module ct_tb_link_monitor
     logic [7:0] flags = beat[39:32];
     logic [4:0] care;
     bit lost_words;
+    int stale;
     case (beat_number)
       0: begin
         if (beat != {SYNC_PATTERN, SYNC_PATTERN}) begin
@@ -108,6 +109,17 @@ module ct_tb_link_monitor
         if (beat_number == 1 && overflow_before_sync(PORT, shelf)) begin
           flags[3] = 1'b0;
         end
+
+        // words of an unsent link frame before this one
+        stale = unsent_words(PORT, shelf);
+        if (stale > 0) begin
+          if (!flags[1] || (stale > FIFO_WORDS && !beat[35])) begin
+            fail($sformatf("%s link frame of shelf %0d follows an unsent one with %0d words: flags %h, expected late%s",
+                           where(at_cycle), shelf, stale, beat[39:32], (stale > FIFO_WORDS) ? " and overflow" : ""));
+          end
+          flags[1] = 1'b0;
+          flags[3] = 1'b0;
+        end
         if (link_first[PORT][shelf]) begin
           if (flags != 8'h10) begin
             fail($sformatf("%s first link frame after enable (shelf %0d): flags %h, expected 10", where(at_cycle),
@@ -123,8 +135,11 @@ module ct_tb_link_monitor
         end else if (previous >= 0) begin
           prepare_link(PORT, previous);
           care = link_flag_care[PORT][previous];
-          if (overflow_before_sync(PORT, shelf)) begin
+          if (overflow_before_sync(PORT, shelf) || stale > 0) begin
             care[3] = 1'b0;
+          end
+          if (stale > 0) begin
+            care[1] = 1'b0;
           end
           if ((flags[4:0] & care) != (link_flag_value[PORT][previous] & care)) begin
             fail($sformatf("%s flags of link frame of shelf %0d are %h, expected %h under mask %h", where(at_cycle),

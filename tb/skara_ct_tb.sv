@@ -1083,7 +1083,7 @@ module skara_ct_tb;
     put(16'h0013, swapped_map_word(3));
     at_frame(30, 100);
     put_commit();
-    end_cycle = shelf_start(31) + 390 + 330;
+    setup_idle_commit();
   endfunction
 
   function automatic void check_commit_cutoff();
@@ -1115,6 +1115,192 @@ module skara_ct_tb;
       end
       for (int port = 0; port < 4; port++) begin
         outcome(link_seen[port][shelf], $sformatf("link frame of shelf %0d of port %0d seen whole", shelf, port));
+      end
+    end
+    check_idle_commit();
+  endfunction
+
+  // commits to idle groups after core resets, one per group and epoch, in the last cycle that
+  // frame 0 takes, the first and last cycles that lose it, or the first that leaves it at the old
+  // value; the read case steps with the epoch and the TX and RX cases rotate over the ports
+  localparam int IDLE_NEW        = 0;
+  localparam int IDLE_LOST_FIRST = 1;
+  localparam int IDLE_LOST_LAST  = 2;
+  localparam int IDLE_OLD        = 3;
+  localparam int IDLE_EPOCHS     = 4;
+  localparam int IDLE_FIRST      = 34;
+  localparam int IDLE_TX_COMMIT  = 20;
+  localparam int IDLE_RX_COMMIT  = 58;
+  localparam int IDLE_TX_STEP    = 10;
+  localparam int IDLE_RX_STEP    = 4;
+  localparam int IDLE_READ_OLD   = 390;
+  localparam int IDLE_READ_NEW   = 340;
+
+  int idle_tx_old [IDLE_EPOCHS][4];
+  int idle_tx_new [IDLE_EPOCHS][4];
+  int idle_rx_old [IDLE_EPOCHS][4];
+  int idle_rx_new [IDLE_EPOCHS][4];
+  int idle_read_commit [IDLE_EPOCHS];
+
+  function automatic int idle_shelf(int epoch);
+    return IDLE_FIRST + 5 * epoch;
+  endfunction
+
+  function automatic int idle_tx_case(int epoch, int port);
+    return (port + epoch) % 4;
+  endfunction
+
+  function automatic int idle_rx_case(int epoch, int port);
+    return (epoch + 7 - port) % 4;
+  endfunction
+
+  // the new start lies lead or lead - 1 cycles after the commit, or the old start does
+  function automatic void idle_values(int kind, int commit, int lead, int step, output int old_value,
+                                      output int new_value);
+    case (kind)
+      IDLE_NEW: begin
+        new_value = commit + lead;
+        old_value = new_value + step;
+      end
+      IDLE_LOST_FIRST: begin
+        new_value = commit + lead - 1;
+        old_value = new_value + step;
+      end
+      IDLE_LOST_LAST: begin
+        old_value = commit + lead;
+        new_value = old_value - step;
+      end
+      default: begin
+        old_value = commit + lead - 1;
+        new_value = old_value - step;
+      end
+    endcase
+  endfunction
+
+  function automatic void setup_idle_commit();
+    int shelf;
+    int start;
+    int lead = COMMIT_LEAD[GROUP_READ];
+    int read_commit [4] = '{IDLE_READ_NEW - lead, IDLE_READ_NEW - lead + 1, IDLE_READ_OLD - lead,
+                            IDLE_READ_OLD - lead + 1};
+    for (int shelf_index = IDLE_FIRST - 1; shelf_index < MAX_FRAMES; shelf_index++) begin
+      for (int port = 0; port < 4; port++) begin
+        peer_slots[port][peer_entry(shelf_index)] = default_slots();
+      end
+    end
+    for (int epoch = 0; epoch < IDLE_EPOCHS; epoch++) begin
+      shelf = idle_shelf(epoch);
+      start = shelf_start(shelf);
+      idle_read_commit[epoch] = read_commit[epoch];
+      for (int port = 0; port < 4; port++) begin
+        idle_values(idle_tx_case(epoch, port), IDLE_TX_COMMIT, COMMIT_LEAD[GROUP_TX], IDLE_TX_STEP,
+                    idle_tx_old[epoch][port], idle_tx_new[epoch][port]);
+        idle_values(idle_rx_case(epoch, port), IDLE_RX_COMMIT, COMMIT_LEAD[GROUP_RX], IDLE_RX_STEP,
+                    idle_rx_old[epoch][port], idle_rx_new[epoch][port]);
+
+        // the last frame at the old D runs on into no successor, so it is flagged
+        if (idle_rx_case(epoch, port) == IDLE_OLD) begin
+          out_override[port + 1][shelf] = EXPECT_BAD;
+        end
+      end
+
+      // old values and enables before the pulse, and the new offsets waiting in the shadow
+      cursor = shelf_start(shelf - 1) + 150;
+      enable_ports(4'b1111);
+      put(16'h0001, 32'(IDLE_READ_OLD));
+      for (int port = 0; port < 4; port++) begin
+        put_port(port, 1, 32'(idle_tx_old[epoch][port]));
+        put_port(port, 2, 32'(idle_rx_old[epoch][port]));
+      end
+      put_commit();
+      for (int port = 0; port < 4; port++) begin
+        put_port(port, 1, 32'(idle_tx_new[epoch][port]));
+      end
+
+      // one commit for each group, with the new values of the next group written after it
+      cursor = start + IDLE_TX_COMMIT;
+      put_commit();
+      cursor = start + 30;
+      for (int port = 0; port < 4; port++) begin
+        put_port(port, 2, 32'(idle_rx_new[epoch][port]));
+      end
+      cursor = start + IDLE_RX_COMMIT;
+      put_commit();
+      cursor = start + 60;
+      put(16'h0001, 32'(IDLE_READ_NEW));
+      cursor = start + idle_read_commit[epoch];
+      put_commit();
+    end
+    end_cycle = shelf_start(idle_shelf(IDLE_EPOCHS - 1) + 4) + 20;
+  endfunction
+
+  task automatic run_idle_commit();
+    for (int epoch = 0; epoch < IDLE_EPOCHS; epoch++) begin
+      core_reset(shelf_start(idle_shelf(epoch) - 1) + 100, 20, 0.35 + 0.1 * epoch);
+    end
+  endtask
+
+  // frames 0 to 2 of a group whose frame 0 has the new value, is lost, or has the old value,
+  // where a frame at the old value makes the next one start inside it
+  function automatic void idle_starts(int kind, int shelf, int old_value, int new_value, output int starts [3]);
+    for (int frame = 0; frame < 3; frame++) begin
+      starts[frame] = shelf_start(shelf + frame) + new_value;
+    end
+    if (kind == IDLE_LOST_FIRST || kind == IDLE_LOST_LAST) begin
+      starts[0] = -1;
+    end else if (kind == IDLE_OLD) begin
+      starts[0] = shelf_start(shelf) + old_value;
+      starts[1] = -1;
+    end
+  endfunction
+
+  function automatic void check_idle_commit();
+    int shelf;
+    int starts [3];
+    int kind;
+    string where;
+    for (int epoch = 0; epoch < IDLE_EPOCHS; epoch++) begin
+      shelf = idle_shelf(epoch);
+      where = $sformatf("idle epoch %0d (F0 = %0d)", epoch, shelf_start(shelf));
+      idle_starts(epoch, shelf, IDLE_READ_OLD, IDLE_READ_NEW, starts);
+      for (int frame = 0; frame < 3; frame++) begin
+        outcome(out_start[shelf + frame] == starts[frame],
+                $sformatf("%s: read commit at F0 + %0d, output frame %0d starts at %0d, expected %0d", where,
+                          idle_read_commit[epoch], frame, out_start[shelf + frame], starts[frame]));
+        for (int source = 0; source < 5; source++) begin
+          if (starts[frame] >= 0) begin
+            outcome(checked_mode[source][shelf + frame] >= 0 && checked_mode[source][shelf + frame] != EXPECT_EITHER,
+                    $sformatf("%s: output frame %0d source %0d checked exactly (mode %0d)", where, frame, source,
+                              checked_mode[source][shelf + frame]));
+          end
+        end
+      end
+      for (int port = 0; port < 4; port++) begin
+        kind = idle_tx_case(epoch, port);
+        idle_starts(kind, shelf, idle_tx_old[epoch][port], idle_tx_new[epoch][port], starts);
+        for (int frame = 0; frame < 3; frame++) begin
+          outcome(link_start[port][shelf + frame] == starts[frame],
+                  $sformatf("%s: TX case %0d of port %0d (T %0d to %0d), link frame %0d starts at %0d, expected %0d",
+                            where, kind, port, idle_tx_old[epoch][port], idle_tx_new[epoch][port], frame,
+                            link_start[port][shelf + frame], starts[frame]));
+          outcome(link_seen[port][shelf + frame] == (starts[frame] >= 0),
+                  $sformatf("%s: link frame %0d of port %0d seen whole: %b", where, frame, port,
+                            link_seen[port][shelf + frame]));
+        end
+        kind = idle_rx_case(epoch, port);
+        idle_starts(kind, shelf, idle_rx_old[epoch][port], idle_rx_new[epoch][port], starts);
+        for (int frame = 0; frame < 3; frame++) begin
+          outcome(rx_start[port][shelf + frame] == starts[frame],
+                  $sformatf("%s: RX case %0d of port %0d (D %0d to %0d), frame %0d released at %0d, expected %0d",
+                            where, kind, port, idle_rx_old[epoch][port], idle_rx_new[epoch][port], frame,
+                            rx_start[port][shelf + frame], starts[frame]));
+          if (out_start[shelf + frame] >= 0) begin
+            outcome(checked_mode[port + 1][shelf + frame] == ((starts[frame] < 0 || (frame == 0 && kind == IDLE_OLD))
+                                                               ? EXPECT_BAD : EXPECT_GOOD),
+                    $sformatf("%s: port %0d in output frame %0d checked as %0d", where, port, frame,
+                              checked_mode[port + 1][shelf + frame]));
+          end
+        end
       end
     end
   endfunction
@@ -1215,6 +1401,7 @@ module skara_ct_tb;
       "config_before_pulse": run_config_before_pulse();
       "tx_offset": core_reset(shelf_start(12) + 20, 20, 0.4);
       "lane_reset_disabled": run_lane_reset_disabled();
+      "commit_cutoff": run_idle_commit();
       default: ;
     endcase
     wait_cycle(end_cycle);

@@ -931,6 +931,22 @@ package skara_ct_tb_pkg;
     return 1'b0;
   endfunction
 
+  // words of a link frame that was not sent wait in the FIFO until the next link frame starts and
+  // drops them as late, and those beyond the FIFO's 16 are dropped as overflows
+  function automatic int unsent_words(int port, int shelf);
+    int count = 0;
+    if (shelf < 1 || !frame_run[shelf - 1] || frame_epoch[shelf - 1] != frame_epoch[shelf]
+        || !frame_enable[shelf - 1][port] || link_start[port][shelf - 1] >= 0) begin
+      return 0;
+    end
+    for (int index = 0; index < 64; index++) begin
+      if (destination_position(shelf - 1, port, index) >= 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // an overflow among words that arrive before their link frame starts may be reported in that
   // frame's own sync slot, since it is the next one sent
   function automatic bit overflow_before_sync(int port, int shelf);

@@ -167,6 +167,16 @@ Open:
 Known weaknesses:
 - A link frame whose start falls between a port enable and the next frame
   start is not sent; doc/interface.rst states this.
+- The apply of a `COMMIT` to a group with no frame in progress
+  (doc/interface.rst, Configuration) is checked by the top bench's
+  commit_cutoff run for frame 0 after a core reset only. Groups left idle in
+  traffic by a raised offset took the same leads (13, 8 and 6 cycles) in hand
+  runs of a copy of the bench that the repository does not keep.
+- After a link frame that is not sent, the top bench checks late and overflow
+  in the next sync slot exactly, but neither which words the next link frame
+  loses nor its own flags. The reference model lets the waiting words leave
+  the FIFO one every second cycle from the next start, which rests on reading
+  port_tx_framer.sv.
 - The distributor still drops and marks a 17th channel of one destination in
   a time sample, but the configuration decoder now refuses every map that
   would give one (doc/interface.rst, "Refused writes"), so that logic can no
