@@ -182,3 +182,106 @@ FIFO depth, the single-entry queue of the port pairs, the three-cycle weight bus
 the port and enable budgets, the SRAM read timing, the pin counts of every edge, the
 east-west routing across the center and the frequency-locked clocks were worked
 through the same way and found sound.
+
+Functional ECO 1
+----------------
+
+The behaviour that release 1.2's interface, RTL and reference model disagreed on,
+and the ECO steps that remove the configuration decoder's two inferred clock gates
+(``eco/``, ``flow/eco/``), were reviewed the same way before the ECO was written.
+The E cases come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Register cones compared by structure.
+       Without the two gates, synthesis maps the decoder's shared address decode
+       differently (``cfg_valid[0]`` is an AND4 and OR3 tree in one netlist and an
+       AND3 and NOR2 tree in the other), so every one of the decoder's 620
+       register inputs compares as changed and 3,227 cells would be brought in,
+       with the released hold buffers on those inputs swept.
+     - high
+     - The changed registers are found by proving each register's next state in
+       the resynthesized netlist against the released one.
+       A register whose gate is removed keeps its released cone and takes the
+       gate's enable on D through one select cell and an inverter on QN.
+     - the import's report (``eco_prepare.txt``), the ``cells_added`` and
+       ``nets_rerouted`` goals and the equivalence check of
+       ``signoff/skara_ct_eco.toml``
+   * - E2
+     - The decoder's worst setup path, ``u_ingest/word_data[46]`` to
+       ``u_config/map_count[1][6]`` (+22.6 ps at SS), gains the select cell (29
+       to 32 ps), and a fast buffer in place of the gate (19 to 25 ps against the
+       gate's 29 to 46 ps) also clocks the capture 10 to 21 ps earlier.
+     - medium
+     - The buffer in the gate's place is a BUFx2 of the L flavour (28 to 40 ps),
+       so the 75 registers keep their clock arrival, and the release's repair
+       round mends the select cell's delay.
+     - slack of ``signoff/skara_ct_eco.toml`` in function at SS
+   * - E3
+     - The release's repair round shortens the tree's delay chains where core_clk
+       skew exceeds 80 ps (86.0 ps at FF on r9), moves flops onto leaves and swaps
+       clock buffers, so the ECO changes clock-tree and resized cells beyond the
+       two gates.
+     - medium
+     - The ECO runs the release's rounds unchanged, and the [frozen] table of the
+       ECO's configuration names each kind of change with its reason.
+     - frozen check of ``signoff/skara_ct_eco.toml``
+   * - E4
+     - The project's own checks read the release's folder, so skew, trunk
+       arrivals, flat timing and scan shift would never see the ECO's layout.
+     - medium
+     - ``make checks-eco`` runs the clock, flat-timing, scan-shift and cell checks
+       on the ECO's final database in ``make signoff``.
+     - ``make checks-eco``
+   * - E5
+     - READ_OFFSET written from 320 to 250 before frame 0, with its ``COMMIT`` in
+       F\ :sub:`0` + 238 to F\ :sub:`0` + 307: the read group applies at once, too
+       late for F\ :sub:`0` + 250 and after the old start was given up, so output
+       frame 0 is not delivered and no error bit is set.
+     - medium
+     - The interface gives each idle group's lead (13 cycles for the read group,
+       8 for TX, 6 for RX) and the outcome at every cycle of the ``COMMIT``: a
+       frame whose start under the new value is nearer than the lead, while its
+       old start is still further, is lost, and the interface states what the
+       beamformer and the peer then see.
+     - ``+test=commit_cutoff`` (both ends of the lost window for each group)
+   * - E6
+     - Block map with channel c\ :sub:`0`, T = c\ :sub:`0` + 26: word 15 of time 0
+       meets a full TX FIFO before link frame k starts, so its overflow bit goes
+       into the sync slot that reports link frame k - 1 and its missing bit into
+       the one for frame k.
+     - low
+     - The interface states that overflow goes into the first sync slot after the
+       drop and missing into the slot after the word's own link frame.
+     - ``+test=tx_overflow`` (partition)
+   * - E7
+     - The plan's link delay bound still used the receive window of 12 to
+       ``ELASTIC_DEPTH`` - 4 cycles.
+     - low
+     - The plan derives the bound from the window of 8 to ``ELASTIC_DEPTH`` - 3
+       cycles.
+     - ``+test=rx_window`` (partition), ``+test=elastic_skew``
+   * - E8
+     - The ECO's start is not tied to the layout that was handed off: a rebuild that
+       gave another layout would be changed and signed off as release 1.2's.
+     - low
+     - The import refuses a released GDS whose SHA-256 differs from release 1.2's
+       (``eco/released.sha256``).
+     - ``make eco``
+
+The proposed behaviour of items 1 to 4 was worked against the RTL and found to
+hold: configuration words in the first cycle after core reset reach the partitions'
+shadow registers after their reset ends, a ``COMMIT`` before the first pulse applies
+the read, TX and RX groups at once and the ingest group at F\ :sub:`0`, the read and
+ingest cut-offs match the RTL, the select cell is equivalent to the gate for both
+banks (``map_count``'s enable is merged with its synchronous reset in either form),
+the register names match between the netlists, and the scan chains, modes and
+resets behave as before.

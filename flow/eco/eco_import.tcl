@@ -251,6 +251,7 @@ while {[llength $sweep_seeds]} {
       }
     }
   }
+  puts "eco_import: swept [$driver getName] ([[$driver getMaster] getName])"
   dict unset ::insts [string map {\\ {}} [$driver getName]]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net

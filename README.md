@@ -201,21 +201,40 @@ Known weaknesses:
   allows an overflow it checks none of flag bits 3:1, nor incomplete when the
   link frame has an empty position; the partition's tx_overflow run checks
   these flags exactly.
-- Partition mutants that no run of the partition bench kills (5 of 30, by
-  that bench alone, which a release counts): a busy flag one cycle late after
-  idle, lane 0's write side kept through a core reset while the port is
-  disabled, a lane write pointer read one entry off inside the window's
-  margins, a TX crossing entry written while full (needs tx_clk stopped in
-  traffic), and no search restart on a second enable.
-- doc/interface.rst says that ingest words before the first `frame_pulse`
-  are ignored, but the decoder acts on configuration words from reset on (a
-  LINK_DELAY of 15 sent before the first pulse set `config_error[0]` in a
-  trial bench); the reference model follows the document. The three are not
-  yet brought into line.
-- The reference model applies the TX and RX groups at the very end of a
-  frame, without the cut-offs of the last few cycles that doc/interface.rst
-  now gives (7 cycles of a link frame, 5 of a received frame, 12 of an
-  output frame), so a bench run that commits that late would disagree with it.
+- The partition bench now kills every mutant that sign-off draws (30 of 30,
+  control 20 of 20; release 1.2 counted 27 of 30 and 18 of 20). Three of the
+  five tests check behaviour at the edge of normal operation: the TX crossing
+  entry written while full is reached only with the TX lane clock stopped for
+  16 cycles (tx_clock_pause), since with frequency-locked clocks that FIFO
+  never fills (at most 7 of 8 entries in a probe over the TX clock phase);
+  no search restart on a second enable is caught only for a re-enable about
+  44 of 64 cycles wide after the reset (the run uses 240 cycles); and a lane
+  write pointer read one entry off is caught only through an enable in the
+  first cycle after a core reset.
+- At coincident core_clk and TX lane clock edges the TX crossing FIFO's write
+  side sees 7 of its 8 entries in steady traffic, so one late synchronizer
+  resolution could fill it and drop a beat. This rests on a probe and on
+  reasoning, not on a failing run.
+- After the TX lane clock stops and starts again, the TX crossing FIFO stays
+  one beat fuller, so the beats leave the pins one cycle later (9 to 10 cycles
+  after the link frame start in a probe, within the 8 to 14 of the
+  specification), and the first such pause slips the link.
+- The rule for status_busy falling to 0 (doc/interface.rst, Partition ports)
+  rests on probes of internal signals over all twelve partition runs and on
+  reading the RTL; the bench checks its rising edges. That a lane takes beats
+  again one edge later when its synchronizer resolves late after a core reset
+  rests on reading the RTL.
+- The no-previous flag of the first link frame after an enable in the first
+  cycle after a core reset is not checked, because the frame before it is the
+  cut frame.
+- Configuration before the first frame pulse is checked by the top bench's
+  config_before_pulse run at F0 after core reset only: the framer's start at
+  F_k for a `COMMIT` in F_k - 1 or F_k against F_k + 1 for one in
+  F_k + 1 is not tried at a later frame start, and a change of D was seen to
+  flag the last frame under the old D only for an increase of one.
+- Whether a port enabled by a `COMMIT` after F_k still releases received
+  frame k cannot be seen at the pins, since that output frame is flagged
+  anyway; the specification does not state it.
 - Verilator 5.046 misreads a partly out-of-range part-select in the Verilog
   that Yosys writes for a variable indexed part-select. The RTL avoids that
   construct, but the sign-off compile hides Verilator's warning for it.
@@ -240,11 +259,12 @@ Known weaknesses:
 | folder | contents |
 |---|---|
 | rtl/ | RTL: rtl/lib wrappers and package, rtl/port the partition, rtl/top the top's units |
-| tb/ | the top-level testbench and the SRAM model |
+| tb/ | the top-level and partition testbenches and the SRAM model |
 | model/ | the Python reference model |
-| doc/ | interface, plan and design review |
+| doc/ | interface, plan, trunk plan, integration notes and design review |
 | constraints/ | SDC of each level, both modes |
-| flow/ | ORFS configurations and hooks, by level, and flow/flow.mk |
+| flow/ | ORFS configurations and hooks, by level, flow/flow.mk, and the ECO stage (flow/eco.mk, flow/eco/) |
+| eco/ | the ECO's patches, applied by make to a copy of the frozen RTL, constraints and flow |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations, the specification's limits and pending items |
 | runs/ | run table, run records and layout pictures |
@@ -263,7 +283,8 @@ Only SIGNOFF PASS at every level is sign-off.
 | `make bench` | lock, design, bench, coverage and mutants at both levels |
 | `make ci-place` | ct_port from a clean folder through global placement, with its checks |
 | `make place-ct_port`, `make place-skara_ct` | each level through placement |
-| `make signoff` (or `make`) | every level to GDS, the top's repair round and shift-mode hold step, `signoff run --record` on each, the own checks (`make checks`) and the hand-off views (`make handoff`) |
+| `make signoff` (or `make`) | release 1.2: every level to GDS, the top's repair round and shift-mode hold step, `signoff run --record` on each, the own checks (`make checks`) and the hand-off views (`make handoff`); then the ECO on the top (`make eco`), its sign-off with `--record`, its own checks (`make checks-eco`) and its hand-off views (`make handoff-eco`) |
+| `make eco` | the functional ECO alone, from the released databases in build/: the patched copy in build/eco/src, its synthesis, the import into the released top and the release's repair rounds and finish, in FLOW_VARIANT eco |
 | `make handoff` | views, timing and clock-tree reports of both levels from their final databases, in build/handoff |
 | `make congestion-skara_ct` | the picture of the top's global-route congestion, from the usage that the router stores |
 | `make pin-plan-ct_port`, `make power-sources-skara_ct` | write again the generated pin plan and feed points |
