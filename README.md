@@ -235,6 +235,15 @@ Known weaknesses:
 - Whether a port enabled by a `COMMIT` after F_k still releases received
   frame k cannot be seen at the pins, since that output frame is flagged
   anyway; the specification does not state it.
+- Each partition holds 596 TIELO and 18 TIEHI cells, most of them on inputs of
+  576 XOR and XNOR gates in u_tx_framer and u_rx_deframer (288 in each), of
+  which 168 have both inputs tied: constants that synthesis did not
+  propagate, about 1,190 cells a partition that serve no function (counted on
+  the partition of the clean-checkout build of 0543880). Removing them waits
+  for a rebuild of the partition.
+- Each partition's core chain holds 6,985 flops against 151 and 1,155 in its
+  lane chains (runs/ct_port/route_r2.rst), so a pattern takes 7,113 shift
+  cycles; balancing the chains waits for a rebuild of the partition.
 - Verilator 5.046 misreads a partly out-of-range part-select in the Verilog
   that Yosys writes for a variable indexed part-select. The RTL avoids that
   construct, but the sign-off compile hides Verilator's warning for it.
