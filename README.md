@@ -211,6 +211,14 @@ Known weaknesses:
   44 of 64 cycles wide after the reset (the run uses 240 cycles); and a lane
   write pointer read one entry off is caught only through an enable in the
   first cycle after a core reset.
+- The top's bench catches 26 of the 30 mutants that sign-off draws and 19 of
+  the 20 control mutants (bars 85% and 70%; `signoff run --only mutants` of
+  8e39568). The survivors: one bit of the decoder's channel count stuck at 0
+  (`count_new`), a local write-queue address bit stuck at 0
+  (`entry_addr[7]`), a partition's rx1 core reset synchronizer output stuck
+  at 1 and its rx0 clock mux input inverted (in the top's copies of the
+  partition), and, among the control mutants, a partition's rx0 reset
+  synchronizer's first stage never reset. No top run yet targets them.
 - At coincident core_clk and TX lane clock edges the TX crossing FIFO's write
   side sees 7 of its 8 entries in steady traffic, so one late synchronizer
   resolution could fill it and drop a beat. This rests on a probe and on
