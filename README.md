@@ -31,6 +31,20 @@ rebuilt exactly by every clean-checkout build since.
 The RTL was frozen at commit 55a3152; the top's configuration decoder, memory
 pairs and output word changed after it, for the reasons in doc/plan.rst,
 runs/skara_ct/route_r6.rst and the commits f68dcb8, 8c6dfcf and 7de883c.
+Release 1.2's RTL, constraints and flow scripts are now frozen, so that
+`make signoff` rebuilds its databases.
+
+A functional ECO on release 1.2 is under way and is not signed off yet
+(release 1.3, runs/skara_ct/eco1.rst). The interface, the RTL and the
+reference model now agree on configuration before the first frame pulse,
+the receive window, the TX overflow flags, the apply cut-offs and the apply
+of an idle group, each checked by a bench run; none of them changed the
+RTL. The ECO itself takes the configuration decoder's 75 registers off the
+two clock gates that synthesis had inferred, as the clock plan keeps the
+decoder ungated: `make eco` resynthesizes a patched copy (eco/), proves each
+register's next state against the released netlist, and edits, places and
+routes the released top incrementally before the release's own repair
+rounds. Its sign-off configuration is signoff/skara_ct_eco.toml.
 
 ## Releases
 
