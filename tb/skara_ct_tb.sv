@@ -733,6 +733,7 @@ module skara_ct_tb;
 
   function automatic void setup_reconfig();
     int destinations [80];
+    map_t refused;
     slots_t moved;
     for (int channel = 0; channel < 80; channel++) begin
       destinations[channel] = (channel % 5 == 4) ? 4 : channel % 5;
@@ -778,7 +779,26 @@ module skara_ct_tb;
     put(16'h0002, 32'h2);
     at_frame(10, 150);
     put_commit();
-    end_cycle = shelf_start(11) + 350 + 330;
+
+    // five port 0 channels in the first seven of one map word give port 0 a count of 19, refused
+    for (int channel = 0; channel < 8; channel++) begin
+      destinations[channel] = (channel < 5) ? 0 : channel - 4;
+    end
+    refused = map_from(destinations);
+    at_frame(11, 150);
+    put(16'h0002, 32'h2);
+    put(16'h0010, {8'h0, refused[23:0]});
+    put_commit();
+
+    // 15 local channels, so that local addresses no longer step with the write queue entries
+    for (int channel = 0; channel < 80; channel++) begin
+      destinations[channel] = (channel % 5 == 4) ? 4 : channel % 5;
+    end
+    destinations[79] = 5;
+    at_frame(12, 150);
+    put_map(map_from(destinations));
+    put_commit();
+    end_cycle = shelf_start(13) + 350 + 330;
   endfunction
 
   function automatic void setup_lane_reset_disabled();
