@@ -871,6 +871,13 @@ A beat sampled at an earlier edge is not taken.
 When beat 0 of a sync slot comes at such an edge, the lane holds no mark for that
 link frame and its release is refused.
 
+After ``p{k}_rx{l}_rst_n`` rises, the search of RX lane l sees a sync pattern
+from the third rising edge of ``rx{l}_clk`` after the release, or from the fourth
+when its synchronizer resolves late.
+A pattern whose beat 0 is sampled at an earlier edge is not seen, so the lane
+locks on the two patterns after it and the link frame of the first of them is
+refused.
+
 Order where requests meet
 -------------------------
 

@@ -1330,6 +1330,7 @@ module skara_ct_tb;
   task automatic run_resets();
     int order_port [12] = '{0, 1, 1, 2, 3, 3, 0, 0, 1, 2, 2, 3};
     int order_lane [12] = '{0, -1, 1, 0, -1, 1, 1, -1, 0, 1, -1, 0};
+    int pattern;
     core_reset(shelf_start(3) + 150, 40, 0.25);
     for (int step = 0; step < 12; step++) begin
       lane_reset(order_port[step], order_lane[step], shelf_start(6) + 10 + 49 * step,
@@ -1345,6 +1346,18 @@ module skara_ct_tb;
     lane_reset(1, 0, shelf_start(18) + 44, 16, 0.55);
     lane_reset(2, 1, shelf_start(19) + 46, 16, 0.2);
     core_reset(shelf_start(19) + 250, 16, 0.6);
+
+    // port 0 lane 0 released half a cycle before an rx edge, so that beat 0 of the next sync slot
+    // comes at the second edge and the search misses it. The lane then locks on the two patterns
+    // after it, and the link frame of the first of them is refused. The peer's beat of cycle c is
+    // sampled at the lane edge in cycle c + 1.
+    pattern = shelf_start(21) + peer_delay[0] - peer_lead[0][0] + 1;
+    if (rx_phase[0][0] >= 0.5) begin
+      lane_reset(0, 0, pattern - 17, 16, rx_phase[0][0] - 0.5);
+    end else begin
+      lane_reset(0, 0, pattern - 18, 16, rx_phase[0][0] + 0.5);
+    end
+    out_override[1][22] = EXPECT_BAD;
   endtask
 
   task automatic run_lane_reset_disabled();
