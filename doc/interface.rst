@@ -870,6 +870,10 @@ edge, or from the third when its synchronizer resolves late.
 A beat sampled at an earlier edge is not taken.
 When beat 0 of a sync slot comes at such an edge, the lane holds no mark for that
 link frame and its release is refused.
+The top's reset pipeline holds each partition's ``core_rst_n`` in one register
+after the synchronizer, so the partition samples it high at the fourth
+``core_clk`` edge after ``core_rst_n`` rises at the pin, or at the fifth when the
+synchronizer resolves late.
 
 After ``p{k}_rx{l}_rst_n`` rises, the search of RX lane l sees a sync pattern
 from the third rising edge of ``rx{l}_clk`` after the release, or from the fourth

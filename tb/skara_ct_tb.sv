@@ -565,7 +565,19 @@ module skara_ct_tb;
     at_frame(9, 100);
     put(16'h0001, 32'd339);
     put_commit();
-    end_cycle = shelf_start(12) + 339 + 330;
+
+    // port 3 enabled again from the first cycle after a core reset that ends 16 cycles before a
+    // frame pulse. Its lane 1 runs 29 cycles ahead, so beat 0 of that frame's sync slot comes at
+    // the first lane edge after the partition's reset is sampled high and the frame is refused.
+    peer_lead[3][1] = LATE_LEAD;
+    cursor = shelf_start(15) - 14;
+    put_port(3, 0, 32'h1);
+    put_commit();
+    put_port(3, 2, 32'd16);
+    put_rx_slots(3, slot_range(1, 64));
+    put_commit();
+    out_override[4][15] = EXPECT_BAD;
+    end_cycle = shelf_start(15) + 320 + 330;
   endfunction
 
   function automatic void setup_elastic_skew();
@@ -1433,6 +1445,7 @@ module skara_ct_tb;
       "resets": run_resets();
       "config_before_pulse": run_config_before_pulse();
       "tx_offset": core_reset(shelf_start(12) + 20, 20, 0.4);
+      "local_window": core_reset(shelf_start(15) - 32, 16, 0.5);
       "lane_reset_disabled": run_lane_reset_disabled();
       "commit_cutoff": run_idle_commit();
       default: ;
