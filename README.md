@@ -111,7 +111,7 @@ r9's `make signoff`); the top's from r9's whole sign-off run (flow of
 | power at TT, workload | none set | skara_ct 170.9 mW; ct_port 13.6 mW | sign-off power |
 | output throughput | 1000 words per kcycle | 1000 | bench, +test=workload |
 | port throughput | 200 words per kcycle | 200 | bench, +test=workload |
-| bench, coverage, mutants | pass | both levels pass; ct_port's own bench kills 90% of all mutants and 90% of the control mutants | sign-off of both levels |
+| bench, coverage, mutants | pass | both levels pass; ct_port's own bench kills 30 of 30 mutants and 20 of 20 control mutants (release 1.2: 27 and 18), the top's 29 of 30 and 20 of 20 | `signoff run --only bench,mutants,coverage` on each level's bench at 77e0b34 and d608847 |
 
 ## What is closed and what is open
 
@@ -121,7 +121,8 @@ Closed:
   (doc/integration.rst), the review table (doc/design_review.rst) and the
   Python reference model (model/);
 - the partition: SIGNOFF PASS on its whole run and on `--release`, with its
-  own bench as the level's bench (mutants 27 of 30);
+  own bench as the level's bench (mutants 27 of 30 in release 1.2, 30 of 30
+  with the bench of this work);
 - the top from a clean checkout (r9): SIGNOFF PASS, every own check passing,
   and the hand-off views and reports of both levels from `make handoff`;
 - the top's clock tree: port flops on taps of their own; trunk arrivals at
@@ -225,14 +226,17 @@ Known weaknesses:
   44 of 64 cycles wide after the reset (the run uses 240 cycles); and a lane
   write pointer read one entry off is caught only through an enable in the
   first cycle after a core reset.
-- The top's bench catches 26 of the 30 mutants that sign-off draws and 19 of
-  the 20 control mutants (bars 85% and 70%; `signoff run --only mutants` of
-  8e39568). The survivors: one bit of the decoder's channel count stuck at 0
-  (`count_new`), a local write-queue address bit stuck at 0
-  (`entry_addr[7]`), a partition's rx1 core reset synchronizer output stuck
-  at 1 and its rx0 clock mux input inverted (in the top's copies of the
-  partition), and, among the control mutants, a partition's rx0 reset
-  synchronizer's first stage never reset. No top run yet targets them.
+- The top's bench catches 29 of the 30 mutants that sign-off draws and 20 of
+  the 20 control mutants (`signoff run --only mutants` of d608847; 26 and 19
+  before the reconfig, resets and local_window runs were extended). The
+  survivor inverts a partition's rx0 clock at its clock mux
+  (`u_port2.u_rx0_clock_mux`), which only moves the lane's sampling edge by
+  half a cycle within the input timing. The lane phase is free in the
+  specification and the ends of the receive window depend on it, so no check
+  at the pins can detect it.
+- The reference model does not model the cycle in which a partition samples
+  the top's core reset high, nor the edge from which a lane searches again
+  after its own reset (doc/interface.rst, Resets); the top bench checks both.
 - At coincident core_clk and TX lane clock edges the TX crossing FIFO's write
   side sees 7 of its 8 entries in steady traffic, so one late synchronizer
   resolution could fill it and drop a beat. This rests on a probe and on
