@@ -9,12 +9,12 @@ ECO_RESULTS := $(BUILD_DIR)/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/eco
 ECO_REPORTS := $(BUILD_DIR)/$(ECO_LEVEL)/reports/asap7/$(ECO_LEVEL)/eco
 ECO_LOGS := $(BUILD_DIR)/$(ECO_LEVEL)/logs/asap7/$(ECO_LEVEL)/eco
 ECO_RELEASED := $(call results,$(ECO_LEVEL),$(BUILD_DIR)/$(ECO_LEVEL))
-# Each inferred clock gate that the change removes becomes a buffer of about
-# the gate's delay (ICGx1 27 to 46 ps at SS, BUFx2 28 to 40 ps), so that its
-# registers keep their clock arrival. Each of its registers takes the
-# gate's enable through a select cell on D, with its own value from an
-# inverter on QN.
-ECO_GATE_BUFFER ?= BUFx2_ASAP7_75t_L
+# Each inferred clock gate that the change removes becomes a BUFx2 of the
+# gate's flavour, whose delay is about the gate's (ICGx1 29 to 46 ps, BUFx2
+# 28 to 40 ps in the L flavour at SS), so that its registers keep their clock
+# arrival. Each of its registers takes the gate's enable through a select
+# cell on D, with its own value from an inverter on QN.
+ECO_GATE_BUFFER ?= BUFx2
 ECO_SELECT_CELL ?= AO22x1_ASAP7_75t_L
 ECO_INVERTER_CELL ?= INVx1_ASAP7_75t_L
 ECO_PORT_VIEWS ?= $(BUILD_DIR)/ct_port/abstract

@@ -172,11 +172,18 @@ close $file
 puts "eco_import: [llength $new_cells] cells added, $inputs register inputs on new cones, $enables on the enable of their removed gate"
 
 # Each inferred gate that the changed netlist no longer holds becomes a
-# clock buffer in its place, driving the same subtree, so that its registers
-# keep their clock tree on an ungated branch.
-set buffer_master [$::db findMaster $::env(ECO_GATE_BUFFER)]
+# clock buffer of the gate's flavour in its place, driving the same subtree,
+# so that its registers keep their clock tree on an ungated branch.
 foreach {name registers} $gates {
   set gate [find_inst $name]
+  if {![regexp {_ASAP7_75t_[A-Z]+$} [[$gate getMaster] getName] flavour]} {
+    error "eco_import: gate $name has no cell flavour in [[$gate getMaster] getName]"
+  }
+  set gate_master [[$gate getMaster] getName]
+  set buffer_master [$::db findMaster $::env(ECO_GATE_BUFFER)$flavour]
+  if {$buffer_master eq "NULL"} {
+    error "eco_import: no master $::env(ECO_GATE_BUFFER)$flavour"
+  }
   set location [$gate getLocation]
   set clock [[$gate findITerm CLK] getNet]
   set gated [[$gate findITerm GCLK] getNet]
@@ -195,7 +202,7 @@ foreach {name registers} $gates {
   [$buffer findITerm Y] connect $gated
   $gated setSigType CLOCK
   lappend sweep_seeds $enable
-  puts "eco_import: gate $name ([llength [$gated getITerms]] loads, $registers registers) replaced by [$buffer getName]"
+  puts "eco_import: gate $name ($gate_master, [llength [$gated getITerms]] loads, $registers registers) replaced by [$buffer getName] ([$buffer_master getName])"
 }
 
 # cells that the changes left without loads, from the nets that lost them
