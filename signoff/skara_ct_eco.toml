@@ -17,16 +17,19 @@ gds = "build/skara_ct/results/asap7/skara_ct/eco/6_final.gds"
 [frozen]
 start = "build/skara_ct/results/asap7/skara_ct/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_config/_7538_", "u_config/_7539_"]
-reason = "the two clock gates that synthesis inferred in the configuration decoder are removed, each replaced by a buffer in its place (eco1_ungated_*), since the clock plan keeps the decoder ungated"
+except = ["u_config/_7538_", "u_config/_7539_", "eco1_ungated_*", "u_config/_5580_", "u_config/_5581_", "u_config/_5584_", "u_config/_5586_"]
+reason = "the two clock gates that synthesis inferred in the configuration decoder are removed and a buffer (eco1_ungated_*) takes each one's place, since the clock plan keeps the decoder ungated; the four cells of config_error[0]'s released cone that the resynthesized cone replaces are swept"
 
+# The import adds 170 cells (two a gated register, the new cone and the
+# buffers) and routes about 1,700 nets again with their neighbours; the
+# release's repair round then adds its own, 16 cells and 382 nets on r9.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 300
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 3000
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -79,6 +79,31 @@ the import up to legalization added 170 cells (75 select cells, 77
 inverters, 16 cells of the new cone and the two buffers), swept 4, and
 legalized the new cells with a largest move of 3.3 um.
 
+On the routed top of the same clean-checkout build (its ``5_3_fillcell.odb``,
+before the release's repair round, since its ``6_final.odb`` was not yet
+written), a copy of the import that stops after the incremental global route
+ran in a scratch folder::
+
+    eco_import: 168 cells added, 1 register inputs on new cones, 75 on the enable of their removed gate
+    eco_import: gate u_config/_7538_ (2 loads, 35 registers) replaced by eco1_ungated_1
+    eco_import: gate u_config/_7539_ (2 loads, 40 registers) replaced by eco1_ungated_2
+    eco_import: swept u_config/_5586_ (AOI21x1_ASAP7_75t_L)
+    eco_import: swept u_config/_5584_ (AO21x1_ASAP7_75t_L)
+    eco_import: swept u_config/_5581_ (OR3x1_ASAP7_75t_L)
+    eco_import: swept u_config/_5580_ (XNOR2x2_ASAP7_75t_L)
+    eco_import: 1702 nets routed again, 1068 cells beside the new ones
+
+Timed on the global route's estimate for every net, which is not comparable
+with the release's extracted figures, setup read -71.5 ps at SS on
+``u_config/map_count[1][3]`` (the select cell sits on the block's worst path)
+and hold -57.9 ps at FF on ``u_config/map_count[1][2]``'s scan input; the
+ingest inputs, which the ECO does not touch, read -27.7 ps there as well.
+The detailed route and the repair rounds did not run on it.
+
+The released gates are ICGx1 in the SLVT flavour (the tree's cells), not the
+LVT that the design review assumed, so a BUFx2 in LVT would have clocked the
+75 registers later. The buffer now takes the gate's flavour (5185d08).
+
 What failed on the way
 ----------------------
 
@@ -102,3 +127,12 @@ What failed on the way
   -3,116 ps on ``u_port2/scan_in[0]``), and its global route iterated on
   overflow. It was stopped, and the route of the import was left to the
   released top.
+
+Not run yet
+-----------
+
+The detailed route of the import, the repair rounds and finish on the ECO,
+its sign-off with ``signoff/skara_ct_eco.toml``, ``make checks-eco``,
+``make handoff-eco`` and ``--release``. The [frozen] exceptions and the
+goals in that configuration come from the trial import above and from r9's
+repair round, and are read again on the ECO's own run.
