@@ -140,6 +140,37 @@ Closed:
   later runs keep); the congestion picture at global route
   (runs/skara_ct_congestion_r6.png, `make congestion-skara_ct`).
 
+Closed in the functional ECO so far (runs/skara_ct/eco1.rst):
+- doc/interface.rst, the RTL and the reference model agree on configuration
+  words before the first frame pulse (taken as at any other time), the
+  receive window at every offset (8 to `ELASTIC_DEPTH` - 3 cycles at every
+  phase), the TX overflow flags, the apply cut-offs, and the apply of a group
+  with no frame in progress (the frame that it can lose, and what the pins
+  then show), each checked by a bench run; none changed the RTL;
+- the partition bench kills every mutant that sign-off draws (30 of 30, 20 of
+  20), and the top bench 29 of 30 and 20 of 20;
+- the design review of the ECO (doc/design_review.rst, E1 to E8);
+- the ECO stage (`make eco`, flow/eco.mk, flow/eco/, eco/), its sign-off
+  configuration (signoff/skara_ct_eco.toml) and its own checks and hand-off
+  views in `make signoff`; on the release's netlists it proves 621 next
+  states, takes the 75 gated registers onto enables and brings in one cone of
+  16 cells.
+
+Open in the functional ECO:
+- The ECO has not run on the released top to its end: its import was tried
+  up to the incremental global route on the routed top of a clean-checkout
+  build of release 1.2, before that build's repair round. Its detailed
+  route, the repair rounds, finish, sign-off, own checks, hand-off views and
+  `--release` are still to run, and release 1.3 is not named until they pass.
+- The select cell lies on the block's worst setup path
+  (`u_ingest/word_data[46]` to `u_config/map_count[1][6]`, +22.6 ps on r9);
+  the repair round is expected to mend it, which no run has shown yet.
+- The ECO's [frozen] exceptions and goals come from the trial import and r9's
+  repair round and must be read again on the ECO's own run.
+- The trunk plan and integration notes still give release 1.2's clock
+  figures; the ECO moves the 75 registers' gates and is read again there once
+  it has run.
+
 Open:
 - How r9 was built. Its top is r8's routed database (a `make signoff` of
   013b9a0 on a clean checkout, brought to 55869f2 before its tree stage),
