@@ -48,6 +48,11 @@ rounds. Its sign-off configuration is signoff/skara_ct_eco.toml.
 
 ## Releases
 
+Release 1.3 is to be the functional ECO on release 1.2's top
+(runs/skara_ct/eco1.rst); it is not released, since the ECO has not yet run
+to its sign-off. Release 1.2 stays buildable: its RTL, constraints and flow
+scripts are frozen, and `make signoff` builds and judges it before the ECO.
+
 Release 1.2 is the commit 2927bb5, and its figures come from r9, built by
 the flow of 1cd1517 (runs/skara_ct/clean_r9.rst). In the clean checkout in
 which `make signoff` built r9 and wrote runs/signoff.csv by `--record`,
