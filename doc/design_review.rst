@@ -273,8 +273,10 @@ The E cases come from that review.
      - The ECO's start is not tied to the layout that was handed off: a rebuild that
        gave another layout would be changed and signed off as release 1.2's.
      - low
-     - The import refuses a released GDS whose SHA-256 differs from release 1.2's
-       (``eco/released.sha256``).
+     - The import refuses a released top whose layout digest (the SHA-256 of its
+       GDS with the dates that the writer stamps zeroed, ``flow/eco/gds_digest.py``)
+       differs from release 1.2's as rebuilt by ``make signoff``
+       (``eco/released_layout.sha256``).
      - ``make eco``
 
 The proposed behaviour of items 1 to 4 was worked against the RTL and found to
