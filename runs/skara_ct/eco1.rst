@@ -128,6 +128,22 @@ What failed on the way
   overflow. It was stopped, and the route of the import was left to the
   released top.
 
+The released top
+----------------
+
+The ECO starts from release 1.2's routed top, which ``make signoff`` builds
+again from the frozen files. The GDS writer stamps the time of each run into
+the library and structure records, so the raw SHA-256 of a rebuilt GDS never
+equals the handed-off one (the partition rebuilt from 0543880 gave
+``0a2bf1bc...`` where its hand-off record gives ``ad5bece8...``, with the
+build's date in its first record). ``flow/eco/gds_digest.py`` hashes the
+stream with those dates zeroed; it gave the same digest for a copy whose date
+was changed, another for a copy with one byte flipped, and stopped on a
+stream cut in half. ``make eco`` refuses a released top whose digest differs
+from ``eco/released_layout.sha256``. r9's own files are not on the machine
+that rebuilt release 1.2, so that digest is the rebuild's, and its equality
+with r9 rests on the rebuild's sign-off figures against runs/signoff.csv.
+
 Not run yet
 -----------
 
