@@ -62,7 +62,7 @@ eco-synth: eco-src
 # access point (DRT-1231), as the repair round does.
 eco-import: eco-synth
 	test -f $(ECO_RELEASED)/6_final.odb || { echo "eco: no released database $(ECO_RELEASED)/6_final.odb"; false; }
-	test "$$(python3 $(PROJECT_DIR)/flow/eco/gds_digest.py $(ECO_RELEASED)/6_final.gds)" = "$$(cat $(PROJECT_DIR)/eco/released_layout.sha256)" || \
+	test "$$(python3 $(PROJECT_DIR)/flow/eco/gds_digest.py $(ECO_RELEASED)/6_final.gds)" = "$$(grep -v '^#' $(PROJECT_DIR)/eco/released_layout.sha256)" || \
 	  { echo "eco: the released top in $(ECO_RELEASED) is not release 1.2's layout (eco/released_layout.sha256)"; false; }
 	mkdir -p $(ECO_REPORTS) $(ECO_RESULTS)/prepare
 	cd $(ECO_RESULTS) && { test 5_3_fillcell.odb -nt 1_2_yosys.v -a 5_3_fillcell.odb -nt $(ECO_RELEASED)/6_final.odb || { \
