@@ -141,8 +141,15 @@ stream with those dates zeroed; it gave the same digest for a copy whose date
 was changed, another for a copy with one byte flipped, and stopped on a
 stream cut in half. ``make eco`` refuses a released top whose digest differs
 from ``eco/released_layout.sha256``. r9's own files are not on the machine
-that rebuilt release 1.2, so that digest is the rebuild's, and its equality
-with r9 rests on the rebuild's sign-off figures against runs/signoff.csv.
+that rebuilt release 1.2, so that digest is the rebuild's (``make flow`` in a
+clean checkout of 0543880 with an empty build folder, 5 h 36 min to the top's
+GDS on this machine). Its steps repeated r9's logs: the top's repair round
+read setup +20.9 ps and hold -9.4 ps at FF before repair, made 16 new or
+resized cells, routed 382 nets again and ended its detailed route with the
+same violation counts, 2768 410 275 26 10 2 2 0; the shift-mode step kept 42
+swaps (setup +21.1 ps at SS, hold +9.6 ps at SS and +5.0 ps at FF). The
+sign-off runs of that build, which compare its figures with
+runs/signoff.csv, have not run yet.
 
 Not run yet
 -----------
