@@ -84,7 +84,14 @@ eco-import: eco-synth
 	cp -p $(ECO_RELEASED)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
 # the release's repair rounds on the routed layout (flow.mk), in the ECO's
-# work folder, with the copy's scripts
+# work folder, with the copy's scripts, then the ECO's own setup step
+# (flow/eco/eco_setup_swaps.tcl): flavour swaps that keep every wire, for
+# each endpoint under ECO_SETUP_MARGIN ps at SS in the shift-mode step's
+# extraction. On the ECO's first run that extraction read -6.4 ps at SS
+# after the release's steps, on the decoder's map_count registers, where
+# sign-off's extraction read +22.6 ps in release 1.2; the margin covers the
+# 1.5 ps by which r9's flow figure (+21.1 ps) and sign-off's differed.
+ECO_SETUP_MARGIN ?= 10
 eco_round = for reroute in changed signal all; do \
     $(call eco_run,$(ECO_SRC)/flow/$(ECO_LEVEL)/eco.tcl,5_4_eco) ECO_REROUTE=$$reroute && break; \
     cp $(ECO_LOGS)/5_4_eco.log $(ECO_LOGS)/5_4_eco_stop_$$reroute.log; \
@@ -103,7 +110,9 @@ eco-repair: eco-import
 	{ test 5_5_fast.odb -nt 5_5_shift.odb || \
 	  { $(call eco_run,$(ECO_SRC)/flow/$(ECO_LEVEL)/eco_shift.tcl,5_5_fast_choose) ECO_SHIFT_STEP=fast_choose CORNERS=fast && \
 	    $(call eco_run,$(ECO_SRC)/flow/$(ECO_LEVEL)/eco_shift.tcl,5_5_fast_apply) ECO_SHIFT_STEP=fast_apply CORNERS=fast; }; } && \
-	{ test 5_route.odb -nt 5_5_fast.odb || cp -p 5_5_fast.odb 5_route.odb; }
+	{ test 5_5_setup.odb -nt 5_5_fast.odb || \
+	  $(call eco_run,$(PROJECT_DIR)/flow/eco/eco_setup_swaps.tcl,5_5_setup) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN); } && \
+	{ test 5_route.odb -nt 5_5_setup.odb || cp -p 5_5_setup.odb 5_route.odb; }
 
 # the finish stage and GDS of the flow, from the repaired database
 eco-finish: eco-repair
