@@ -138,3 +138,12 @@ checks-eco:
 # hand-off views of the ECO's top beside the release's partition
 handoff-eco:
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(BUILD_DIR)/handoff_eco HANDOFF_RESULTS_$(ECO_LEVEL)=$(ECO_RESULTS)
+
+# a picture of the ECO's routed top, the ECO's cells highlighted
+.PHONY: picture-eco
+picture-eco:
+	test -f $(ECO_RESULTS)/6_final.odb || { echo "picture-eco: no ECO database $(ECO_RESULTS)/6_final.odb"; false; }
+	rm -f $(BUILD_DIR)/$(ECO_LEVEL)/$(ECO_LEVEL)_eco_routed.png
+	$(call eco_run,$(PROJECT_DIR)/flow/eco/eco_picture.tcl,picture) \
+	  PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_PNG=$(BUILD_DIR)/$(ECO_LEVEL)/$(ECO_LEVEL)_eco_routed.png
+	test -s $(BUILD_DIR)/$(ECO_LEVEL)/$(ECO_LEVEL)_eco_routed.png

@@ -17,12 +17,24 @@ gds = "build/skara_ct/results/asap7/skara_ct/eco/6_final.gds"
 [frozen]
 start = "build/skara_ct/results/asap7/skara_ct/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_config/_7538_", "u_config/_7539_", "eco1_ungated_*", "u_config/_5580_", "u_config/_5581_", "u_config/_5584_", "u_config/_5586_"]
-reason = "the two clock gates that synthesis inferred in the configuration decoder are removed and a buffer (eco1_ungated_*) takes each one's place, since the clock plan keeps the decoder ungated; the four cells of config_error[0]'s released cone that the resynthesized cone replaces are swept"
+except = [
+  # the import
+  "u_config/_7538_", "u_config/_7539_", "eco1_ungated_*", "balance_12", "balance_21",
+  "u_config/_5580_", "u_config/_5581_", "u_config/_5584_", "u_config/_5586_",
+  # the repair round's resized cells, legalized again
+  "u_config/_4078_", "u_config/_4996_", "u_config/_5105_", "u_config/_6450_",
+  "u_config/place15436", "u_ingest/_353_",
+  # the repair round's flops moved onto their nearest leaf
+  "u_memory/u_pair_port1/chain_data*103*_DFF_P_", "u_memory/u_pair_port1/chain_data*219*_DFF_P_",
+  # clock buffers swapped to the faster flavour for hold, in the repair
+  # round and the shift-mode step
+  "balance_76", "balance_77", "balance_78", "balance_79", "balance_80",
+  "balance_81", "balance_82", "balance_98", "balance_99", "balance_100",
+  "balance_101", "balance_102", "balance_152", "balance_212", "balance_512",
+  "wire20531", "wire20532", "wire20545", "wire20557",
+]
+reason = "the import removes the two clock gates that synthesis inferred in the configuration decoder and puts a buffer (eco1_ungated_*) in each one's place, so the tree buffer below each gate (balance_12, balance_21) has a new driver, since the clock plan keeps the decoder ungated; it sweeps the four cells of config_error[0]'s released cone that the resynthesized cone replaces. The release's repair round then resizes six cells on the new enable and select paths, which move in legalization, moves two flops onto their nearest clock leaf for clock slew, and, with the shift-mode step, swaps 19 delay buffers of the tree to the faster flavour (same outline and wires) for hold"
 
-# The import adds 170 cells (two a gated register, the new cone and the
-# buffers) and routes about 1,700 nets again with their neighbours; the
-# release's repair round then adds its own, 16 cells and 382 nets on r9.
 [[goal]]
 figure = "cells_added"
 max = 300
