@@ -139,7 +139,7 @@ checks-eco:
 handoff-eco:
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(BUILD_DIR)/handoff_eco HANDOFF_RESULTS_$(ECO_LEVEL)=$(ECO_RESULTS)
 
-# a picture of the ECO's routed top, the ECO's cells highlighted
+# a picture of the ECO's routed top
 .PHONY: picture-eco
 picture-eco:
 	test -f $(ECO_RESULTS)/6_final.odb || { echo "picture-eco: no ECO database $(ECO_RESULTS)/6_final.odb"; false; }
