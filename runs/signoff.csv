@@ -30,3 +30,19 @@ skara_ct,setup_slack_ns,0.022568
 skara_ct,synth_cells,33087
 skara_ct,timed_endpoints,45398
 skara_ct,wire_length_um,1.1452e+06
+skara_ct_eco,bench_beam_words_per_kcycle,1000
+skara_ct_eco,bench_cycles,5510
+skara_ct_eco,bench_port_words_per_kcycle,200
+skara_ct_eco,cell_area_um2,6643.39
+skara_ct_eco,core_area_um2,110314
+skara_ct_eco,die_area_um2,113262
+skara_ct_eco,excepted_endpoints,104
+skara_ct_eco,exceptions,7
+skara_ct_eco,hold_slack_ns,0.006543
+skara_ct_eco,max_delays_ns,1
+skara_ct_eco,period_ns,1
+skara_ct_eco,power_mw,171.174
+skara_ct_eco,setup_slack_ns,0.013022
+skara_ct_eco,synth_cells,33479
+skara_ct_eco,timed_endpoints,45394
+skara_ct_eco,wire_length_um,1.151e+06

@@ -47,8 +47,11 @@ The stage
    locked, and routes incrementally (wires of every net whose pins changed,
    and of the cells beside the new ones, destroyed and routed again);
 5. the release's repair rounds run unchanged on the result (extraction,
-   ``eco.tcl``, the shift-mode and fast-corner steps), then the flow's finish
-   stage and GDS.
+   ``eco.tcl``, the shift-mode and fast-corner steps);
+6. ``flow/eco/eco_setup_swaps.tcl`` swaps cells of each path that ends under
+   10 ps of setup slack at SS to the faster flavour, which keeps every wire
+   (added after the first full run below);
+7. the flow's finish stage and GDS.
 
 ``signoff/skara_ct_eco.toml`` signs it off with the locked limits, a
 [frozen] table whose start is the released ``6_final.odb``, and goals for
@@ -56,8 +59,8 @@ the cells added and nets routed again. ``make signoff`` builds release 1.2,
 signs it off, then runs the ECO, its sign-off with ``--record``, the own
 checks on its layout (``make checks-eco``) and its hand-off views.
 
-Runs so far
------------
+Preparation and trial runs
+--------------------------
 
 On the netlists of a clean-checkout build of release 1.2 (flow of 0543880,
 the build that the ECO starts from), ``eco_prepare.sh`` took 64 s::
@@ -148,14 +151,154 @@ read setup +20.9 ps and hold -9.4 ps at FF before repair, made 16 new or
 resized cells, routed 382 nets again and ended its detailed route with the
 same violation counts, 2768 410 275 26 10 2 2 0; the shift-mode step kept 42
 swaps (setup +21.1 ps at SS, hold +9.6 ps at SS and +5.0 ps at FF). The
-sign-off runs of that build, which compare its figures with
-runs/signoff.csv, have not run yet.
+partition's sign-off runs on that build are in the next section; the
+top's release sign-off (``signoff/skara_ct.toml``) was not run again on it.
 
-Not run yet
------------
 
-The detailed route of the import, the repair rounds and finish on the ECO,
-its sign-off with ``signoff/skara_ct_eco.toml``, ``make checks-eco``,
-``make handoff-eco`` and ``--release``. The [frozen] exceptions and the
-goals in that configuration come from the trial import above and from r9's
-repair round, and are read again on the ECO's own run.
+The ECO's run
+-------------
+
+``make eco`` in that clean checkout, brought to the ECO's commits (3a05f9c
+for the import and the repair round, bda0e6c for the setup step), on the
+rebuilt release 1.2, at 12 threads. The released layout's digest matched.
+Every step's log is in the build folder (``logs/asap7/skara_ct/eco``); the
+lines below are copied from them.
+
+Import (``5_3_eco_import``)::
+
+    eco_cones: 621 next states proved, 77 not equal
+    eco_import: 168 cells added, 1 register inputs on new cones, 75 on the enable of their removed gate
+    eco_import: gate u_config/_7538_ (ICGx1_ASAP7_75t_SL, 2 loads, 35 registers) replaced by eco1_ungated_1 (BUFx2_ASAP7_75t_SL)
+    eco_import: gate u_config/_7539_ (ICGx1_ASAP7_75t_SL, 2 loads, 40 registers) replaced by eco1_ungated_2 (BUFx2_ASAP7_75t_SL)
+    eco_import: 4 cells swept
+    eco_import: 1702 nets routed again, 1068 cells beside the new ones
+
+The 170 new cells were legalized with a largest move of 6.5 um. The
+incremental detailed route ended with 0 violations after 41 min 43 s
+(peak 32.2 GB); it did not stop on a pin without access point, so the wider
+reroute choices were not used.
+
+Repair round (``5_4_eco``, the release's ``eco.tcl``), on the import's own
+extraction::
+
+    eco: before repair setup -144.3 ps at slow, hold 3.8 ps at slow and -2.6 ps at fast, 33 setup and 1 hold endpoints failing, 87 pins over the slew limit, 0 over the capacitance limit
+    eco: 8 cells swapped to the faster flavour for slew
+    eco: 9 clock buffers swapped to the faster flavour
+    eco: after the swaps setup -78.5 ps at slow, hold 3.8 ps at slow and 2.0 ps at fast, 27 setup and 0 hold endpoints failing, 40 pins over the slew limit, 0 over the capacitance limit
+    eco: 20 new, resized or moved cells, 229 cells beside or among them
+    eco: 501 nets routed again
+
+The 87 slew pins were the select cells' enable inputs: each enable and its
+inverse drive 35 or 40 select cells. ``repair_design`` buffered the two
+inverse-enable nets, ``repair_timing`` resized 14 cells and cloned one
+(-78.5 to -0.2 ps on the estimate for the nets that it changed), and hold
+repair added three buffers. Two flops of ``u_pair_port1`` moved onto their
+nearest clock leaf for clock slew, as in the release's rounds. The round's
+detailed route ended with 0 violations after 36 min 59 s (peak 32.5 GB).
+
+Shift-mode and fast-corner steps (``5_5_*``), on the round's extraction::
+
+    eco shift: after 10 swaps, shift mode: setup 768.5 ps at slow, hold 7.6 ps at slow and 6.5 ps at fast, 0 hold endpoints failing
+    eco shift: before, func mode: setup -21.8 ps at slow, hold 10.0 ps at slow and 6.2 ps at fast, 0 hold endpoints failing
+    eco shift: after 10 swaps, func mode: setup -6.4 ps at slow, hold 7.6 ps at slow and 6.5 ps at fast, 0 hold endpoints failing
+
+The fast-corner steps kept no swap. With every wire routed, setup read
+-21.8 ps at SS where the round's estimate had read -0.2 ps, and the shift
+step's swaps, which clock some ``u_ingest`` launching registers earlier,
+left -6.4 ps. The worst path runs from ``u_ingest/word_data[45]`` through
+the decoder's ``map_count`` adder and the new select cell
+(``eco1_enable_110``) to ``u_config/map_count[1][6]``: launched at 483.9 ps
+and captured at 478.0 ps, where release 1.2 clocked the ``map_count``
+registers at 506.0 to 510.8 ps below their gate. The buffer in the gate's
+place is faster than the gate, and the select cell adds 35.5 ps to the
+path. The flow as it stood would have finished a layout that misses setup,
+so its finish was run once and its result was not signed off.
+
+Setup step (``5_5_setup``, ``flow/eco/eco_setup_swaps.tcl``, added in
+bda0e6c), same extraction, function mode::
+
+    eco setup: before, func mode: setup -6.4 ps at slow, 14 endpoints under 10.0 ps, hold 7.6 ps at slow and 6.5 ps at fast
+    eco setup: u_config/_4079_ to OR4x2_ASAP7_75t_SL for u_config/map_count[1][6]$_SDFFCE_PN0P_/D, -6.4 to 9.4 ps
+    eco setup: u_config/_6160_ to XOR2x2_ASAP7_75t_SL for u_config/map_count[1][6]$_SDFFCE_PN0P_/D, 9.4 to 17.9 ps
+    eco setup: after 2 swaps, func mode: setup 13.0 ps at slow, 0 endpoints under 10.0 ps, hold 7.7 ps at slow and 6.5 ps at fast
+
+Both swapped cells sit on the shared part of the ``map_count`` paths, so two
+swaps lifted all 14 endpoints. The finish stage and GDS then took 8 min.
+The first version of the step kept path ends across swaps and stopped in
+OpenSTA's property lookup after the third swap; it now keeps the endpoint
+pins, which a swap leaves in place.
+
+What the ECO changed, as sign-off's [frozen] check counts it against the
+released ``6_final.odb``: 176 cells added, 6 removed (the two gates and the
+four swept cells), 34 resized (flavour swaps and the round's resizing), 6
+moved (resized cells legalized again) and 1,737 nets routed again. Ports,
+pins, pin order and outline are unchanged. The clock tree changed only where
+the configuration's [frozen] table lists it: the two buffers in the gates'
+places and the tree buffers below them, two flops moved onto their leaves,
+and 19 delay buffers swapped to the faster flavour (same outline and wires)
+for hold.
+
+Sign-off
+--------
+
+``signoff run signoff/skara_ct_eco.toml --record -j 12`` on that layout, in
+the same checkout (5164e40 for the configuration, whose [frozen] exceptions
+were read from a ``--only frozen`` run first), 35 min::
+
+    PASS  slack        42 of 42 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        5 of 5 items passed
+    figures: bench_beam_words_per_kcycle=1000 bench_port_words_per_kcycle=200 bench_cycles=5510 synth_cells=33479 die_area_um2=1.1326e+05 core_area_um2=1.1031e+05 cell_area_um2=6643.4 wire_length_um=1.151e+06 power_mw=171.17 period_ns=1 setup_slack_ns=0.013022 hold_slack_ns=0.006543 timed_endpoints=45394 exceptions=7 excepted_endpoints=104 max_delays_ns=1
+    SIGNOFF PASS skara_ct_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: the ECO against release 1.2 (sign-off's figures; release
+   1.2's from runs/signoff.csv and runs/skara_ct/clean_r9.rst)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r9)
+     - ECO
+   * - setup at SS, func
+     - +22.6 ps
+     - +13.0 ps (``u_ingest/config_q`` to ``u_config/map_count[0][4]``)
+   * - hold at FF, func
+     - +3.6 ps
+     - +6.5 ps (``u_local_path/write_data[83]`` to the local queue)
+   * - hold at FF, shift
+     - +3.0 ps
+     - +6.5 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 58.1 ps
+     - 51.6 ps
+   * - port registers from the mean arrival at SS (limit 50 ps)
+     - 39.0 ps
+     - 42.8 ps (``u_config/cfg_data[3]``, 510.9 ps against a mean of 468.1)
+   * - static IR drop, VSS and VDD
+     - 1.58%, 1.15%
+     - 1.58%, 1.15%
+   * - power at TT, workload
+     - 170.9 mW
+     - 171.2 mW
+   * - cell area of the top's cells
+     - 6,628.4 um2
+     - 6,643.4 um2
+   * - wire length
+     - 1,145,200 um
+     - 1,151,000 um
+   * - synthesized cells of the top
+     - 33,087
+     - 33,479
+   * - equivalence with the synthesized netlist
+     - proved
+     - proved: 8,873 of 8,873 next states, 8,868 clocks and resets
+
+The ECO's ``files.synth`` is the resynthesized netlist of the patched copy,
+so the equivalence check proves the edited layout against the new RTL. The
+bench, coverage and mutants are the top's own (29 of 30 mutants, 20 of 20
+control mutants); the RTL did not change.
+
+.. image:: ../skara_ct_routed_eco1.png
+   :alt: the ECO's routed top (make picture-eco)
