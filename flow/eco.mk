@@ -132,7 +132,8 @@ checks-eco:
 	{ $(call check_clocks,$(ECO_LEVEL),$(ECO_RESULTS)/6_final.odb,clocks_eco); } || status=1; \
 	{ $(call flat_timing,$(ECO_SIGNOFF)/layout/final.v,$(ECO_SIGNOFF)/parasitics,$(FLAT_RUNS),$(CHECKS_DIR)/flat_timing_eco); } || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift-skara_ct SCAN_TOP_ODB=$(ECO_RESULTS)/6_final.odb SCAN_DIR=$(CHECKS_DIR)/scan_shift_eco || status=1; \
-	$(MAKE) --no-print-directory check-cells CELLS_TOP_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_TOP_ODB=$(ECO_RESULTS)/6_final.odb \
+	  CELLS_TOP_FLOORPLAN_ODB=$(ECO_RELEASED)/2_floorplan.odb || status=1; \
 	test $$status = 0
 
 # hand-off views of the ECO's top beside the release's partition

@@ -124,9 +124,13 @@ proc measure {block} {
 set total 0
 set total_cells 0
 set total_slvt 0
-foreach {level database_name plan_name utilization_name copies} {
-  ct_port CELLS_PORT_ODB CELLS_PORT_PLAN PORT_UTILIZATION 4
-  skara_ct CELLS_TOP_ODB CELLS_TOP_PLAN TOP_UTILIZATION 1
+# A level's floorplan is the 2_floorplan.odb beside its database, or
+# CELLS_PORT_FLOORPLAN_ODB / CELLS_TOP_FLOORPLAN_ODB where set: the ECO's
+# database (FLOW_VARIANT eco) has no floorplan of its own, and keeps the
+# release's.
+foreach {level database_name plan_name utilization_name copies floorplan_name} {
+  ct_port CELLS_PORT_ODB CELLS_PORT_PLAN PORT_UTILIZATION 4 CELLS_PORT_FLOORPLAN_ODB
+  skara_ct CELLS_TOP_ODB CELLS_TOP_PLAN TOP_UTILIZATION 1 CELLS_TOP_FLOORPLAN_ODB
 } {
   set database [setting $database_name]
   set plan [setting $plan_name]
@@ -150,7 +154,11 @@ foreach {level database_name plan_name utilization_name copies} {
   set total_slvt [expr {$total_slvt + $copies * [dict get $counts slvt]}]
 
   # utilization: the stage read, and the start at the floorplan beside it
-  set floorplan [file join [file dirname $database] 2_floorplan.odb]
+  if {[info exists ::env($floorplan_name)] && $::env($floorplan_name) ne ""} {
+    set floorplan $::env($floorplan_name)
+  } else {
+    set floorplan [file join [file dirname $database] 2_floorplan.odb]
+  }
   set start [dict get [measure [read_block $floorplan]] utilization]
   puts [format "%s: utilization %.1f%% here, %.1f%% at the floorplan (%s), planned %s%%" \
     $level [dict get $counts utilization] $start $floorplan $planned_utilization]
