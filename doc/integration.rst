@@ -8,12 +8,17 @@ It is built in ASAP7 for a 1.0 GHz ``core_clk``.
 Both levels are signed off.
 The partition's layout is its third routed run (runs/ct_port/route_r3.rst),
 with SIGNOFF PASS on a whole sign-off run and on a release run.
-The top's layout of record is r9 (runs/skara_ct/clean_r9.rst, flow of commit
-1cd1517), built by ``make signoff``, with SIGNOFF PASS on a whole sign-off run
-and on a release run (release 1.2).
-It replaces the top's third routed run, r6 (runs/skara_ct/route_r6.rst, flow
-of commit 7f31165).
-The top's figures below are from r9 unless another run is named.
+The top's layout of record is release 1.3: functional ECO 1 (run e1,
+runs/skara_ct/eco1.rst) on release 1.2's top, r9 (runs/skara_ct/clean_r9.rst,
+flow of commit 1cd1517), as rebuilt from a clean checkout. It has SIGNOFF
+PASS on a whole sign-off run and on a release run with
+``signoff/skara_ct_eco.toml``. The ECO takes the configuration decoder's 75
+registers off the two clock gates that synthesis had inferred; ports, pins,
+pin order and outline are those of release 1.2.
+The top's clock, timing, power and drop figures below are release 1.3's,
+from ``make handoff-eco``, ``make checks-eco`` and the ECO's sign-off run,
+unless r9 is named; where a figure names r9, the ECO did not change the
+item that it describes (views, pins, grid, chains).
 
 Views
 -----
@@ -69,8 +74,8 @@ The timing models are written from the function mode without port drivers, one
 corner per session, and carry each clock pin's tree latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 In the top's models this latency stops at the partition pins.
-For ``core_clk`` it covers the top's own registers (401.6 and 518.2 ps at SS
-in r9), but on the lane clock pins it is only the top's wire (0.3 to 1.4 ps),
+For ``core_clk`` it covers the top's own registers (401.3 and 521.6 ps at SS
+in release 1.3; 401.6 and 518.2 ps in r9), but on the lane clock pins it is only the top's wire (0.3 to 1.4 ps),
 and the lane trees inside the partitions are part of the lane ports' arcs.
 The SDC files are the committed constraints as sign-off reads them in each mode,
 written by ``write_sdc`` at SS; their input and output delays name a reference
@@ -266,9 +271,9 @@ die centre and to two taps for the registers beside the west and east pins
 (doc/trunk.rst).
 Each lane clock drives its partition's lane tree straight from its pin.
 
-The block's registers see each clock at the insertion below, measured on r9
-by ``make handoff`` (``reports/clocks_func_*.rpt`` and, for ``scan_clk``,
-``reports/clocks_shift_*.rpt``).
+The block's registers see each clock at the insertion below, measured on
+release 1.3 by ``make handoff-eco`` (``reports/clocks_func_*.rpt`` and, for
+``scan_clk``, ``reports/clocks_shift_*.rpt``, under ``build/handoff_eco``).
 The partitions' registers are counted through each partition pin and the tree
 of its view.
 
@@ -282,14 +287,14 @@ of its view.
      - FF (ps)
    * - ``core_clk``
      - the top's 8,868
-     - 433.7 to 510.8
-     - 328.9 to 393.7
-     - 261.9 to 347.9
+     - 433.9 to 514.7
+     - 328.9 to 393.6
+     - 261.9 to 343.2
    * - ``core_clk``
      - the partitions' core side
-     - 442.4 to 489.1
+     - 442.3 to 488.9
      - 342.0 to 384.7
-     - 287.3 to 331.9
+     - 287.3 to 332.0
    * - ``p{k}_tx_clk``
      - TX lane side
      - 120.0 to 140.3
@@ -307,14 +312,16 @@ of its view.
      - 90.6 to 110.0
    * - ``scan_clk`` (shift)
      - the top's 8,868
-     - 450.2 to 527.3
-     - 340.7 to 405.5
-     - 270.7 to 356.7
+     - 450.5 to 531.2
+     - 340.7 to 405.3
+     - 270.7 to 352.1
 
-The ``core_clk`` skew across the top and the partitions is 77.1 ps at SS,
-64.9 ps at TT and 86.0 ps at FF, inside the specification's 100 ps.
-Sign-off places the 1,558 port registers of ``core_clk`` within 39.0 ps of
-the mean arrival at SS, 30.7 ps at TT and 37.5 ps at FF (limit 50 ps).
+The ``core_clk`` skew across the top and the partitions is 80.8 ps at SS,
+64.7 ps at TT and 81.4 ps at FF, inside the specification's 100 ps (r9: 77.1,
+64.9 and 86.0 ps).
+Sign-off places the 1,558 port registers of ``core_clk`` within 42.8 ps of
+the mean arrival at SS, 30.0 ps at TT and 37.2 ps at FF (limit 50 ps; r9:
+39.0, 30.7 and 37.5 ps).
 Each lane tree has 10.4 to 21.1 ps of skew at SS (runs/ct_port/handoff.rst).
 The lane clocks reach the partition pins 6 to 19 ps after the block's pins.
 
@@ -322,10 +329,11 @@ The chip's tree should deliver each clock pin earlier than its own registers
 by the latency below, the mean arrival at the block's registers, so that the
 block's registers switch with the chip's registers that talk to them.
 The ``core_clk`` and ``scan_clk`` figures are the means over the top's
-registers in r9, the same means that sign-off counts the port budgets from.
+registers in release 1.3, the same means that sign-off counts the port
+budgets from (r9: 469.3, 359.6 and 299.4 ps for ``core_clk``).
 The lane figures are the means of the partition's lane registers from its own
 pins plus the top's wire to the partition pin, which is the same in r9 as in
-r6.
+r6, and which the ECO did not touch.
 
 .. list-table::
    :header-rows: 1
@@ -335,13 +343,13 @@ r6.
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 469.3
-     - 359.6
-     - 299.4
+     - 468.1
+     - 358.9
+     - 299.0
    * - ``scan_clk``
-     - 485.9
-     - 371.3
-     - 308.2
+     - 484.6
+     - 370.6
+     - 307.9
    * - ``p{k}_tx_clk``
      - 137.1
      - 103.8
@@ -453,7 +461,8 @@ Every input is driven by a BUFx4 (L) and every output loads 4 fF in the
 block's SDC.
 The registers behind the west and east ``core_clk`` ports are clocked from
 their own trunk taps, close to the mean arrival (439.1 to 473.0 ps at SS
-against a mean of 469.3 ps in r9).
+against a mean of 468.1 ps in release 1.3; the same taps against 469.3 ps in
+r9).
 The weight bus takes three cycles from the neighbour's launch to the
 beamformer's capture, through the two stages that sit within 30 um of the west
 and east pins.
@@ -552,20 +561,21 @@ Both levels are inside their shares.
 
    * - figure
      - ``ct_port``
-     - ``skara_ct`` (r9)
+     - ``skara_ct`` (release 1.3)
    * - static drop, VDD
      - 0.18%
-     - 1.15% (8.1 mV), inside ``u_port3`` at (320.0, 32.6) um
+     - 1.15% (8.07 mV), inside ``u_port3`` at (320.0, 32.6) um
    * - static drop, VSS
      - 0.18%
      - 1.58% (11.1 mV), inside ``u_port3`` at (320.0, 33.0) um
    * - power at TT on the workload run
      - 13.62 mW
-     - 170.9 mW, of which 129.7 mW in the SRAMs and partitions
+     - 171.2 mW (r9: 170.9 mW, of which 129.7 mW in the SRAMs and
+       partitions)
 
 The partition's figures are from its latest whole sign-off run, and the top's
-from the whole sign-off run of r9, which counts each partition at the
-partition's own 13.62 mW.
+from the ECO's whole sign-off run, which counts each partition at the
+partition's own 13.62 mW; the drop equals r9's to the figures given.
 The SRAM power is the abstract model's, so the power and the drop are
 estimates.
 
@@ -576,7 +586,8 @@ The block has 20 scan chains, all shifted on ``scan_clk`` while ``scan_mode``
 and ``scan_enable`` are 1.
 Chains 0 to 3 are the top's, and chains 4 + 4k to 7 + 4k belong to partition
 ``u_port{k}`` (core, TX, RX lane 0, RX lane 1).
-The chains of r9, as stitched in its database (the same as in r5 and r6):
+The chains of r9, as stitched in its database (the same as in r5 and r6, and
+in release 1.3, whose ECO left every scan connection as released):
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +656,20 @@ What was run
    * - ``signoff run signoff/skara_ct.toml --release``
      - r9's final layout
      - SIGNOFF PASS (30 checks)
+   * - ``signoff run signoff/skara_ct_eco.toml --record`` (whole)
+     - the ECO's final layout (release 1.3)
+     - SIGNOFF PASS (30 checks), with nothing pending
+   * - ``signoff run signoff/skara_ct_eco.toml --release``
+     - the ECO's final layout
+     - SIGNOFF PASS (31 checks)
+   * - ``make checks-eco``
+     - the ECO's final layout with the partition
+     - clocks, flat timing (func and shift, SS and FF), scan shift through
+       all 20 chains and cells pass
+   * - ``make handoff-eco``
+     - the partition's third routed run and the ECO's final layout
+     - every view and report of both levels written under
+       ``build/handoff_eco``
    * - ``make handoff``
      - the partition's third routed run and r9's final layout
      - every view and report of both levels written
@@ -671,23 +696,28 @@ rebuilt the partition exactly.
 The repair round, the finish stage and everything after it are r9's
 (runs/skara_ct/clean_r9.rst).
 
+The ECO's runs are steps of its own (runs/skara_ct/eco1.rst), on a rebuild
+of release 1.2 from a clean checkout, whose partition sign-off wrote the
+partition's recorded figures again.
+
 Not run: a chip-level reading of the views.
 
 Open items
 ----------
 
-- The ``core_clk`` skew is 86.0 ps at FF and 77.1 ps at SS in r9, 14.0 ps
-  inside the limit at FF (99.1 ps at SS in r6).
+- The ``core_clk`` skew is 81.4 ps at FF and 80.8 ps at SS in release 1.3,
+  18.6 ps inside the limit at FF (r9: 86.0 and 77.1 ps; 99.1 ps at SS in
+  r6).
   It rests on the repair round's tree balance, which removed delay buffers
   from the routed layout's late subtree (runs/skara_ct/clean_r9.rst).
-- The SRAM clock pins lead the registers that launch into them by -12.2 to
-  31.9 ps at FF, short of the planned 45 ps, and the SRAM inputs' hold is met
+- The SRAM clock pins lead the registers that launch into them by -12.1 to
+  32.0 ps at FF in release 1.3 (r9: -12.2 to 31.9 ps), short of the planned 45 ps, and the SRAM inputs' hold is met
   by repair (doc/trunk.rst).
   The figures are estimates, as the SRAM model is typical-only.
 - The top's timing models carry no lane tree latency on the lane clock pins
   (see "Views").
-- The behaviour items that the README lists under its known weaknesses, among
-  them that the decoder acts on configuration words before the first
-  ``frame_pulse``, which doc/interface.rst says are ignored, and that a
-  partition accepts the first beat of a link frame from 30 down to 7 cycles
-  before its release, where doc/interface.rst gives 28 down to 12.
+- The behaviour items that the README lists under its known weaknesses.
+  Configuration words before the first ``frame_pulse`` and the receive
+  window are now stated in doc/interface.rst as the RTL behaves (words are
+  taken as at any other time; a first beat is released from 8 to
+  ``ELASTIC_DEPTH`` - 3 cycles at every phase), each checked by a bench run.

@@ -64,8 +64,11 @@ Each root feeds its own tree, and the trees are balanced against each other.
        top's reset synchronizer and pipelines, and the 24 lane reset
        synchronizer flip-flops, which are placed just below the cluster
    * - ``trunk_inferred``
-     - the two clock gates that synthesis inferred in the configuration
-       decoder, placed beside the cluster
+     - in release 1.2, the two clock gates that synthesis inferred in the
+       configuration decoder, placed beside the cluster; in release 1.3, the
+       two buffers (``eco1_ungated_1`` and ``eco1_ungated_2``, BUFx2 in the
+       gates' SLVT flavour) that stand in the gates' places, so that the
+       decoder's 75 registers are ungated as this plan keeps them
    * - ``port_tap_west_0``, from ``trunk_0``
      - 722 ungated port flip-flops within 60 um of the west edge
    * - ``port_tap_east_1``
@@ -255,6 +258,61 @@ In sign-off's timing of r9 at FF the worst SRAM input
 of the block, 3.6 ps, is an ingest input.
 The SRAM timing model is typical-only and abstract, so these figures are
 estimates.
+
+Release 1.3
+-----------
+
+Functional ECO 1 (runs/skara_ct/eco1.rst) removed the two inferred gates
+and changed no other root, gate, tap or trunk buffer. Its repair round and
+shift-mode step swapped 19 delay buffers of the tree to the faster flavour
+(same outline and wires) for hold and moved two ``u_pair_port1`` flops onto
+their nearest leaf. The figures below are from ``make handoff-eco`` on the
+ECO's layout (run e1) and ``make checks-eco``, read as for r9 above; the
+figures of r9 above stand for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r9)
+     - release 1.3 (e1)
+   * - trunk arrival at the six gates, SS / FF
+     - 141.5 to 142.5 / 94.8 to 95.8 ps
+     - the same
+   * - ``trunk_inferred`` region, 75 registers, SS
+     - 506.0 to 510.8 ps, skew 4.8 ps
+     - 508.0 to 514.7 ps, skew 6.7 ps
+   * - ``trunk_inferred`` region, FF
+     - up to 314.5 ps, skew 4.7 ps
+     - 311.6 to 320.9 ps, skew 9.4 ps
+   * - memory region, SS / FF
+     - up to 502.4 ps, skew 46.1 / up to 347.9 ps, skew 58.9
+     - up to 502.2 ps, skew 50.7 / up to 343.2 ps, skew 54.3
+   * - ungated region, SS / FF
+     - up to 496.4 ps, skew 42.0 / up to 314.7 ps, skew 27.4
+     - up to 491.4 ps, skew 56.9 / up to 313.4 ps, skew 27.4
+   * - whole ``core_clk``, top registers, SS
+     - 433.7 to 510.8 ps, skew 77.1 ps, mean 469.3 ps
+     - 433.9 to 514.7 ps, skew 80.8 ps, mean 468.1 ps
+   * - whole ``core_clk``, top registers, FF
+     - 261.9 to 347.9 ps, skew 86.0 ps, mean 299.4 ps
+     - 261.9 to 343.2 ps, skew 81.4 ps, mean 299.0 ps
+   * - gate enables, least slack at SS
+     - 427.8 ps setup, 397.9 ps hold
+     - 432.2 ps setup, 394.1 ps hold
+   * - SRAM clock pins ahead of the mean of their launching registers, FF
+     - 31.9 ps ahead to 12.2 ps behind
+     - 32.0 ps ahead to 12.1 ps behind
+   * - ``scan_clk`` in shift, top registers, SS
+     - 450.2 to 527.3 ps, skew 77.1 ps
+     - 450.5 to 531.2 ps, skew 80.8 ps
+
+Every region stays inside the 595 ps insertion limit and the whole clock
+inside the 100 ps skew limit, by 19.2 ps at SS and 18.6 ps at FF. The 75
+registers below ``trunk_inferred`` are still the latest at SS: the buffers
+in the gates' places clock them 2.0 to 3.9 ps later than the gates did. The
+two SRAMs of port 1 are still clocked after the mean of their launching
+registers at FF, the pong SRAM by 12.1 ps.
 
 Shift mode
 ----------

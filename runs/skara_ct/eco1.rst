@@ -207,11 +207,12 @@ The fast-corner steps kept no swap. With every wire routed, setup read
 step's swaps, which clock some ``u_ingest`` launching registers earlier,
 left -6.4 ps. The worst path runs from ``u_ingest/word_data[45]`` through
 the decoder's ``map_count`` adder and the new select cell
-(``eco1_enable_110``) to ``u_config/map_count[1][6]``: launched at 483.9 ps
-and captured at 478.0 ps, where release 1.2 clocked the ``map_count``
-registers at 506.0 to 510.8 ps below their gate. The buffer in the gate's
-place is faster than the gate, and the select cell adds 35.5 ps to the
-path. The flow as it stood would have finished a layout that misses setup,
+(``eco1_enable_110``) to ``u_config/map_count[1][6]``; the select cell adds
+35.5 ps at its end. The capture clock did not move: the ECO's hand-off
+reports read the 75 registers at 508.0 to 514.7 ps at SS (late arrivals),
+against 506.0 to 510.8 ps below the gates in release 1.2 (doc/trunk.rst),
+so the buffers stand in for the gates as planned, and the loss is the
+select cell's. The flow as it stood would have finished a layout that misses setup,
 so its finish was run once and its result was not signed off.
 
 Setup step (``5_5_setup``, ``flow/eco/eco_setup_swaps.tcl``, added in
@@ -299,6 +300,49 @@ The ECO's ``files.synth`` is the resynthesized netlist of the patched copy,
 so the equivalence check proves the edited layout against the new RTL. The
 bench, coverage and mutants are the top's own (29 of 30 mutants, 20 of 20
 control mutants); the RTL did not change.
+
+Own checks and hand-off views
+-----------------------------
+
+``make checks-eco`` on the same layout, with the partition's netlist and
+parasitics from the partition's own sign-off run in the same checkout:
+
+- clocks: pass in both modes (``core_clk`` 433.9 to 514.7 ps, skew 80.8 ps
+  at SS; 261.9 to 343.2 ps, skew 81.4 ps at FF; gate spread 1.0 ps);
+- flat timing of the top with its four partitions: pass (func setup
+  +13.0 ps at SS, hold +7.7 ps at SS and +6.5 ps at FF; shift hold +7.7 and
+  +6.5 ps; 36,832 ``core_clk`` registers, skew 80.8 ps at SS and 81.4 ps at
+  FF, every load annotated);
+- scan shift: pass, all 20 chains (8,866 scan flops of the top and 9,446 of
+  each partition on the release's stitching reports), 7,113 shift cycles;
+- cells: the first run stopped with ``can't read .../eco/2_floorplan.odb``,
+  since the ECO's folder holds no floorplan of its own. The check now takes
+  the top's floorplan from ``CELLS_TOP_FLOORPLAN_ODB``, which ``checks-eco``
+  points at the release's (38572ae), and ``make check-cells`` with the
+  ECO's database then passed: 30,898 logic cells at the top (r9: 30,735)
+  with 14 clock gates (r9: 16), 122,498 at all levels, 2.8% under the
+  specification's 126,000; SLVT 2.3% of the top's cells and 3.3% of all.
+  The other three checks were not run again.
+
+``make handoff-eco`` wrote every view and report of both levels
+(runs/skara_ct/handoff.rst, "Release 1.3"); its summary equals sign-off's
+setup at SS and hold at FF in both modes.
+
+Release 1.3
+-----------
+
+In the same checkout, each in an output folder of its own:
+
+- ``signoff run signoff/ct_port.toml --record -j 3`` on the rebuilt
+  partition: SIGNOFF PASS (27 checks); the 15 figures that it wrote to
+  runs/signoff.csv equal the recorded ones, so the file did not change;
+- ``signoff run signoff/ct_port.toml --release -j 3``: SIGNOFF PASS (28
+  checks);
+- ``signoff run signoff/skara_ct_eco.toml --release -j 8``, after the
+  ``--record`` run above: SIGNOFF PASS (31 checks; the record check compared
+  18 figures with runs/signoff.csv), 45 min.
+
+Release 1.3 is this layout with the partition of release 1.2.
 
 .. image:: ../skara_ct_routed_eco1.png
    :alt: the ECO's routed top (make picture-eco)

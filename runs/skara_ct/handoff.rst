@@ -1,6 +1,29 @@
 skara_ct hand-off views
 =======================
 
+Release 1.3 (functional ECO 1, run e1)
+--------------------------------------
+
+``make handoff-eco`` (``HANDOFF_DIR`` = ``build/handoff_eco``) wrote every
+view and report of both levels from the ECO's final database and the
+partition of release 1.2, in the clean checkout that built the ECO
+(eco1.rst). The top's summary, one mode and corner a session::
+
+    summary: func slow setup WNS 13.0 ps, TNS 0.0 ps, 0 failing endpoints
+    summary: func fast hold WNS 6.5 ps, TNS 0.0 ps, 0 failing endpoints
+    summary: shift slow setup WNS 768.5 ps, TNS 0.0 ps, 0 failing endpoints
+    summary: shift fast hold WNS 6.5 ps, TNS 0.0 ps, 0 failing endpoints
+    clock: func core_clk       slow       8868 registers, insertion  433.9 to  514.7 ps, mean  468.1 ps, skew  80.8 ps
+    clock: func core_clk       fast       8868 registers, insertion  261.9 to  343.2 ps, mean  299.0 ps, skew  81.4 ps
+    clock: shift scan_clk       slow       8868 registers, insertion  450.5 to  531.2 ps, mean  484.6 ps, skew  80.8 ps
+    region: func inferred        slow     trunk  140.5 ps,    75 registers  508.0 to  514.7 ps, insertion  514.7 ps, skew   6.7 ps
+
+These equal the ECO's sign-off run in setup at SS (+13.0 ps) and hold at FF
+in both modes (+6.5 ps). The top's GDS in the hand-off folder is byte for
+byte the ECO's final GDS (``2513f19e...``), and the partition's is its
+release GDS. The trunk plan (doc/trunk.rst, "Release 1.3") and the
+integration notes take their clock figures from this summary.
+
 Clean-checkout run (r9)
 -----------------------
 

@@ -11,6 +11,8 @@ It also carries the weight store's 512-bit bus across the die.
 The implementation targets ASAP7 at a 1.0 GHz core clock, with four copies of
 the hardened port partition `ct_port` under the top `skara_ct`.
 
+![skara_ct routed, functional ECO 1 on r9's rebuild (release 1.3)](runs/skara_ct_routed_eco1.png)
+
 ![skara_ct routed, clean-checkout run r9](runs/skara_ct_routed_r9.png)
 
 ![ct_port routed, third run](runs/ct_port_routed.png)
@@ -34,24 +36,39 @@ runs/skara_ct/route_r6.rst and the commits f68dcb8, 8c6dfcf and 7de883c.
 Release 1.2's RTL, constraints and flow scripts are now frozen, so that
 `make signoff` rebuilds its databases.
 
-A functional ECO on release 1.2 is under way and is not signed off yet
-(release 1.3, runs/skara_ct/eco1.rst). The interface, the RTL and the
-reference model now agree on configuration before the first frame pulse,
-the receive window, the TX overflow flags, the apply cut-offs and the apply
-of an idle group, each checked by a bench run; none of them changed the
-RTL. The ECO itself takes the configuration decoder's 75 registers off the
-two clock gates that synthesis had inferred, as the clock plan keeps the
-decoder ungated: `make eco` resynthesizes a patched copy (eco/), proves each
-register's next state against the released netlist, and edits, places and
-routes the released top incrementally before the release's own repair
-rounds. Its sign-off configuration is signoff/skara_ct_eco.toml.
+Release 1.3 is functional ECO 1 on release 1.2's top (runs/skara_ct/eco1.rst).
+The interface, the RTL and the reference model now agree on configuration
+before the first frame pulse, the receive window, the TX overflow flags, the
+apply cut-offs and the apply of an idle group, each checked by a bench run;
+none of them changed the RTL. The ECO takes the configuration decoder's 75
+registers off the two clock gates that synthesis had inferred, as the clock
+plan keeps the decoder ungated: `make eco` resynthesizes a patched copy
+(eco/), proves each register's next state against the released netlist, and
+edits, places and routes the released top incrementally, then runs the
+release's repair rounds and a setup step of flavour swaps. On r9's rebuild
+it added 176 cells, removed 6 and routed 1,737 nets again, with ports, pins,
+outline, placement and clock tree otherwise kept as released.
+`signoff run signoff/skara_ct_eco.toml --record` gives SIGNOFF PASS (30
+checks; setup +13.0 ps at SS, hold +6.5 ps at FF), and every own check on
+its layout passes (`make checks-eco`).
 
 ## Releases
 
-Release 1.3 is to be the functional ECO on release 1.2's top
-(runs/skara_ct/eco1.rst); it is not released, since the ECO has not yet run
-to its sign-off. Release 1.2 stays buildable: its RTL, constraints and flow
-scripts are frozen, and `make signoff` builds and judges it before the ECO.
+Release 1.3 is the ECO's layout (run e1, runs/skara_ct/eco1.rst) with the
+partition of release 1.2. It was built in a clean checkout of 0543880 (the
+commit after release 1.2 that carries the frozen RTL, constraints and flow
+unchanged) whose `make flow` rebuilt release 1.2 from an empty build folder,
+then brought to the ECO's commits: `make eco` with the ECO stage of
+bda0e6c, and the sign-off runs with the configuration of 5164e40.
+`signoff run signoff/skara_ct_eco.toml --record` gives SIGNOFF PASS (30
+checks) and `--release` SIGNOFF PASS (31 checks); `signoff run
+signoff/ct_port.toml --record` on the rebuilt partition wrote the same
+figures as runs/signoff.csv held, and its `--release` gives SIGNOFF PASS (28
+checks). Each ran in an output folder of its own. `signoff run
+signoff/skara_ct.toml` was not run on the rebuilt release 1.2 top.
+The session that built release 1.3 ran `make flow`, `make eco` and the
+sign-off runs, own checks and hand-off views one by one, across two
+sessions, not as one `make signoff`.
 
 Release 1.2 is the commit 2927bb5, and its figures come from r9, built by
 the flow of 1cd1517 (runs/skara_ct/clean_r9.rst). In the clean checkout in
@@ -82,9 +99,11 @@ Setup is read at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
 corner (FF), with the 5% derate and 30 ps and 8 ps uncertainty.
 All figures are sign-off's unless the run column names an own check. The
 partition's come from its runs on its third routed run (the same layout in
-r9's `make signoff`); the top's from r9's whole sign-off run (flow of
-1cd1517, runs/skara_ct/clean_r9.rst), and the own checks ran in the same
-`make signoff` on the same layout. Figures in parentheses are r6's (release
+r9's `make signoff` and in the rebuild of release 1.2 that the ECO started
+from). The top's come from the ECO's layout, run e1 (release 1.3,
+runs/skara_ct/eco1.rst): its sign-off run and `make checks-eco` on the same
+layout. Figures after "r9:" are release 1.2's (flow of 1cd1517,
+runs/skara_ct/clean_r9.rst); other figures in parentheses are r6's (release
 1.1, runs/skara_ct/route_r6.rst).
 
 | target | specification | measured | run |
@@ -93,27 +112,28 @@ r9's `make signoff`); the top's from r9's whole sign-off run (flow of
 | sign-off, ct_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | runs/ct_port/route_r3.rst, runs/skara_ct/clean_r9.rst |
 | setup / hold, ct_port | met | +121.8 ps at SS / +10.5 ps at FF, both modes | runs/ct_port/route_r3.rst |
 | DRC, LVS, IR, slew, ct_port | pass | 0 router and DRC violations, LVS pass (metal traced to pins), static drop 0.18%, no pin over the slew limit | runs/ct_port/route_r3.rst |
-| sign-off, skara_ct | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | runs/skara_ct/clean_r9.rst |
-| own checks, skara_ct | every one passes | clocks, flat timing, scan shift (20 chains), four-state and cells pass (r7 and r8: clocks and flat timing failed on skew) | `make checks` in r9's `make signoff` |
-| routing, DRC, LVS, skara_ct | clean | 0 router violations, 0 shorts, 0 of 50,229 nets open, no DRC class beyond a stock block's, LVS pass (metal traced to pins) | runs/skara_ct/clean_r9.rst |
-| setup / hold, skara_ct | met | +22.6 ps at SS / +3.6 ps at FF in func; shift hold +3.0 ps at FF (r6: +7.3 / +1.8, shift +1.6) | runs/skara_ct/clean_r9.rst |
-| detailed route, skara_ct | clean | r8's route: 0 router violations after 17 passes, without an end set; r9's repair round's incremental route 0 after 8 passes | runs/skara_ct/clean_r8.rst, clean_r9.rst |
-| core_clk insertion, top registers | 595 ps or less | 433.7 to 510.8 ps at SS, 261.9 to 347.9 ps at FF | `make check-clocks-skara_ct` |
-| core_clk skew, top registers | 100 ps or less | 77.1 ps at SS, 86.0 ps at FF (r6: 99.1 and 87.4; r8: 95.2 and 119.0) | `make check-clocks-skara_ct` |
-| core_clk insertion and skew, top and partitions flat | 595 ps / 100 ps | 433.7 to 510.8 ps, skew 77.1 ps at SS; 261.9 to 347.9 ps, 86.0 ps at FF (36,832 registers, every load annotated) | `make check-flat-timing` |
-| flat setup / hold, top and partitions | met | +22.6 ps at SS / +6.5 ps at FF in func; shift hold +9.6 ps at SS, +6.5 ps at FF | `make check-flat-timing` |
-| port registers from the mean arrival | 50 ps or less | 39.0 ps (r6: 29.9) | sign-off clocks |
-| clock-pin slew at TT | 60 ps or less | 58.1 ps, no pin over (r6: 52.8) | sign-off clocks |
+| sign-off, skara_ct | SIGNOFF PASS | release 1.3: SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks (r9: 29 and 30) | runs/skara_ct/eco1.rst |
+| ECO changes against release 1.2 | [frozen] and goals | 176 cells added (at most 300), 6 removed, 34 resized, 6 moved, 1,737 nets routed again (at most 3,000); ports, pins, pin order and outline unchanged | sign-off frozen and goals |
+| own checks, skara_ct | every one passes | clocks, flat timing, scan shift (20 chains) and cells pass on the ECO (`make checks-eco`); four-state passed on r9, and the RTL did not change (r7 and r8: clocks and flat timing failed on skew) | `make checks-eco` |
+| routing, DRC, LVS, skara_ct | clean | 0 router violations, 0 shorts, 0 of 50,399 nets open, no DRC class beyond a stock block's, LVS pass (metal traced to pins) | runs/skara_ct/eco1.rst |
+| setup / hold, skara_ct | met | +13.0 ps at SS / +6.5 ps at FF in func; shift hold +6.5 ps at FF (r9: +22.6 / +3.6, shift +3.0; r6: +7.3 / +1.8, shift +1.6) | runs/skara_ct/eco1.rst |
+| detailed route, skara_ct | clean | the ECO's import route 0 violations, its repair round's route 0 (r8's route: 0 after 17 passes; r9's repair round 0 after 8) | runs/skara_ct/eco1.rst, clean_r8.rst, clean_r9.rst |
+| core_clk insertion, top registers | 595 ps or less | 433.9 to 514.7 ps at SS, 261.9 to 343.2 ps at FF (r9: 433.7 to 510.8, 261.9 to 347.9) | `make checks-eco` |
+| core_clk skew, top registers | 100 ps or less | 80.8 ps at SS, 81.4 ps at FF (r9: 77.1 and 86.0; r6: 99.1 and 87.4; r8: 95.2 and 119.0) | `make checks-eco` |
+| core_clk insertion and skew, top and partitions flat | 595 ps / 100 ps | 433.9 to 514.7 ps, skew 80.8 ps at SS; 261.9 to 343.2 ps, 81.4 ps at FF (36,832 registers, every load annotated) | `make checks-eco` |
+| flat setup / hold, top and partitions | met | +13.0 ps at SS / +6.5 ps at FF in func; shift hold +7.7 ps at SS, +6.5 ps at FF (r9: +22.6 / +6.5, shift +9.6 and +6.5) | `make checks-eco` |
+| port registers from the mean arrival | 50 ps or less | 42.8 ps (r9: 39.0; r6: 29.9) | sign-off clocks |
+| clock-pin slew at TT | 60 ps or less | 51.6 ps, no pin over (r9: 58.1; r6: 52.8) | sign-off clocks |
 | max slew | 320 ps | no pin over | sign-off electrical |
-| trunk arrivals at the regional gates | within 30 ps | 141.5 to 142.5 ps at SS, 94.8 to 95.8 ps at FF (spread 1.0 ps) | `make check-clocks-skara_ct` |
-| gate enables | one cycle, three gates | at least 427.8 ps setup and 397.9 ps hold slack at SS | `make check-clocks-skara_ct` |
-| SRAM clock offset | about 45 ps ahead at FF | from 31.9 ps ahead to 12.2 ps behind the mean of the registers that launch into each SRAM at FF; 8 of 10 SRAMs ahead | `make check-clocks-skara_ct` |
+| trunk arrivals at the regional gates | within 30 ps | 141.5 to 142.5 ps at SS, 94.8 to 95.8 ps at FF (spread 1.0 ps), as in r9 | `make checks-eco` |
+| gate enables | one cycle, three gates | at least 432.2 ps setup and 394.1 ps hold slack at SS (r9: 427.8 and 397.9) | `make checks-eco` |
+| SRAM clock offset | about 45 ps ahead at FF | from 32.0 ps ahead to 12.1 ps behind the mean of the registers that launch into each SRAM at FF; 8 of 10 SRAMs ahead (r9: 31.9 to -12.2) | `make checks-eco` |
 | tx and rx insertion / skew | 350 ps / 80 ps | 125.3 to 179.9 ps / 10.4 to 21.1 ps in ct_port | `make check-clocks-ct_port` |
-| SLVT share | 25% or less | 3.3% of all standard cells (top 2.3%) | `make check-cells` |
+| SLVT share | 25% or less | 3.3% of all standard cells (top 2.3%), as in r9 | `make check-cells` on the ECO |
 | outline | 113,300 um2 top, 9,130 um2 partition | 113,262 um2 (411.264 x 275.400 um), 9,125.9 um2 | sign-off goals |
-| logic cells, all levels | about 126,000 within 10% | 122,335 (top 30,735 and 4 x 22,900), 2.9% under | `make check-cells` |
-| static IR drop | 2.5% top, 0.5% partition | top 1.58% on VSS and 1.15% on VDD; partition 0.18% | sign-off ir |
-| power at TT, workload | none set | skara_ct 170.9 mW; ct_port 13.6 mW | sign-off power |
+| logic cells, all levels | about 126,000 within 10% | 122,498 (top 30,898 and 4 x 22,900), 2.8% under (r9: 122,335, top 30,735) | `make check-cells` on the ECO |
+| static IR drop | 2.5% top, 0.5% partition | top 1.58% on VSS and 1.15% on VDD (as in r9); partition 0.18% | sign-off ir |
+| power at TT, workload | none set | skara_ct 171.2 mW (r9: 170.9); ct_port 13.6 mW | sign-off power |
 | output throughput | 1000 words per kcycle | 1000 | bench, +test=workload |
 | port throughput | 200 words per kcycle | 200 | bench, +test=workload |
 | bench, coverage, mutants | pass | both levels pass; ct_port's own bench kills 30 of 30 mutants and 20 of 20 control mutants (release 1.2: 27 and 18), the top's 29 of 30 and 20 of 20 | `signoff run --only bench,mutants,coverage` on each level's bench at 77e0b34 and d608847 |
@@ -145,7 +165,7 @@ Closed:
   later runs keep); the congestion picture at global route
   (runs/skara_ct_congestion_r6.png, `make congestion-skara_ct`).
 
-Closed in the functional ECO so far (runs/skara_ct/eco1.rst):
+Closed in the functional ECO (release 1.3, runs/skara_ct/eco1.rst):
 - doc/interface.rst, the RTL and the reference model agree on configuration
   words before the first frame pulse (taken as at any other time), the
   receive window at every offset (8 to `ELASTIC_DEPTH` - 3 cycles at every
@@ -155,26 +175,35 @@ Closed in the functional ECO so far (runs/skara_ct/eco1.rst):
 - the partition bench kills every mutant that sign-off draws (30 of 30, 20 of
   20), and the top bench 29 of 30 and 20 of 20;
 - the design review of the ECO (doc/design_review.rst, E1 to E8);
-- the ECO stage (`make eco`, flow/eco.mk, flow/eco/, eco/), its sign-off
-  configuration (signoff/skara_ct_eco.toml) and its own checks and hand-off
-  views in `make signoff`; on the release's netlists it proves 621 next
-  states, takes the 75 gated registers onto enables and brings in one cone of
-  16 cells.
+- the ECO stage (`make eco`, flow/eco.mk, flow/eco/, eco/): on release 1.2's
+  netlists it proves 621 next states, takes the 75 gated registers onto
+  enables and brings in one cone of 16 cells; its import routed clean, the
+  release's repair round and shift-mode steps ran unchanged on it, and a
+  setup step of two flavour swaps took the worst path from -6.4 to +13.0 ps
+  at SS on the step's extraction;
+- the ECO's layout: SIGNOFF PASS with `--record` and `--release` on
+  signoff/skara_ct_eco.toml, whose [frozen] table names every released cell
+  that changed and why; `make checks-eco` passes (clocks, flat timing with
+  the partitions, scan shift through the 20 chains, cells); the hand-off
+  views of release 1.3 (`make handoff-eco`);
+- the trunk plan and the integration notes give the ECO's clock figures
+  (doc/trunk.rst, doc/integration.rst).
 
 Open in the functional ECO:
-- The ECO has not run on the released top to its end: its import was tried
-  up to the incremental global route on the routed top of a clean-checkout
-  build of release 1.2, before that build's repair round. Its detailed
-  route, the repair rounds, finish, sign-off, own checks, hand-off views and
-  `--release` are still to run, and release 1.3 is not named until they pass.
-- The select cell lies on the block's worst setup path
-  (`u_ingest/word_data[46]` to `u_config/map_count[1][6]`, +22.6 ps on r9);
-  the repair round is expected to mend it, which no run has shown yet.
-- The ECO's [frozen] exceptions and goals come from the trial import and r9's
-  repair round and must be read again on the ECO's own run.
-- The trunk plan and integration notes still give release 1.2's clock
-  figures; the ECO moves the 75 registers' gates and is read again there once
-  it has run.
+- Release 1.3 was built in steps, not by one `make signoff`: `make flow` in
+  one session, `make eco`, its sign-off runs, own checks and hand-off views
+  in the next, with the setup step added between the ECO's first finish and
+  its second. A `make signoff` from an empty build folder runs the same
+  steps in one go (about 5 h 36 min to release 1.2's top, then about 2 h 30
+  min for the ECO and its sign-off run); none has run through the ECO.
+- `signoff run signoff/skara_ct.toml --record` was not run on the rebuilt
+  release 1.2 top, so the rebuild's figures were compared with r9's only
+  through the repair round's and shift-mode step's logs, which matched.
+- The ECO's setup margin is +13.0 ps at SS, against r9's +22.6 ps: the
+  select cell adds about 35 ps at the end of the decoder's worst path into
+  `map_count`, and two flavour swaps on that path's shared cells won the
+  margin back. The 75 registers' clock kept its place (508.0 to 514.7 ps at
+  SS, against 506.0 to 510.8 ps below the gates in release 1.2).
 
 Open:
 - How r9 was built. Its top is r8's routed database (a `make signoff` of
@@ -355,7 +384,8 @@ Only SIGNOFF PASS at every level is sign-off.
 | `make ci-place` | ct_port from a clean folder through global placement, with its checks |
 | `make place-ct_port`, `make place-skara_ct` | each level through placement |
 | `make signoff` (or `make`) | release 1.2: every level to GDS, the top's repair round and shift-mode hold step, `signoff run --record` on each, the own checks (`make checks`) and the hand-off views (`make handoff`); then the ECO on the top (`make eco`), its sign-off with `--record`, its own checks (`make checks-eco`) and its hand-off views (`make handoff-eco`) |
-| `make eco` | the functional ECO alone, from the released databases in build/: the patched copy in build/eco/src, its synthesis, the import into the released top and the release's repair rounds and finish, in FLOW_VARIANT eco |
+| `make eco` | the functional ECO alone, from the released databases in build/: the patched copy in build/eco/src, its synthesis, the import into the released top, the release's repair rounds, the ECO's setup step and finish, in FLOW_VARIANT eco |
+| `make picture-eco` | the picture of the ECO's routed top (runs/skara_ct_routed_eco1.png) |
 | `make handoff` | views, timing and clock-tree reports of both levels from their final databases, in build/handoff |
 | `make congestion-skara_ct` | the picture of the top's global-route congestion, from the usage that the router stores |
 | `make pin-plan-ct_port`, `make power-sources-skara_ct` | write again the generated pin plan and feed points |
