@@ -221,10 +221,15 @@ The E cases come from that review.
        to 32 ps), and a fast buffer in place of the gate (19 to 25 ps against the
        gate's 29 to 46 ps) also clocks the capture 10 to 21 ps earlier.
      - medium
-     - The buffer in the gate's place is a BUFx2 of the L flavour (28 to 40 ps),
-       so the 75 registers keep their clock arrival, and the release's repair
-       round mends the select cell's delay.
-     - slack of ``signoff/skara_ct_eco.toml`` in function at SS
+     - The buffer in the gate's place is a BUFx2 of the gate's own flavour
+       (SLVT, as the released gates turned out to be), so the 75 registers
+       keep their clock arrival: 508.0 to 514.7 ps at SS on the ECO's layout,
+       against 506.0 to 510.8 ps in r9.
+       The release's repair round left -6.4 ps once routed, so the ECO gained
+       a setup step of flavour swaps that keep the wires
+       (``flow/eco/eco_setup_swaps.tcl``): two swaps, +13.0 ps.
+     - slack of ``signoff/skara_ct_eco.toml`` in function at SS (+13.0 ps,
+       runs/skara_ct/eco1.rst)
    * - E3
      - The release's repair round shortens the tree's delay chains where core_clk
        skew exceeds 80 ps (86.0 ps at FF on r9), moves flops onto leaves and swaps

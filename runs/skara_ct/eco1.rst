@@ -212,8 +212,8 @@ the decoder's ``map_count`` adder and the new select cell
 reports read the 75 registers at 508.0 to 514.7 ps at SS (late arrivals),
 against 506.0 to 510.8 ps below the gates in release 1.2 (doc/trunk.rst),
 so the buffers stand in for the gates as planned, and the loss is the
-select cell's. The flow as it stood would have finished a layout that misses setup,
-so its finish was run once and its result was not signed off.
+select cell's. The flow as it stood finished that layout (finish and GDS
+ran once); it was not signed off.
 
 Setup step (``5_5_setup``, ``flow/eco/eco_setup_swaps.tcl``, added in
 bda0e6c), same extraction, function mode::
@@ -225,9 +225,12 @@ bda0e6c), same extraction, function mode::
 
 Both swapped cells sit on the shared part of the ``map_count`` paths, so two
 swaps lifted all 14 endpoints. The finish stage and GDS then took 8 min.
-The first version of the step kept path ends across swaps and stopped in
-OpenSTA's property lookup after the third swap; it now keeps the endpoint
-pins, which a swap leaves in place.
+The first version of the step, run by hand on the same database, kept path
+ends across swaps and stopped in OpenSTA's property lookup after three swaps,
+one of which gained nothing; it now keeps the endpoint pins, which a swap
+leaves in place, and keeps a swap only for a gain of 0.1 ps or more. A
+second session by hand gave the two swaps above; its database was removed,
+and ``make eco`` ran the step itself.
 
 What the ECO changed, as sign-off's [frozen] check counts it against the
 released ``6_final.odb``: 176 cells added, 6 removed (the two gates and the
@@ -243,8 +246,9 @@ Sign-off
 --------
 
 ``signoff run signoff/skara_ct_eco.toml --record -j 12`` on that layout, in
-the same checkout (5164e40 for the configuration, whose [frozen] exceptions
-were read from a ``--only frozen`` run first), 35 min::
+the same checkout (the configuration of b51fec9, whose [frozen] exceptions
+were read from ``--only frozen,goals`` and ``--only frozen`` runs first),
+38 min::
 
     PASS  slack        42 of 42 items passed
     PASS  frozen       7 of 7 items passed

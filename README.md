@@ -17,8 +17,9 @@ the hardened port partition `ct_port` under the top `skara_ct`.
 
 ![ct_port routed, third run](runs/ct_port_routed.png)
 
-The design is signed off at both levels. Its layout of record is r9
-(runs/skara_ct/clean_r9.rst): `make signoff` on a clean checkout of the
+The design is signed off at both levels. The top's layout of record is
+release 1.3, functional ECO 1 on release 1.2's top (below). Release 1.2's
+layout is r9 (runs/skara_ct/clean_r9.rst): `make signoff` on a clean checkout of the
 flow at 1cd1517, whose top reached its routed database in an earlier
 clean-checkout build (r8, runs/skara_ct/clean_r8.rst) and took its repair
 stage, finish, sign-off runs, own checks and hand-off views from 1cd1517.
@@ -59,16 +60,15 @@ partition of release 1.2. It was built in a clean checkout of 0543880 (the
 commit after release 1.2 that carries the frozen RTL, constraints and flow
 unchanged) whose `make flow` rebuilt release 1.2 from an empty build folder,
 then brought to the ECO's commits: `make eco` with the ECO stage of
-bda0e6c, and the sign-off runs with the configuration of 5164e40.
+bda0e6c, and the sign-off runs with the configuration of b51fec9.
 `signoff run signoff/skara_ct_eco.toml --record` gives SIGNOFF PASS (30
 checks) and `--release` SIGNOFF PASS (31 checks); `signoff run
 signoff/ct_port.toml --record` on the rebuilt partition wrote the same
 figures as runs/signoff.csv held, and its `--release` gives SIGNOFF PASS (28
 checks). Each ran in an output folder of its own. `signoff run
 signoff/skara_ct.toml` was not run on the rebuilt release 1.2 top.
-The session that built release 1.3 ran `make flow`, `make eco` and the
-sign-off runs, own checks and hand-off views one by one, across two
-sessions, not as one `make signoff`.
+`make flow`, `make eco` and the sign-off runs, own checks and hand-off views
+ran one by one, across two sessions, not as one `make signoff`.
 
 Release 1.2 is the commit 2927bb5, and its figures come from r9, built by
 the flow of 1cd1517 (runs/skara_ct/clean_r9.rst). In the clean checkout in
@@ -245,6 +245,14 @@ Open:
   12.2 ps).
 
 Known weaknesses:
+- The ECO's [frozen] exceptions name the cells that its run e1 changed
+  (signoff/skara_ct_eco.toml). A `make eco` that repaired differently, at
+  another thread count or on another rebuild, would change other cells and
+  fail the frozen check until the list is read again from a `--only frozen`
+  run.
+- Each of the decoder's two enables and its inverse drive 35 or 40 select
+  cells; the repair round buffered the inverse nets and swapped drivers to
+  the faster flavour for slew, and no wider enable tree was planned.
 - A link frame whose start falls between a port enable and the next frame
   start is not sent; doc/interface.rst states this.
 - The apply of a `COMMIT` to a group with no frame in progress
