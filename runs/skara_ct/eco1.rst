@@ -344,7 +344,10 @@ In the same checkout, each in an output folder of its own:
   checks);
 - ``signoff run signoff/skara_ct_eco.toml --release -j 8``, after the
   ``--record`` run above: SIGNOFF PASS (31 checks; the record check compared
-  18 figures with runs/signoff.csv), 45 min.
+  18 figures with runs/signoff.csv), 45 min;
+- ``signoff run signoff/skara_ct.toml --record -j 6`` on the rebuilt release
+  1.2 top, after the ECO: SIGNOFF PASS (29 checks), 64 min; the 16 figures
+  that it wrote equal r9's in runs/signoff.csv, so the file did not change.
 
 Release 1.3 is this layout with the partition of release 1.2.
 

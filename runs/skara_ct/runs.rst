@@ -160,3 +160,22 @@ partition are used.
      - 0
      - 0 router violations
      - 52.0% at the floorplan
+   * - `functional ECO 1 (e1), its first finish, before the setup step <eco1.rst>`_
+     - GDS; not signed off. The repair round's and shift-mode step's
+       extraction read setup -6.4 ps at SS on ``u_config/map_count``
+     - -6.4 (the flow's extraction)
+     - not kept
+     - +6.5 (the flow's extraction)
+     - 0
+     - 0 router violations (import and round)
+     - 52.0% at the floorplan
+   * - `functional ECO 1 (e1) on r9's rebuild, release 1.3 <eco1.rst>`_
+     - GDS and whole sign-off of signoff/skara_ct_eco.toml: SIGNOFF PASS
+       (30 checks), ``--release`` SIGNOFF PASS (31 checks); every own check
+       passes, core_clk skew 80.8 ps at SS and 81.4 ps at FF
+     - +13.0 (sign-off)
+     - 0 (sign-off)
+     - +6.5, shift +6.5 (sign-off)
+     - 0
+     - 0 router violations
+     - 52.0% at the floorplan

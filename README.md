@@ -66,7 +66,9 @@ checks) and `--release` SIGNOFF PASS (31 checks); `signoff run
 signoff/ct_port.toml --record` on the rebuilt partition wrote the same
 figures as runs/signoff.csv held, and its `--release` gives SIGNOFF PASS (28
 checks). Each ran in an output folder of its own. `signoff run
-signoff/skara_ct.toml` was not run on the rebuilt release 1.2 top.
+signoff/skara_ct.toml --record` on the rebuilt release 1.2 top gives
+SIGNOFF PASS (29 checks) and wrote the same 16 figures as r9's in
+runs/signoff.csv, so the ECO started from a top that signs off as r9 did.
 `make flow`, `make eco` and the sign-off runs, own checks and hand-off views
 ran one by one, across two sessions, not as one `make signoff`.
 
@@ -196,9 +198,6 @@ Open in the functional ECO:
   its second. A `make signoff` from an empty build folder runs the same
   steps in one go (about 5 h 36 min to release 1.2's top, then about 2 h 30
   min for the ECO and its sign-off run); none has run through the ECO.
-- `signoff run signoff/skara_ct.toml --record` was not run on the rebuilt
-  release 1.2 top, so the rebuild's figures were compared with r9's only
-  through the repair round's and shift-mode step's logs, which matched.
 - The ECO's setup margin is +13.0 ps at SS, against r9's +22.6 ps: the
   select cell adds about 35 ps at the end of the decoder's worst path into
   `map_count`, and two flavour swaps on that path's shared cells won the
@@ -210,9 +209,14 @@ Open:
   013b9a0 on a clean checkout, brought to 55869f2 before its tree stage),
   copied into a clean checkout of 1cd1517 whose files were dated before it,
   with every database from the repair round on removed; `make signoff` then
-  ran the repair stage, finish, sign-off, own checks and hand-off views. No
-  single `make signoff` has run from an empty build folder through the top
-  with the flow of 1cd1517; between 55869f2
+  ran the repair stage, finish, sign-off, own checks and hand-off views.
+  Since then `make flow` on a clean checkout of 0543880, whose RTL,
+  constraints and flow equal 1cd1517's, built both levels from an empty
+  build folder (5 h 36 min); its top repeated r9's repair-round and
+  shift-step logs and its sign-off wrote r9's recorded figures again
+  (runs/skara_ct/eco1.rst). r9's own files are not on that machine, so no
+  database or GDS was compared with r9's, and that build's own checks and
+  hand-off views of release 1.2 were not run. Between 55869f2
   and 1cd1517 the stages before the repair round changed in comments only
   (post_cts.tcl), and flow.mk in the partition's abstract step (a409276) and
   the repair stage.
