@@ -151,8 +151,7 @@ read setup +20.9 ps and hold -9.4 ps at FF before repair, made 16 new or
 resized cells, routed 382 nets again and ended its detailed route with the
 same violation counts, 2768 410 275 26 10 2 2 0; the shift-mode step kept 42
 swaps (setup +21.1 ps at SS, hold +9.6 ps at SS and +5.0 ps at FF). The
-partition's sign-off runs on that build are in the next section; the
-top's release sign-off (``signoff/skara_ct.toml``) was not run again on it.
+sign-off runs of both levels on that build are listed under "Release 1.3" below.
 
 
 The ECO's run
