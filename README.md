@@ -55,8 +55,10 @@ its layout passes (`make checks-eco`).
 
 ## Releases
 
-Release 1.3 is the ECO's layout (run e1, runs/skara_ct/eco1.rst) with the
-partition of release 1.2. It was built in a clean checkout of 0543880 (the
+Release 1.3 is the commit f795d12: the ECO's layout (run e1,
+runs/skara_ct/eco1.rst) with the partition of release 1.2, and the records
+of its runs. The figures in this README come from the runs named with them,
+as landed at f795d12. It was built in a clean checkout of 0543880 (the
 commit after release 1.2 that carries the frozen RTL, constraints and flow
 unchanged) whose `make flow` rebuilt release 1.2 from an empty build folder,
 then brought to the ECO's commits: `make eco` with the ECO stage of
