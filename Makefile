@@ -3,6 +3,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
+include rebuild/rebuild.mk
 
 CHECKS := lock,design,bench,mutants,coverage
 
@@ -11,7 +12,7 @@ CHECKS := lock,design,bench,mutants,coverage
 # landing checks: the bench at both levels, the partition through global
 # placement with its own checks and sign-off's early run, and the top's early
 # run on its synthesized netlist
-ci: bench ci-place ci-top-early
+ci: bench ci-place-rebuild ci-top-early
 
 bench:
 	signoff run signoff/ct_port.toml --only $(CHECKS)
@@ -38,7 +39,8 @@ flow: final-ct_port abstract-ct_port final-skara_ct
 
 # Every level is judged and every own check runs, whatever failed before it,
 # and the target fails if any of them did. Release 1.2 is built and judged
-# first, then the ECO on its top (flow/eco.mk).
+# first, then the ECO on its top (flow/eco.mk), then the partition rebuild
+# and the top's re-timing of release 1.4 (rebuild/rebuild.mk).
 signoff: flow
 	status=0; \
 	signoff run signoff/ct_port.toml --record || status=1; \
@@ -49,6 +51,7 @@ signoff: flow
 	signoff run signoff/skara_ct_eco.toml --record || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	$(MAKE) --no-print-directory handoff-eco || status=1; \
+	$(MAKE) --no-print-directory rebuild-all || status=1; \
 	test $$status = 0
 
 clean:

@@ -115,6 +115,22 @@ dict for {clock pins} $latencies {
         fail [format "%s skew %.1f ps at %s, over %s ps" $clock $skew $corner $skew_limit]
       }
     }
+
+    # A rebuilt level keeps the core insertion of the layout that the level
+    # above was balanced against: CORE_WINDOW_PS gives its earliest and latest
+    # register by corner, and each end may move CORE_WINDOW_TOLERANCE_PS.
+    if {$mode eq "func" && $clock eq "core_clk" && [info exists ::env(CORE_WINDOW_PS)]} {
+      if {![dict exists $::env(CORE_WINDOW_PS) $corner]} {
+        stop "CORE_WINDOW_PS gives no window at $corner"
+      }
+      lassign [dict get $::env(CORE_WINDOW_PS) $corner] window_low window_high
+      set tolerance $::env(CORE_WINDOW_TOLERANCE_PS)
+      append line [format ", window %.1f to %.1f ps within %s ps" $window_low $window_high $tolerance]
+      if {abs($low - $window_low) > $tolerance || abs($high - $window_high) > $tolerance} {
+        fail [format "%s insertion %.1f to %.1f ps at %s, not within %s ps of %.1f to %.1f ps" \
+          $clock $low $high $corner $tolerance $window_low $window_high]
+      }
+    }
     puts $line
   }
 }

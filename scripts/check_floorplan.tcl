@@ -222,12 +222,18 @@ foreach net [$placed getNets] {
 # scan swap
 # Only the two stages of ct_reset_sync, the one register with an asynchronous
 # reset, may stay plain flops.
+# A layout whose chains change clock tree names its lockup latch cell in
+# CHECK_LOCKUP_CELL, and its latches must then sit on the chains.
+set lockup_cell [expr {[info exists ::env(CHECK_LOCKUP_CELL)] ? $::env(CHECK_LOCKUP_CELL) : ""}]
 set scan_flops 0
 set allowed 0
+set lockups [dict create]
 foreach inst [$placed getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
+  } elseif {$lockup_cell ne "" && $master eq $lockup_cell && [string match scan_lockup_* [$inst getName]]} {
+    dict set lockups $inst ""
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     if {[string match DFFASRHQN* $master] && [regexp {(^|[./])(meta|sync)(\$|$)} [$inst getName]]} {
       incr allowed
@@ -236,7 +242,7 @@ foreach inst [$placed getInsts] {
     }
   }
 }
-puts "scan: $scan_flops scan flops, $allowed reset synchronizer stages"
+puts "scan: $scan_flops scan flops, $allowed reset synchronizer stages, [dict size $lockups] lockup latches"
 set barred 0
 foreach pattern $::env(DONT_USE_CELLS) {
   if {[string match $pattern DFFHQx4_ASAP7_75t_L]} {
@@ -298,6 +304,32 @@ proc clock_domain {net} {
   return "a loop"
 }
 
+# whether a clock net is the given net or lies behind it, through gates and
+# repeaters
+proc clock_net_below {net above} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq $above} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [[lindex [signal_inputs $inst] 0] getNet]
+    } else {
+      return 0
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 # loads of a net through repeaters: {pins scan_outputs inverters}, with the
 # inverters counted on the way to the last load found
 proc loads_through_repeaters {net wanted_pin} {
@@ -319,6 +351,9 @@ proc loads_through_repeaters {net wanted_pin} {
       }
       set load [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq $wanted_pin && [string match SDF* [[$load getMaster] getName]]} {
+        lappend pins $iterm
+        set inverters $inverted
+      } elseif {$wanted_pin eq "SI" && [[$iterm getMTerm] getName] eq "D" && [dict exists $::lockups $load]} {
         lappend pins $iterm
         set inverters $inverted
       } elseif {[is_repeater $load]} {
@@ -343,6 +378,7 @@ if {[dict exists $plan chains]} {
       continue
     }
     set flops {}
+    set segments {}
     set inverters 0
     set net [$scan_in getNet]
     set end ""
@@ -362,6 +398,17 @@ if {[dict exists $plan chains]} {
         set end "[$flop getName], already on chain [dict get $chained $flop]"
         break
       }
+      if {[dict exists $lockups $flop]} {
+        dict set chained $flop lockup
+        dict set lockups $flop [list $index [llength $flops] [lindex $flops end]]
+        lappend segments [llength $flops]
+        set net [[$flop findITerm Q] getNet]
+        if {$net eq "NULL"} {
+          set end "[$flop getName] with an open Q"
+          break
+        }
+        continue
+      }
       dict set chained $flop $index
       lappend flops $flop
       set net [[$flop findITerm QN] getNet]
@@ -378,15 +425,29 @@ if {[dict exists $plan chains]} {
       fail "chain $index holds no flop"
       continue
     }
+    # Each stretch between lockup latches holds one domain's flops, and the
+    # first and last stretch the chain's own.
     set strangers 0
+    set stretch_domain $domain
+    set position 0
     foreach flop $flops {
       set flop_domain [clock_domain [[$flop findITerm CLK] getNet]]
-      if {$flop_domain ne $domain} {
+      if {$position > 0 && $position in $segments} {
+        set stretch_domain $flop_domain
+      }
+      if {$position == [llength $flops] - 1 && $stretch_domain ne $domain} {
+        fail "chain $index ($domain) ends on a stretch of the $stretch_domain domain"
+      }
+      if {$flop_domain ne $stretch_domain} {
         incr strangers
         if {$strangers <= 5} {
-          fail "chain $index ($domain) holds [$flop getName] of the $flop_domain domain"
+          fail "chain $index ($domain) holds [$flop getName] of the $flop_domain domain in a stretch of the $stretch_domain domain"
         }
       }
+      incr position
+    }
+    if {[llength $segments]} {
+      puts "chains: chain $index has [llength $segments] lockup latches, before flops [join $segments {, }]"
     }
     if {$strangers > 5} {
       fail "chain $index ($domain) holds $strangers flops of other domains"
@@ -423,7 +484,46 @@ if {[dict exists $plan chains]} {
   if {$unchained > 5} {
     fail "$unchained scan flops are on no chain"
   }
-  puts "chains: [dict size $chained] scan flops on [dict size [dict get $plan chains]] chains"
+  # A lockup latch sits on the clock tree of the flop before it, at that
+  # flop's clock net or above it.
+  dict for {latch place} $lockups {
+    if {$place eq ""} {
+      fail "lockup latch [$latch getName] is on no chain"
+      continue
+    }
+    lassign $place index position source
+    set latch_net [[$latch findITerm CLK] getNet]
+    if {$source eq ""} {
+      fail "lockup latch [$latch getName] begins chain $index"
+    } elseif {$latch_net eq "NULL" || ![clock_net_below [[$source findITerm CLK] getNet] $latch_net]} {
+      fail "lockup latch [$latch getName] of chain $index is not on the clock tree of [$source getName], the flop before it"
+    } else {
+      puts "chains: lockup latch [$latch getName] of chain $index before flop $position, on [$latch_net getName], at or above the clock of [$source getName]"
+    }
+  }
+
+  # chain lengths
+  set counts [dict create]
+  dict for {flop chain} $chained {
+    if {$chain ne "lockup"} {
+      dict incr counts $chain
+    }
+  }
+  set lengths {}
+  dict for {index domain} [dict get $plan chains] {
+    lappend lengths [expr {[dict exists $counts $index] ? [dict get $counts $index] : 0}]
+  }
+  set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+  puts [format "chains: %s flops, mean %.1f" [join $lengths {, }] $mean]
+  foreach length $lengths index [dict keys [dict get $plan chains]] {
+    if {[info exists ::env(CHECK_CHAIN_BALANCE_PCT)] && abs($length - $mean) > $mean * $::env(CHECK_CHAIN_BALANCE_PCT) / 100.0} {
+      fail [format "chain %s holds %d flops, beyond %s%% of the mean %.1f" $index $length $::env(CHECK_CHAIN_BALANCE_PCT) $mean]
+    }
+    if {[info exists ::env(CHECK_CHAIN_MAX_FLOPS)] && $length > $::env(CHECK_CHAIN_MAX_FLOPS)} {
+      fail "chain $index holds $length flops, over $::env(CHECK_CHAIN_MAX_FLOPS)"
+    }
+  }
+  puts "chains: [expr {[dict size $chained] - [dict size $lockups]}] scan flops on [dict size [dict get $plan chains]] chains"
 } else {
   puts "chains: none planned for $design"
 }
