@@ -292,3 +292,122 @@ ingest cut-offs match the RTL, the select cell is equivalent to the gate for bot
 banks (``map_count``'s enable is merged with its synchronous reset in either form),
 the register names match between the netlists, and the scan chains, modes and
 resets behave as before.
+
+Partition rebuild
+-----------------
+
+The rebuild of release 1.4 (constants propagated into the CRC logic, the scan
+chains balanced with lockup latches, the partition laid out again inside the
+released outline and the top re-timed against its new views as an ECO) was
+reviewed before the rebuild, against the requirements, the plan and the proposed
+steps.
+The P cases come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The floorplan check takes each lockup latch for a plain flip-flop, stops
+       tracing a chain at the latch's D pin and counts the core flip-flops of a
+       lane chain as strangers, so it would fail every rebuilt placement, and CI
+       would still place and check the old partition.
+     - high
+     - The check learns lockup latches (``CHECK_LOCKUP_CELL``): it traces D to Q,
+       takes each stretch's domain from its own flip-flops, requires the first
+       and last stretch on the chain's own domain and each latch on the clock
+       tree of the flip-flop before it, and holds the chains to 1% of their mean
+       and 2,400 flip-flops.
+       CI places and checks the rebuilt partition.
+     - ``make ci-place-rebuild``, with ``tests/cases/lockup_wrong_tree`` (a latch
+       moved onto the core root) refused; the release's placement fails the
+       balance rule
+   * - P2
+     - Sign-off bounds the partition's mean core_clk arrival only, while the top
+       depends on the earliest and latest leaves: release 1.3 has 19.2 ps (SS)
+       and 18.6 ps (FF) of flat skew margin and 12.7 ps of boundary hold at FF
+       (``u_port3`` ``rxw_data[2]``).
+     - high
+     - The rebuild's own clock check holds the core tree's earliest and latest
+       register within 10 ps of release 1.2's (167.5 to 194.1 ps at SS, 107.2 to
+       132.7 ps at FF), and flat timing of the new pair runs before release.
+     - ``make checks-rebuild`` (``CORE_WINDOW_PS``), ``make checks-retime``
+   * - P3
+     - A lockup latch on a gated clock net opens on the falling edge of the
+       gate's output, whose arc the kit's ICG conditions on the test enable, so
+       the latch could have no timed launch in sign-off's shift mode.
+       The first stitching put four of the six latches on gated nets.
+     - high
+     - The latches hang on the ungated root of the source flip-flop's tree
+       (``tx_clock``, ``rx0_clock``, ``rx1_clock``, ``core_clk``).
+     - the floorplan check's latch lines, sign-off's ``constrained`` and
+       ``slack`` in shift
+   * - P4
+     - The clock tree builder might not take a latch's clock pin as a sink.
+     - medium
+     - None needed: the rebuild's tree stage counts 1,431 sinks on the core
+       root's register net against 1,428 in the release (three latches) and 90
+       on ``tx_clock_regs`` against 89.
+     - ``4_1_cts.log`` of the rebuild
+   * - P5
+     - A cut could start a chain segment on a synchronizer's first stage, whose
+       scan input would then come from the other tree.
+     - medium
+     - The stitcher moves every cut past a synchronizer's pair.
+     - sign-off's ``crossings`` (2,659 crossings, as in the release, none
+       through a scan input or a latch) and the floorplan check's
+       first-stage rule
+   * - P6
+     - The latches are state that the synthesized netlist lacks, and the CRC
+       logic is flattened into the framer and deframer.
+     - medium
+     - ``[[allow]]`` names the latches, and equivalence holds ``scan_enable``
+       and ``scan_mode`` low.
+       The CRC module holds no register, so every register keeps its name.
+     - sign-off's ``structure``, ``equiv`` and ``rtl`` on
+       ``signoff/ct_port_rebuild.toml``
+   * - P7
+     - The project's own checks read the release's partition by default, so
+       flat timing, scan shift and the cell count would pass on the old one.
+     - medium
+     - ``make checks-retime`` passes the rebuild's netlist, parasitics, database
+       and stitching report to each check.
+     - ``make checks-retime``
+   * - P8
+     - Every path through a partition pin moves with the new views, and the
+       core-side launch and capture registers get new clock arrivals.
+     - medium
+     - The worst paths through the partitions' pins are read in both modes at
+       SS and FF with the release's views and with the rebuild's before any
+       repair, and the release's rounds repair the top.
+     - ``make retime-boundary``, slack of ``signoff/skara_ct_retime.toml``
+   * - P9
+     - The release's repair rounds change the top's clock tree (flavour swaps,
+       flops moved onto leaves, shortened chains) and add hold buffers, which
+       fail the frozen table unless each is listed, and hold misses into a
+       partition can only be mended by buffers on the top's side.
+     - medium
+     - The except list is written from the rounds' own lines, and the goals on
+       added cells and rerouted nets are set from the boundary figures.
+     - ``frozen`` and ``goals`` of ``signoff/skara_ct_retime.toml``
+   * - P10
+     - The repair round's fallbacks after a stopped detailed route (every signal
+       net, then every net routed again) would exceed the rerouted-net goal and
+       move the top's clock arrivals.
+     - medium
+     - A fallback is reported as such, and the top's clock check then runs on
+       the result.
+     - ``make checks-retime`` (clock check of the top)
+   * - P11
+     - The partition's crossing exceptions between ``core_clk`` and the lane
+       clocks were written for the Gray-pointer crossings and now also cover the
+       six latch paths, whose hold is right only because ``scan_enable`` is low
+       in function.
+     - low
+     - The plan's scan chain section states the case.
+     - doc/plan.rst

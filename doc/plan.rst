@@ -950,6 +950,73 @@ across the partition, the mux and a lane tree of 200 ps).
 Keeping the lane trees at 200 ps or less holds the hold repair between core and lane
 domains in shift to a few buffers.
 
+Scan chains
+~~~~~~~~~~~
+
+The block has 20 chains.
+Chains 0 to 3 hold the top's flip-flops, and partition k holds chains 4 + 4k to
+7 + 4k on its ports ``scan_in[3:0]`` and ``scan_out[3:0]``.
+Every chain is stitched after global placement from its input pin, in a serpentine
+of 4 um strips that keeps the flip-flops of one clock gate together.
+A synchronizer's first stage is always followed by its second, and no chain or
+chain segment begins or ends on a first stage.
+The ASAP7 scan flip-flop has only QN, so every link inverts.
+
+From release 1.4 the partition's 9,446 flip-flops are shared evenly over its four
+chains (``rebuild/ct_port/scan_stitch.tcl``).
+Chain 0 holds core flip-flops only.
+Each lane chain holds its own lane's flip-flops, split in two halves, with a
+stretch of core flip-flops between them, so that both of its ports stay on the
+lane clock as in the release's constraints.
+The core stretches are consecutive parts of one serpentine over the core
+flip-flops, which begins at ``scan_in[0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - order
+     - flip-flops
+   * - 0
+     - 2,362 core
+     - 2,362
+   * - 1
+     - 75 tx, latch on ``tx_clock``, 2,211 core, latch on ``core_clk``, 76 tx
+     - 2,362
+   * - 2
+     - 577 rx0, latch on ``rx0_clock``, 1,207 core, latch on ``core_clk``, 578 rx0
+     - 2,362
+   * - 3
+     - 577 rx1, latch on ``rx1_clock``, 1,205 core, latch on ``core_clk``, 578 rx1
+     - 2,360
+
+A lockup latch (``DLLx1``, transparent while its clock is low) stands wherever a
+chain passes from one clock tree to another.
+It is clocked from the ungated root net of the tree that clocks the flip-flop
+before it (``tx_clock``, ``rx0_clock`` and ``rx1_clock`` are the lane muxes'
+outputs).
+The kit's clock gates condition their falling-edge arc on the test enable, so a
+latch on a gated net would have no timed opening edge in shift.
+In shift the latch holds the bit for the half of the ``scan_clk`` cycle in which
+the clock is high, so a skew between the trees of up to half a cycle (5 ns) cannot
+break hold, and the bit still has the low half (5 ns, with a 50% duty cycle) to
+reach the next flip-flop.
+The stitcher writes the chains to ``scan_chains.txt`` and the latches to
+``scan_lockups.txt`` (chain, position, latch, clock net, the domains before and
+after, and the flip-flop before it) in the partition's reports folder, and both
+files go with the hand-off views.
+
+In function ``scan_enable`` is low, so a scan path carries nothing.
+Timing still sees the paths from a lane flip-flop through its latch to a core
+flip-flop's SI and back: they fall under the partition's crossing exceptions
+between ``core_clk`` and the lane clocks (a maximum delay of one period without
+clock latency, and no hold), written for the Gray-pointer crossings.
+Sign-off's crossing search holds ``scan_enable`` at 0 by case analysis and finds
+no crossing through SI, and sign-off times shift in its own mode, where all four
+trees are on ``scan_clk``.
+A pattern takes as many shift cycles as the longest chain, 2,362 against the
+6,985 of release 1.2's core chain.
+
 Verification
 ------------
 

@@ -183,6 +183,9 @@ retime: retime-boundary retime-finish
 # earliest and latest register held within 10 ps of release 1.2's (its clock
 # check in runs/ct_port/route_r3.rst), and scan shift through its chains
 REBUILD_CORE_WINDOW := slow {167.5 194.1} fast {107.2 132.7}
+# shift cycles of the scan check: the longest chain and its 128 cycles of
+# overlap
+REBUILD_SCAN_CYCLES := 2600
 .PHONY: checks-rebuild checks-retime handoff-retime
 checks-rebuild: ANALYSIS_CORES = 2
 checks-rebuild: CLOCKS_LIMITS += CORE_WINDOW_PS='$(REBUILD_CORE_WINDOW)' CORE_WINDOW_TOLERANCE_PS=10
@@ -190,7 +193,7 @@ checks-rebuild:
 	test -f $(REBUILD_RESULTS)/6_final.odb || { echo "checks-rebuild FAIL: no rebuilt partition $(REBUILD_RESULTS)/6_final.odb"; false; }
 	status=0; \
 	{ $(call check_clocks,$(REBUILD_LEVEL),$(REBUILD_RESULTS)/6_final.odb,clocks_rebuild); } || status=1; \
-	$(MAKE) --no-print-directory check-scan-shift-ct_port SCAN_PORT_ODB=$(REBUILD_RESULTS)/6_final.odb \
+	SCAN_MAX_CYCLES=$(REBUILD_SCAN_CYCLES) $(MAKE) --no-print-directory check-scan-shift-ct_port SCAN_PORT_ODB=$(REBUILD_RESULTS)/6_final.odb \
 	  SCAN_PORT_CHAINS=$(REBUILD_REPORTS)/scan_chains.txt SCAN_DIR=$(CHECKS_DIR)/scan_shift_rebuild || status=1; \
 	test $$status = 0
 
@@ -208,7 +211,7 @@ checks-retime:
 	status=0; \
 	{ $(call check_clocks,$(RETIME_LEVEL),$(RETIME_RESULTS)/6_final.odb,clocks_retime); } || status=1; \
 	{ $(call flat_timing,$(RETIME_SIGNOFF)/layout/final.v,$(RETIME_SIGNOFF)/parasitics,$(FLAT_RUNS),$(CHECKS_DIR)/flat_timing_retime); } || status=1; \
-	$(MAKE) --no-print-directory check-scan-shift-skara_ct SCAN_TOP_ODB=$(RETIME_RESULTS)/6_final.odb \
+	SCAN_MAX_CYCLES=$(REBUILD_SCAN_CYCLES) $(MAKE) --no-print-directory check-scan-shift-skara_ct SCAN_TOP_ODB=$(RETIME_RESULTS)/6_final.odb \
 	  SCAN_PORT_ODB=$(REBUILD_RESULTS)/6_final.odb SCAN_PORT_CHAINS=$(REBUILD_REPORTS)/scan_chains.txt \
 	  SCAN_DIR=$(CHECKS_DIR)/scan_shift_retime || status=1; \
 	$(MAKE) --no-print-directory check-cells CELLS_PORT_ODB=$(REBUILD_RESULTS)/6_final.odb CELLS_TOP_ODB=$(RETIME_RESULTS)/6_final.odb \
@@ -238,3 +241,18 @@ rebuild-all:
 	$(MAKE) --no-print-directory checks-retime || status=1; \
 	$(MAKE) --no-print-directory handoff-retime || status=1; \
 	test $$status = 0
+
+# the rebuild's new rules, each seen to refuse a bad input: release 1.2's
+# partition against the shift-cycle limit, and the core tree's window moved
+# 30 ps
+.PHONY: checks-rebuild-bad
+checks-rebuild-bad: ANALYSIS_CORES = 2
+checks-rebuild-bad: CLOCKS_LIMITS += CORE_WINDOW_PS='slow {197.5 224.1} fast {137.2 162.7}' CORE_WINDOW_TOLERANCE_PS=10
+checks-rebuild-bad:
+	mkdir -p $(CHECK_CASES)
+	$(call write_netlist,$(PORT_RESULTS)/6_final.odb,$(CHECK_CASES)/ct_port_release.v)
+	cd $(PROJECT_DIR) && ! SCAN_MAX_CYCLES=$(REBUILD_SCAN_CYCLES) tclsh scripts/check_scan_shift.tcl ct_port $(CHECK_CASES)/scan_cycles - - \
+	  $(CHECK_CASES)/ct_port_release.v $(PORT_REPORTS)/scan_chains.txt > $(CHECK_CASES)/scan_cycles.log 2>&1
+	grep -F -f $(PROJECT_DIR)/tests/cases/scan_cycles.expect $(CHECK_CASES)/scan_cycles.log
+	! { $(call check_clocks,$(REBUILD_LEVEL),$(PORT_RESULTS)/6_final.odb,clocks_window_moved); } > $(CHECK_CASES)/clock_window.log 2>&1
+	grep -F -f $(PROJECT_DIR)/tests/cases/clock_window.expect $(CHECK_CASES)/clock_window.log

@@ -181,3 +181,14 @@ puts $output
 if {![regexp -line {^scan_shift PASS$} $output]} {
   fail "the shift simulation did not pass"
 }
+
+# shift cycles of a pattern against SCAN_MAX_CYCLES, where it is set
+if {![regexp -line {^scan_shift: \d+ chains, (\d+) shift cycles on scan_clk$} $output -> cycles]} {
+  fail "the shift simulation printed no cycle count"
+}
+if {[info exists ::env(SCAN_MAX_CYCLES)]} {
+  puts "scan_shift: $cycles shift cycles, limit $::env(SCAN_MAX_CYCLES)"
+  if {$cycles > $::env(SCAN_MAX_CYCLES)} {
+    fail "$cycles shift cycles, over $::env(SCAN_MAX_CYCLES)"
+  }
+}
