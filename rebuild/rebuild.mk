@@ -10,12 +10,15 @@ REBUILD_REPORTS := $(REBUILD_WORK)/reports/asap7/$(REBUILD_LEVEL)/rebuild
 REBUILD_LOGS := $(REBUILD_WORK)/logs/asap7/$(REBUILD_LEVEL)/rebuild
 REBUILD_VIEWS := $(REBUILD_WORK)/abstract_rebuild
 
+# The rebuild runs every stage on 12 threads, on which it repeats exactly;
+# release 1.2's partition ran on 6.
+REBUILD_CORES ?= 12
 # $(1) work folder, $(2) flow variant
 rebuild_orfs_at = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/rebuild/ct_port/config.mk \
   WORK_HOME=$(1) \
   FLOW_VARIANT=$(2) \
-  NUM_CORES=$(call level_cores,$(REBUILD_LEVEL)) \
+  NUM_CORES=$(or $(ANALYSIS_CORES),$(REBUILD_CORES)) \
   OPENROAD_EXE=$(shell command -v openroad) \
   OPENSTA_EXE=$(shell command -v sta) \
   YOSYS_EXE=$(shell command -v yosys) \
@@ -66,6 +69,10 @@ rebuild: rebuild-abstract
 # the chain rules of the floorplan check: lockup latches, and four chains
 # within 1% of their mean and of 2,400 flops at most
 REBUILD_CHAIN_RULES := CHECK_LOCKUP_CELL=DLLx1_ASAP7_75t_L CHECK_CHAIN_BALANCE_PCT=1 CHECK_CHAIN_MAX_FLOPS=2400
+# Inside release 1.2's outline the rebuild's cells stand at 55.9% at the
+# floorplan, against the 58% that sized that outline.
+REBUILD_UTILIZATION := 56
+REBUILD_CHAIN_RULES += CHECK_UTILIZATION=$(REBUILD_UTILIZATION)
 
 .PHONY: rebuild-check-floorplan
 rebuild-check-floorplan: rebuild-place
@@ -125,8 +132,13 @@ retime_run = $(call retime_orfs,$(REBUILD_VIEWS)) run RUN_SCRIPT=$(1) RUN_LOG_NA
 
 .PHONY: retime retime-start retime-extract retime-boundary retime-repair retime-finish
 
-# e1's final database as the start, checked against its GDS digest
-retime-start: rebuild-abstract
+# e1's final database as the start, checked against its GDS digest, once
+# the rebuilt partition's views are written (make rebuild)
+retime-start:
+	for view in $(REBUILD_LEVEL).lef $(REBUILD_LEVEL)_slow.lib $(REBUILD_LEVEL)_typical.lib $(REBUILD_LEVEL)_fast.lib; do \
+	  test -s $(REBUILD_VIEWS)/$$view -a -f $(REBUILD_RESULTS)/6_final.gds || \
+	    { echo "retime: no rebuilt partition view $(REBUILD_VIEWS)/$$view or GDS, run make rebuild first"; exit 1; }; \
+	done
 	test -f $(ECO_RESULTS)/6_final.odb -a -f $(ECO_SRC)/flow/$(RETIME_LEVEL)/config.mk || \
 	  { echo "retime: no release 1.3 top in $(ECO_RESULTS) or no ECO copy in $(ECO_SRC)"; false; }
 	test "$$(python3 $(PROJECT_DIR)/flow/eco/gds_digest.py $(ECO_RESULTS)/6_final.gds)" = "$$(grep -v '^#' $(PROJECT_DIR)/rebuild/skara_ct/start_layout.sha256)" || \
@@ -186,6 +198,8 @@ REBUILD_CORE_WINDOW := slow {167.5 194.1} fast {107.2 132.7}
 # shift cycles of the scan check: the longest chain and its 128 cycles of
 # overlap
 REBUILD_SCAN_CYCLES := 2600
+# the rebuild's planned logic cells (doc/plan.rst)
+REBUILD_CELLS_PLAN := 21900
 .PHONY: checks-rebuild checks-retime handoff-retime
 checks-rebuild: ANALYSIS_CORES = 2
 checks-rebuild: CLOCKS_LIMITS += CORE_WINDOW_PS='$(REBUILD_CORE_WINDOW)' CORE_WINDOW_TOLERANCE_PS=10
@@ -215,6 +229,7 @@ checks-retime:
 	  SCAN_PORT_ODB=$(REBUILD_RESULTS)/6_final.odb SCAN_PORT_CHAINS=$(REBUILD_REPORTS)/scan_chains.txt \
 	  SCAN_DIR=$(CHECKS_DIR)/scan_shift_retime || status=1; \
 	$(MAKE) --no-print-directory check-cells CELLS_PORT_ODB=$(REBUILD_RESULTS)/6_final.odb CELLS_TOP_ODB=$(RETIME_RESULTS)/6_final.odb \
+	  CELLS_PORT_UTILIZATION=$(REBUILD_UTILIZATION) CELLS_PORT_PLAN=$(REBUILD_CELLS_PLAN) \
 	  CELLS_TOP_FLOORPLAN_ODB=$(ECO_RELEASED)/2_floorplan.odb || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	test $$status = 0

@@ -83,7 +83,12 @@ set micron [$placed getDbUnitsPerMicron]
 puts "check_floorplan: $design, placed $placed_file, floorplan $floorplan_file"
 
 # utilization
+# A level laid out again inside a released outline plans its own figure
+# (CHECK_UTILIZATION), since its cells no longer set the outline.
 set target [dict get $plan utilization]
+if {[info exists ::env(CHECK_UTILIZATION)]} {
+  set target $::env(CHECK_UTILIZATION)
+}
 set at_floorplan [utilization $floorplan]
 puts [format "utilization: %.1f%% at floorplan, %.1f%% placed, planned %d%%" \
   $at_floorplan [utilization $placed] $target]

@@ -5,6 +5,10 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/ct_port/config.mk
 REBUILD_DIR := $(PROJECT_DIR)/rebuild/ct_port
 
+# release 1.2's outline, whatever the rebuild's cell area
+export PRE_FLOORPLAN_TCL = $(REBUILD_DIR)/outline.tcl
+export PORT_CORE_HEIGHT = 50.76
+
 # The CRC instances are ungrouped, so that their constant inputs propagate.
 export SYNTH_SCRIPT = $(REBUILD_DIR)/synth.tcl
 export SYNTH_UNGROUP_MODULES = port_crc32
