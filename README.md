@@ -53,7 +53,28 @@ outline, placement and clock tree otherwise kept as released.
 checks; setup +13.0 ps at SS, hold +6.5 ps at FF), and every own check on
 its layout passes (`make checks-eco`).
 
+Release 1.4, a rebuild of the partition and the top's re-timing against it,
+is in progress (runs/ct_port/rebuild.rst). The rebuild propagates the
+constants that synthesis left on tie cells into the CRC logic and shares the
+partition's 9,446 scan flops over its four chains (2,362, 2,362, 2,362 and
+2,360, with six lockup latches) inside release 1.2's outline and pins
+(rebuild/, `make rebuild`). Its first layout routed clean but took a die two
+rows lower than the released one and was set aside; the second, with the
+released outline, was being routed when this commit was written, and no
+sign-off run, view, re-timing or release of 1.4 exists yet.
+
 ## Releases
+
+Release 1.4 is not made yet. It is built by `make rebuild-all` from the
+released databases of releases 1.2 and 1.3 in build/ (the partition rebuild
+in FLOW_VARIANT rebuild of the partition's work folder, its views in
+build/ct_port/abstract_rebuild, the top's re-timing in FLOW_VARIANT retime of
+the top's work folder, the sign-off runs of signoff/ct_port_rebuild.toml and
+signoff/skara_ct_retime.toml, `make checks-rebuild`, `make checks-retime` and
+`make handoff-retime`), and `make signoff` runs it after release 1.3. The
+frozen RTL, constraints and flow of release 1.2 and the ECO stage of release
+1.3 are unchanged; the rebuild's synthesis, outline and scan steps stand in
+rebuild/.
 
 Release 1.3 is the commit f795d12: the ECO's layout (run e1,
 runs/skara_ct/eco1.rst) with the partition of release 1.2, and the records
@@ -206,6 +227,40 @@ Open in the functional ECO:
   margin back. The 75 registers' clock kept its place (508.0 to 514.7 ps at
   SS, against 506.0 to 510.8 ps below the gates in release 1.2).
 
+Closed in the partition rebuild (release 1.4, in progress):
+- the review of the proposed rebuild (doc/design_review.rst, P1 to P11), and
+  the fixes that it called for before the rebuild: lockup latches on the
+  ungated root of their tree, no chain segment beginning on a synchronizer's
+  first stage, and own checks of the new pair that read the rebuild's files;
+- synthesis with the CRC instances ungrouped: 23,264 cells against 24,294,
+  every register name and count unchanged; on the first rebuilt layout 18
+  tie cells against 614 and 1,660 XOR and XNOR gates against 2,739
+  (runs/ct_port/rebuild.rst);
+- the balanced chains: on the stitched placement sign-off's structure,
+  equiv and crossings pass, the floorplan check with the chain rules passes
+  and refuses a lockup latch on the wrong tree and release 1.2's unbalanced
+  chains; the scan check's cycle limit (2,600) and the clock check's window
+  for the core tree (release 1.2's 167.5 to 194.1 ps at SS and 107.2 to
+  132.7 ps at FF, within 10 ps) each refuse a bad input
+  (`make checks-rebuild-bad`);
+- CI places and checks the rebuilt partition (`make ci-place-rebuild`).
+
+Open in the partition rebuild, and why:
+- The partition's second layout, inside the released outline, had reached
+  detailed routing when this commit was written, so release 1.4 has no
+  signed-off partition, no views, no re-timed top and no release yet. The
+  targets of the rebuild (21,900 logic cells or fewer, cell area under
+  5,916.81 um2 and TT power under 13.62 mW, core_clk insertion within 10 ps
+  of the release's, IR drop within 0.5%, SIGNOFF PASS and `--release` on
+  both new configurations, 2,600 shift cycles or fewer through the 20
+  chains, the own checks on the new pair) are therefore all open. The chain
+  resumes in the same build folder with `make rebuild-all`.
+- signoff/skara_ct_retime.toml has no exceptions in its [frozen] table yet:
+  they are written from the re-timing's run once it has run.
+- The first layout's die (176.04 x 49.68 um) followed the cell area, as
+  release 1.2's outline script does; only the views' LEF showed it, before
+  the top used them. Sign-off's frozen outline would have refused it.
+
 Open:
 - How r9 was built. Its top is r8's routed database (a `make signoff` of
   013b9a0 on a clean checkout, brought to 55869f2 before its tree stage),
@@ -344,11 +399,14 @@ Known weaknesses:
   576 XOR and XNOR gates in u_tx_framer and u_rx_deframer (288 in each), of
   which 168 have both inputs tied: constants that synthesis did not
   propagate, about 1,190 cells a partition that serve no function (counted on
-  the partition of the clean-checkout build of 0543880). Removing them waits
-  for a rebuild of the partition.
+  the partition of the clean-checkout build of 0543880). Release 1.4's
+  rebuild removes them (18 tie cells left on its first layout, which was
+  set aside); the weakness stands until a signed-off rebuild shows it gone.
 - Each partition's core chain holds 6,985 flops against 151 and 1,155 in its
   lane chains (runs/ct_port/route_r2.rst), so a pattern takes 7,113 shift
-  cycles; balancing the chains waits for a rebuild of the partition.
+  cycles. Release 1.4's rebuild balances them (2,362 flops at most); the
+  weakness stands until a signed-off rebuild and the scan check on the new
+  pair show it gone.
 - Verilator 5.046 misreads a partly out-of-range part-select in the Verilog
   that Yosys writes for a variable indexed part-select. The RTL avoids that
   construct, but the sign-off compile hides Verilator's warning for it.
@@ -379,6 +437,7 @@ Known weaknesses:
 | constraints/ | SDC of each level, both modes |
 | flow/ | ORFS configurations and hooks, by level, flow/flow.mk, and the ECO stage (flow/eco.mk, flow/eco/) |
 | eco/ | the ECO's patches, applied by make to a copy of the frozen RTL, constraints and flow |
+| rebuild/ | release 1.4: the partition rebuild's synthesis, outline and scan steps and the top's re-timing (rebuild/rebuild.mk) |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations, the specification's limits and pending items |
 | runs/ | run table, run records and layout pictures |
@@ -395,9 +454,12 @@ Only SIGNOFF PASS at every level is sign-off.
 |---|---|
 | `bash .ci/run` | the landing checks; it runs `make ci` |
 | `make bench` | lock, design, bench, coverage and mutants at both levels |
-| `make ci-place` | ct_port from a clean folder through global placement, with its checks |
+| `make ci-place-rebuild` | the rebuilt ct_port from a clean folder through global placement, with its checks and the chain rules (CI); `make ci-place` does the same for release 1.2's partition |
+| `make rebuild`, `make retime` | release 1.4's partition rebuild to its views, and the top's re-timing on release 1.3's layout |
+| `make rebuild-all` | release 1.4 alone: rebuild, its sign-off with `--record`, `make checks-rebuild`, re-timing, its sign-off, `make checks-retime`, `make handoff-retime` |
+| `make checks-rebuild-bad` | the rebuild's new check rules, each refusing a bad input |
 | `make place-ct_port`, `make place-skara_ct` | each level through placement |
-| `make signoff` (or `make`) | release 1.2: every level to GDS, the top's repair round and shift-mode hold step, `signoff run --record` on each, the own checks (`make checks`) and the hand-off views (`make handoff`); then the ECO on the top (`make eco`), its sign-off with `--record`, its own checks (`make checks-eco`) and its hand-off views (`make handoff-eco`) |
+| `make signoff` (or `make`) | release 1.2: every level to GDS, the top's repair round and shift-mode hold step, `signoff run --record` on each, the own checks (`make checks`) and the hand-off views (`make handoff`); then the ECO on the top (`make eco`), its sign-off with `--record`, its own checks (`make checks-eco`) and its hand-off views (`make handoff-eco`); then release 1.4 (`make rebuild-all`) |
 | `make eco` | the functional ECO alone, from the released databases in build/: the patched copy in build/eco/src, its synthesis, the import into the released top, the release's repair rounds, the ECO's setup step and finish, in FLOW_VARIANT eco |
 | `make picture-eco` | the picture of the ECO's routed top (runs/skara_ct_routed_eco1.png) |
 | `make handoff` | views, timing and clock-tree reports of both levels from their final databases, in build/handoff |
