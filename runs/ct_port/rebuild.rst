@@ -98,3 +98,49 @@ re-timed against it, and the layout was set aside.
 The rebuild now sets release 1.2's outline in its own floorplan script
 (``rebuild/ct_port/outline.tcl``, core 174.96 x 50.76 um), and ran again from
 the floorplan on 12 threads.
+
+Second layout: the released outline
+-----------------------------------
+
+The second rebuild keeps synthesis and runs from the floorplan on 12 threads
+inside the released die (176.04 x 51.84 um), at 55.9% utilization at the
+floorplan and 56.2% after global placement, against the 58% that sized the
+outline.
+The floorplan and cell checks take 56% as the rebuild's planned figure.
+Its stitching gives the same chain lengths and latch positions as the first.
+The stages before detailed routing, against release 1.2's third run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.2
+     - second rebuild
+   * - repair after global placement
+     - 405 buffers in 247 nets
+     - 403 buffers in 255 nets
+   * - core tree's mean in shift at the tree stage (SS)
+     - 185.6 ps
+     - 185.5 ps
+   * - hold buffers after the tree, function and shift
+     - 3,957 and 170
+     - 4,057 and 90
+   * - repair after global routing, slew and hold buffers
+     - 300 and 193
+     - 337 and 206
+   * - placed cells before detailed routing
+     - 31,915
+     - 30,223
+
+Its detailed route had begun its second pass (15,389 violations after the
+first) when this record was written, so none of its sign-off figures exist
+yet.
+The partition's sign-off (``signoff run signoff/ct_port_rebuild.toml
+--record``), its own checks (``make checks-rebuild``) and its views follow
+once it is routed.
+
+CI on a clean clone of e122531 (``bash .ci/run``, with an empty HOME, at
+the lowest priority beside this route) passed in 31 min 25 s: the bench at
+both levels, ``make ci-place-rebuild`` (the same stitching as this layout,
+the floorplan check with the chain rules, and both refused cases), and the
+top's early run on CI's views.
