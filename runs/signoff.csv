@@ -14,6 +14,21 @@ ct_port,setup_slack_ns,0.121815
 ct_port,synth_cells,24294
 ct_port,timed_endpoints,38694
 ct_port,wire_length_um,200071
+ct_port_rebuild,bench_cycles,4720
+ct_port_rebuild,bench_port_words_per_kcycle,200
+ct_port_rebuild,cell_area_um2,5718.83
+ct_port_rebuild,core_area_um2,8880.97
+ct_port_rebuild,die_area_um2,9125.91
+ct_port_rebuild,excepted_endpoints,366
+ct_port_rebuild,exceptions,18
+ct_port_rebuild,hold_slack_ns,0.008896
+ct_port_rebuild,max_delays_ns,1
+ct_port_rebuild,period_ns,1
+ct_port_rebuild,power_mw,13.2663
+ct_port_rebuild,setup_slack_ns,0.122717
+ct_port_rebuild,synth_cells,23264
+ct_port_rebuild,timed_endpoints,38706
+ct_port_rebuild,wire_length_um,193804
 skara_ct,bench_beam_words_per_kcycle,1000
 skara_ct,bench_cycles,5510
 skara_ct,bench_port_words_per_kcycle,200

@@ -132,12 +132,69 @@ The stages before detailed routing, against release 1.2's third run:
      - 31,915
      - 30,223
 
-Its detailed route had begun its second pass (15,389 violations after the
-first) when this record was written, so none of its sign-off figures exist
-yet.
-The partition's sign-off (``signoff run signoff/ct_port_rebuild.toml
---record``), its own checks (``make checks-rebuild``) and its views follow
-once it is routed.
+Its detailed route converged in nine passes (15,389 violations after the
+first, none after the last) in 1 h 38 min, and the views' LEF equals release
+1.2's apart from its header.
+``signoff run signoff/ct_port_rebuild.toml --record`` gives SIGNOFF PASS (28
+checks, goals 8 of 8), and ``--release`` SIGNOFF PASS (29 checks), each in an
+output folder of its own.
+``make checks-rebuild`` passes: the clock check with the core window, and
+scan shift through the four chains (2,490 cycles of the check, limit 2,600).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (third run)
+     - rebuild
+   * - logic cells (sign-off)
+     - 22,900
+     - 21,778 (target 21,900)
+   * - cell area
+     - 5,916.8 um2
+     - 5,718.8 um2
+   * - power at TT, workload
+     - 13.62 mW
+     - 13.27 mW
+   * - setup, SS, func / hold, FF, func and shift
+     - +121.8 ps / +10.5 ps
+     - +122.7 ps / +8.9 ps
+   * - core_clk insertion, SS (own check)
+     - 167.5 to 194.1 ps
+     - 167.7 to 199.0 ps (within 10 ps)
+   * - core_clk insertion, FF (own check)
+     - 107.2 to 132.7 ps
+     - 107.3 to 134.9 ps
+   * - tx, rx0, rx1 insertion at SS / skew
+     - 125.3 to 179.9 ps / 10.4 to 21.1 ps
+     - 123.8 to 178.2 ps / 10.8 to 14.9 ps
+   * - port registers from the mean, clock slew at TT
+     - 40.4 ps, 31.8 ps
+     - 36.2 ps, 47.3 ps
+   * - static IR drop
+     - 0.18%
+     - 0.19%
+   * - router and DRC violations
+     - 0, 0
+     - 0, 0
+   * - longest chain, shift cycles of the check
+     - 6,985, 7,113
+     - 2,362, 2,490
+
+Cells by class of the final netlists (``scripts/cell_classes.py``)::
+
+    class                      before    after   change
+    tie cells                     614       18     -596
+    XOR and XNOR                 2739     1660    -1079
+    latches                         0        6       +6
+    buffers                      7831     7847      +16
+    inverters                    2766     2690      -76
+    other logic                  8408     8445      +37
+    all cells                   31915    30223    -1692
+
+The hold margin inside the partition is 1.6 ps smaller than the release's,
+and its latest core register 4.9 ps later at SS, both inside their limits;
+the top's re-timing against these views has not run yet.
 
 CI on a clean clone of e122531 (``bash .ci/run``, with an empty HOME, at
 the lowest priority beside this route) passed in 31 min 25 s: the bench at

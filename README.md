@@ -58,10 +58,12 @@ is in progress (runs/ct_port/rebuild.rst). The rebuild propagates the
 constants that synthesis left on tie cells into the CRC logic and shares the
 partition's 9,446 scan flops over its four chains (2,362, 2,362, 2,362 and
 2,360, with six lockup latches) inside release 1.2's outline and pins
-(rebuild/, `make rebuild`). Its first layout routed clean but took a die two
-rows lower than the released one and was set aside; the second, with the
-released outline, was being routed when this commit was written, and no
-sign-off run, view, re-timing or release of 1.4 exists yet.
+(rebuild/, `make rebuild`). Its first layout took a die two rows lower
+than the released one and was set aside; the second, inside the released
+outline, gives SIGNOFF PASS on signoff/ct_port_rebuild.toml (28 checks,
+every goal met: 21,778 logic cells, 5,718.8 um2, 13.27 mW) and `--release`
+SIGNOFF PASS (29 checks), and `make checks-rebuild` passes. The top's
+re-timing against its views, and so release 1.4, has not run yet.
 
 ## Releases
 
@@ -246,15 +248,18 @@ Closed in the partition rebuild (release 1.4, in progress):
 - CI places and checks the rebuilt partition (`make ci-place-rebuild`).
 
 Open in the partition rebuild, and why:
-- The partition's second layout, inside the released outline, had reached
-  detailed routing when this commit was written, so release 1.4 has no
-  signed-off partition, no views, no re-timed top and no release yet. The
-  targets of the rebuild (21,900 logic cells or fewer, cell area under
-  5,916.81 um2 and TT power under 13.62 mW, core_clk insertion within 10 ps
-  of the release's, IR drop within 0.5%, SIGNOFF PASS and `--release` on
-  both new configurations, 2,600 shift cycles or fewer through the 20
-  chains, the own checks on the new pair) are therefore all open. The chain
-  resumes in the same build folder with `make rebuild-all`.
+- The rebuilt partition is signed off (runs/ct_port/rebuild.rst, the
+  second layout), but the top's re-timing against its views has not run, so
+  the top's sign-off and `--release` on signoff/skara_ct_retime.toml, the
+  boundary paths with the new views, the own checks of the new pair (flat
+  timing, core_clk skew over all registers, scan shift through the 20
+  chains, cells) and release 1.4 are open. The chain resumes in the same
+  build folder with `make rebuild-all`, whose partition stages and views are
+  then up to date.
+- The partition's hold margin is +8.9 ps at FF against the release's +10.5
+  ps, and its latest core register is 4.9 ps later at SS (199.0 ps against
+  194.1); the top's hold margin of +6.5 ps at FF in release 1.3 may need
+  repair on the boundary.
 - signoff/skara_ct_retime.toml has no exceptions in its [frozen] table yet:
   they are written from the re-timing's run once it has run.
 - The first layout's die (176.04 x 49.68 um) followed the cell area, as
