@@ -41,6 +41,7 @@ module four_state_tb;
   logic [3:0][31:0] tx0_data;
   logic [3:0][31:0] tx1_data;
   logic [19:0]  scan_out;
+  logic [1:0]   config_error;
 
   skara_ct dut (
     .core_clk         (core_clk),
@@ -102,7 +103,8 @@ module four_state_tb;
     .scan_mode        (1'b0),
     .scan_enable      (1'b0),
     .scan_in          (20'd0),
-    .scan_out         (scan_out)
+    .scan_out         (scan_out),
+    .config_error     (config_error)
   );
 
   int checked = 0;
@@ -134,13 +136,14 @@ module four_state_tb;
       check("beam_eof", beam_eof, cycle);
       check("beam_error", beam_error, cycle);
       check("weight_out_valid", weight_out_valid, cycle);
+      check("config_error", config_error, cycle);
       for (int port = 0; port < 4; port++) begin
         check($sformatf("p%0d_tx0_data", port), tx0_data[port], cycle);
         check($sformatf("p%0d_tx1_data", port), tx1_data[port], cycle);
       end
     end
 
-    $display("four_state: %0d idle cycles, %0d samples of 13 control outputs, %0d unknown", IDLE_CYCLES, checked, unknown);
+    $display("four_state: %0d idle cycles, %0d samples of 14 control outputs, %0d unknown", IDLE_CYCLES, checked, unknown);
     if (unknown == 0) begin
       $display("four_state PASS");
     end else begin
