@@ -287,7 +287,7 @@ of that source's frame k.
 ``beam_eof`` marks position 319, and ``beam_error`` is valid with it and zero in
 every other cycle.
 ``beam_data`` is zero whenever ``beam_valid`` is low.
-This holds from power-up once core reset has acted: from the second core_clk
+This holds from power-up once core reset has acted: from the third core_clk
 edge after ``core_rst_n`` is asserted, every beam output is zero until the first
 output frame after its release.
 
@@ -555,6 +555,11 @@ the port's memory pair, whatever frame number the sync slot carries.
 The frame number is checked only to step by one.
 The CRC and flags of frame k arrive in the sync slot of the next frame.
 
+A port that a ``COMMIT`` enables starts receiving at the frame start at which
+its framer starts counting (see TX timing), so its first received frame is
+frame k for a ``COMMIT`` in F\ :sub:`k-1` + 1 to F\ :sub:`k` and frame k + 1
+for one in F\ :sub:`k` + 1.
+
 Configuration
 -------------
 
@@ -712,9 +717,12 @@ The words in the pulse cycle and in F\ :sub:`0` follow the same rules:
      - acts at once
      - acts at once
 
-A register write in either cycle followed by a ``COMMIT`` in F\ :sub:`0` + 1
-is applied to link frame 0 when T is 16 or more, to received frame 0 and
-output frame 0, and to the ingest group at F\ :sub:`1`.
+A register write other than ``PORT_ENABLE`` in either cycle followed by a
+``COMMIT`` in F\ :sub:`0` + 1 is applied to link frame 0 when T is 16 or more,
+to received frame 0 and output frame 0, and to the ingest group at
+F\ :sub:`1`.
+A port that this ``COMMIT`` enables sends and receives from frame 1 (see TX
+timing and RX timing), and output frame 0 sets the port's error bit.
 
 A new output frame whose start F\ :sub:`k` + R falls before the end of the output
 frame in progress is skipped, as is a link frame or a received frame whose start
@@ -826,7 +834,8 @@ Weight bus
 
 ``weight_out_valid`` and ``weight_out_data`` equal ``weight_in_valid`` and
 ``weight_in_data`` of two cycles earlier.
-``weight_out_valid`` is 0 during core reset and for two cycles after it.
+``weight_out_valid`` is 0 from the first ``core_clk`` edge after ``core_rst_n``
+is asserted, and for two cycles after the reset.
 
 Resets
 ------

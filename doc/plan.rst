@@ -567,8 +567,9 @@ Transmit path
 
 Link frame k of port n starts at framer cycle F\ :sub:`k` + T.
 A word goes out in its data slot when it was on the ingest pins at least 12 cycles
-before the slot starts, which leaves six cycles after the word reaches ``txw_`` for
-the FIFO and the gearbox load.
+before the slot starts.
+It reaches ``txw_`` three cycles after its ingest position, which leaves nine cycles,
+of which the FIFO and the gearbox load need four.
 So T + 4 σ(i) >= p + 12 for every word of the port.
 
 With the map after reset, port n receives channel c = 5 j + n + 1, so
@@ -582,26 +583,34 @@ A peer that receives channels 64 to 79 needs T >= 72.
 TX FIFO depth
 ~~~~~~~~~~~~~
 
+A word holds an entry of the FIFO from its cycle on ``txw_``, and once it is sent
+the entry takes a new word on ``txw_`` from the cycle before its slot starts.
 The worst channel map gives a port 16 adjacent channels, which arrive in 16 cycles
 and leave in 16 slots of four cycles.
 With T at its minimum, word 0 leaves 12 cycles after it was on the pins.
-The 16th word enters the FIFO 21 cycles after word 0 was on the pins, when the slots
-of words 0, 1 and 2 have started, so 13 words wait.
-A FIFO of 16 words leaves three entries.
+The 16th word is on ``txw_`` 18 cycles after word 0 was on the pins, when words 0
+and 1 have freed their entries, so 14 words wait.
+A FIFO of 16 words leaves two entries.
 
 With the slot table after reset, a time sample's 16 words take 20 slots, which is
 the 80-cycle period of the ingest's time samples.
 Each further four cycles of T keep one more word waiting, so the FIFO is full from
-T = c0 + 18.
-It stays full until T = c0 + 25, and beyond that the last word of one time sample
+T = c0 + 16.
+It stays full until T = c0 + 23, and beyond that the last word of one time sample
 still waits when the 16th word of the next one enters, so the FIFO overflows.
-The block map therefore takes c0 + 8 <= T <= c0 + 25, and T <= c0 + 17 keeps an
+The block map therefore takes c0 + 8 <= T <= c0 + 23, and T <= c0 + 15 keeps an
 entry free.
 With the map after reset, words arrive every five cycles and leave every four or
 five, so the occupancy grows by one word per five cycles of T.
-T <= 83 avoids an overflow on every port, and T <= 78 keeps an entry free.
-These bounds count a word from six cycles after its ingest position to the start of
-its slot, as the reference model does.
+Word j = 4 a + b of port n has its slot start T + 3 - b - n cycles after its ingest
+position.
+A new word finds the word 16 places before it, which was on the pins 80 cycles
+earlier, still in its entry when that word's slot starts more than 84 cycles after
+its ingest position, that is when T + 3 - b - n > 84.
+This happens first at b = 0, from T = 82 + n, so T <= 81 avoids an overflow on every
+port.
+The word 15 places before, 75 cycles earlier on the pins, has freed its entry when
+T + 3 - b - n <= 79, so T <= 76 keeps an entry free.
 
 Receive path
 ------------
