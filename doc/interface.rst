@@ -212,6 +212,8 @@ Frame k uses SRAM bank k mod 2 and status registers of parity k mod 2.
 ``frame_pulse`` is expected in the cycle of position 319.
 A pulse in any other cycle starts a new frame in the next cycle, and the frame
 that it cuts short keeps its empty positions.
+Positions that a cut frame never reaches are not sent, so their data slots go out
+idle and set missing.
 A missing pulse is ignored and the frame count goes on.
 Before the first pulse after core reset no frame runs, sample words are
 ignored, and nothing is written, sent or output.
@@ -375,17 +377,21 @@ reported with an earlier link frame (see TX timing):
    * - 7:5
      - zero
 
+The receiver takes the frame number, the CRC and flag bits 4:0, and ignores the
+other bits of beats 1 to 3 of the sync slot.
 The frame number counts link frames from 0 after the port is enabled and wraps
 at 65536.
 The CRC is CRC-32 with the polynomial of IEEE 802.3 (``0x04C11DB7``), not
 reflected, with the register set to ``0xFFFFFFFF`` before the first data slot
 and no final inversion.
-The beats of the data slots are fed in order, bit 63 of each beat first, and
-idle slots are not fed.
+The beats of the first 64 data slots are fed in order, bit 63 of each beat
+first, with zero beats for a data slot that is sent idle.
+Idle slots and data slots beyond the 64th are not fed.
 
 Of slots 1 to 79, the slot table marks the data slots and the rest are idle.
 An idle slot is four zero beats.
 Data slot i (counting data slots from 0) carries word index i of the link frame.
+A word whose index has no data slot is dropped as late.
 A data slot beyond the 64th is sent idle.
 After reset both slot tables mark every slot that is not a multiple of 5 as
 data, which gives 64 data slots.
@@ -399,9 +405,13 @@ Its first beat leaves the lane pins between 8 and 14 cycles later, and the
 distance is constant while the lane runs.
 A word is sent in its data slot when it has entered the ingest pins at least 12
 cycles before the slot's framer cycle F\ :sub:`k` + T + 4 σ.
+One that enters 6 or fewer cycles before that cycle is dropped as late, and one
+that enters 7 to 11 cycles before is sent.
 With the map and slot table after reset, T >= 16 meets this for every word.
 
 The TX word FIFO holds 16 words.
+A word that is sent frees its entry for a word on ``txw_`` from the cycle before
+its slot's framer cycle.
 Its words are sent in the order of their slots, and each word goes only in the
 data slot of its own index and frame.
 A word whose slot has passed is dropped, a data slot whose word has not arrived
@@ -491,8 +501,13 @@ RX timing
 Each lane searches its stream for the sync pattern.
 It locks when the pattern is seen twice 320 beats apart, and unlocks after two
 missed patterns in a row.
+A searching lane keeps the first pattern it sees and locks when the pattern comes
+again exactly 320 beats later.
+Otherwise it searches again.
 While a lane is locked, beat 0 of each sync slot is marked in its elastic
 buffer of ``ELASTIC_DEPTH`` entries.
+A locked lane marks the place of one missing pattern, and marks nothing at the
+second miss in a row, where it unlocks.
 
 The received link frame is released for frame k in cycle F\ :sub:`k` + D, where D
 is the port's link delay.
@@ -604,6 +619,7 @@ copied to its active register at its own boundary:
 
 A frame that runs under one set of values finishes under it.
 Writes between two boundaries are applied together.
+A refused release does not count as a received frame in progress.
 
 The ingest group is applied as its frame starts, and the other groups a few
 cycles before their frames end.
@@ -631,6 +647,12 @@ and frame k + 1 starts 320 cycles after frame k:
      - received frame k + 1
 
 A ``COMMIT`` later in the same frame takes effect one frame later.
+When frame k + 1 of a read, TX or RX group starts more than 320 cycles after
+frame k (an offset raised or a frame skipped), a ``COMMIT`` after the cut-off is
+applied L cycles after its word, with L as given below, once the group has no
+frame in progress.
+A frame whose start falls in the cycle of that apply runs under the old or the
+new values, or is not started.
 A register write is taken by the apply when its word comes no later than the
 cycle in the table for the TX and RX groups, and no later than one cycle before
 it for the ingest and read groups.
@@ -865,8 +887,9 @@ The first cycle after a reset's synchronized release may carry traffic.
        runs on and the flags of the next sync slot are set where words are lost
    * - ``p{k}_rx{l}_rst_n``
      - RX lane l of port k
-     - the lane loses its lock, its elastic buffer is emptied, and the port is
-       not aligned until the lane locks again and a frame is released
+     - the lane loses its lock, its elastic buffer is emptied, the received
+       frame in progress ends as not aligned, and the port is not aligned until
+       the lane locks again and a frame is released
 
 A lane reset clears the core side of its crossing FIFO even while port k is
 disabled.
@@ -923,6 +946,9 @@ Order where requests meet
    * - map refused at F\ :sub:`k` and an ``ERROR_CLEAR`` of bit 1 in cycle
        F\ :sub:`k` - 1
      - the bit stays set
+   * - map refused at F\ :sub:`k` and an ``ERROR_CLEAR`` of bit 1 in cycle
+       F\ :sub:`k`
+     - the bit ends clear
    * - late or missing TX word
      - dropped or sent idle, flagged once in the next sync slot
    * - TX word that meets a full TX word FIFO in the cycle in which a word
@@ -1076,8 +1102,9 @@ and ``scan_mode`` selects ``core_clk`` for the three lane domains.
      - out
      - 4
      - ``core_clk``
-     - bit 0 CRC error, bit 1 alignment lost, bit 2 a flag set in the peer's
-       sync slot, bit 3 frame number out of sequence
+     - bit 0 CRC error (not set when the peer sets flag bit 4), bit 1 alignment
+       lost, bit 2 a flag set in the peer's sync slot, bit 3 frame number out of
+       sequence
    * - ``status_busy``
      - out
      - 1
@@ -1096,8 +1123,9 @@ and ``scan_mode`` selects ``core_clk`` for the three lane domains.
 
 T and D count from F\ :sub:`k`, so the partition allows for the four cycles of
 ``frame_strobe``.
-A word for ingest position p arrives at ``txw_`` no later than cycle
-F\ :sub:`k` + p + 6.
+A word for ingest position p is on ``txw_`` in cycle F\ :sub:`k` + p + 3.
+``txw_`` carries no word of a frame that starts before or in the cycle of the
+``COMMIT`` that enables the port.
 A status for frame k reaches ``status_`` within 12 cycles of beat 2 of the next
 sync slot leaving the elastic buffers.
 The status of a refused release reaches ``status_`` within 6 cycles of
