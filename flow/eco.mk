@@ -129,6 +129,8 @@ checks-eco: ANALYSIS_CORES = 2
 checks-eco:
 	test -f $(ECO_RESULTS)/6_final.odb || { echo "checks-eco FAIL: no ECO database $(ECO_RESULTS)/6_final.odb"; false; }
 	status=0; \
+	$(MAKE) --no-print-directory check-floorplan-top FLOORPLAN_TOP_ODB=$(ECO_RESULTS)/6_final.odb \
+	  FLOORPLAN_TOP_FLOORPLAN=$(ECO_RELEASED)/2_floorplan.odb || status=1; \
 	{ $(call check_clocks,$(ECO_LEVEL),$(ECO_RESULTS)/6_final.odb,clocks_eco); } || status=1; \
 	{ $(call flat_timing,$(ECO_SIGNOFF)/layout/final.v,$(ECO_SIGNOFF)/parasitics,$(FLAT_RUNS),$(CHECKS_DIR)/flat_timing_eco); } || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift-skara_ct SCAN_TOP_ODB=$(ECO_RESULTS)/6_final.odb SCAN_DIR=$(CHECKS_DIR)/scan_shift_eco || status=1; \

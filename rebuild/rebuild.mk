@@ -213,8 +213,8 @@ checks-rebuild:
 
 # own checks of the new pair: the top's clock trees, flat timing of the top
 # with four rebuilt partitions from both sign-off runs, scan shift through
-# the 20 chains and the cell counts; the RTL and its four-state check do not
-# change
+# the 20 chains, the top's floorplan targets and the cell counts; the RTL and
+# its four-state check do not change
 REBUILD_SIGNOFF := $(BUILD_DIR)/signoff/ct_port_rebuild
 RETIME_SIGNOFF := $(BUILD_DIR)/signoff/skara_ct_retime
 checks-retime: ANALYSIS_CORES = 2
@@ -223,6 +223,8 @@ checks-retime: FLAT_PORT_PARASITICS = $(REBUILD_SIGNOFF)/parasitics
 checks-retime:
 	test -f $(RETIME_RESULTS)/6_final.odb || { echo "checks-retime FAIL: no re-timed top $(RETIME_RESULTS)/6_final.odb"; false; }
 	status=0; \
+	$(MAKE) --no-print-directory check-floorplan-top FLOORPLAN_TOP_ODB=$(RETIME_RESULTS)/6_final.odb \
+	  FLOORPLAN_TOP_FLOORPLAN=$(ECO_RELEASED)/2_floorplan.odb || status=1; \
 	{ $(call check_clocks,$(RETIME_LEVEL),$(RETIME_RESULTS)/6_final.odb,clocks_retime); } || status=1; \
 	{ $(call flat_timing,$(RETIME_SIGNOFF)/layout/final.v,$(RETIME_SIGNOFF)/parasitics,$(FLAT_RUNS),$(CHECKS_DIR)/flat_timing_retime); } || status=1; \
 	SCAN_MAX_CYCLES=$(REBUILD_SCAN_CYCLES) $(MAKE) --no-print-directory check-scan-shift-skara_ct SCAN_TOP_ODB=$(RETIME_RESULTS)/6_final.odb \

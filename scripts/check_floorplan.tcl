@@ -19,7 +19,7 @@ set plans {
     edges {
       north {p0_* p1_*}
       south {p2_* p3_*}
-      west {core_clk core_rst_n scan_* ingest_* frame_pulse weight_in_*}
+      west {core_clk core_rst_n config_error* scan_* ingest_* frame_pulse weight_in_*}
       east {beam_* weight_out_*}
     }
     orientations {

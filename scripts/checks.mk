@@ -8,8 +8,8 @@ TOP_REPORTS := $(BUILD_DIR)/skara_ct/reports/asap7/skara_ct/base
 CHECK_OPENROAD := openroad -no_splash -threads 2 -exit
 
 .PHONY: checks checks-bad
-checks: check-four-state check-cells check-clocks check-flat-timing check-scan-shift
-checks-bad: check-four-state-bad check-cells-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad
+checks: check-four-state check-floorplan-top check-cells check-clocks check-flat-timing check-scan-shift
+checks-bad: check-four-state-bad check-floorplan-top-bad check-cells-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad
 
 # four-state reset simulation of the RTL
 .PHONY: check-four-state check-four-state-bad
@@ -25,6 +25,25 @@ check-four-state-bad:
 	cd $(PROJECT_DIR) && ! tclsh scripts/check_four_state.tcl $(CHECKS_DIR)/four_state_config_error $(CHECK_CASES)/ct_config.sv \
 	  > $(CHECK_CASES)/four_state_config_error.log 2>&1
 	grep -F -f $(PROJECT_DIR)/tests/cases/four_state_config_error.expect $(CHECK_CASES)/four_state_config_error.log
+
+# floorplan targets of the top's final layout against its floorplan; the
+# partition's are held in CI on its placement
+FLOORPLAN_TOP_ODB ?= $(TOP_RESULTS)/$(CHECK_STAGE).odb
+FLOORPLAN_TOP_FLOORPLAN ?= $(TOP_RESULTS)/2_floorplan.odb
+check_floorplan_top = $(call orfs_run,skara_ct,$(CHECKS_DIR)/skara_ct,scripts/check_floorplan.tcl,$(2)) \
+  CHECK_ODB=$(1) CHECK_FLOORPLAN_ODB=$(FLOORPLAN_TOP_FLOORPLAN)
+
+.PHONY: check-floorplan-top check-floorplan-top-bad
+check-floorplan-top: ANALYSIS_CORES = 2
+check-floorplan-top:
+	$(call check_floorplan_top,$(FLOORPLAN_TOP_ODB),floorplan_top)
+
+check-floorplan-top-bad: ANALYSIS_CORES = 2
+check-floorplan-top-bad:
+	CASE_SOURCE=$(FLOORPLAN_TOP_ODB) CASE_ODB=$(CHECK_CASES)/unmirrored_port.odb \
+	  $(CHECK_OPENROAD) $(PROJECT_DIR)/tests/cases/unmirrored_port.tcl
+	! { $(call check_floorplan_top,$(CHECK_CASES)/unmirrored_port.odb,case_unmirrored_port); } > $(CHECK_CASES)/unmirrored_port.log 2>&1
+	grep -F -f $(PROJECT_DIR)/tests/cases/unmirrored_port.expect $(CHECK_CASES)/unmirrored_port.log
 
 # cells, utilization and threshold voltage of both levels
 CELLS_PORT_ODB ?= $(PORT_RESULTS)/$(CHECK_STAGE).odb

@@ -1,0 +1,40 @@
+Floorplan check of the top
+==========================
+
+The floorplan check (scripts/check_floorplan.tcl) had never run on the top.
+Its plan for ``skara_ct`` named no edge for ``config_error``, which
+flow/skara_ct/pins.tcl places on the west edge beside the clock and reset
+pins, so on any top it stopped there::
+
+    check_floorplan FAIL: port config_error[0] has no planned edge
+    check_floorplan FAIL: port config_error[1] has no planned edge
+
+The plan now puts ``config_error*`` on the west edge, and ``make checks``,
+``make checks-eco`` and ``make checks-retime`` run the check on the top's
+final database against the top's floorplan (``make check-floorplan-top``).
+``make check-floorplan-top-bad`` turns ``u_port2`` from MX to R0 in place
+(tests/cases/unmirrored_port.tcl), which the check refuses::
+
+    check_floorplan FAIL: macro u_port2 (ct_port) is R0, planned MX
+
+Run
+---
+
+No top layout of record was on the machine: its build folder was lost with
+the machine, and release 1.2's flow was being rebuilt from an empty folder.
+The check ran on a floorplan of the top built for it alone (release 1.2's
+RTL and flow, synthesis and floorplan on four threads, against the rebuilt
+partition's views, whose LEF equals release 1.2's), as both the placed and
+the floorplan database::
+
+    utilization: 52.2% at floorplan, 52.2% placed, planned 52%
+    pins: 2132 signal ports against 4 planned edges
+    macros: 14 checked for orientation and keep-out
+    layers: flow routes to M7, planned M7
+    scan: 8866 scan flops, 2 reset synchronizer stages, 0 lockup latches
+    scan: the flow's DONT_USE_CELLS bars DFFHQx4, which has no scan twin
+    check_floorplan: passed
+
+On a floorplan no standard cell is placed yet, so the keep-out test had
+nothing to find. The check has not run on a placed or routed top, nor on
+release 1.3's layout of record.
