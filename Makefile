@@ -4,15 +4,16 @@ include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
 include rebuild/rebuild.mk
+include repair/repair.mk
 
 CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci bench ci-abstract ci-top-early flow signoff clean
 
-# landing checks: the bench at both levels, the partition through global
-# placement with its own checks and sign-off's early run, and the top's early
-# run on its synthesized netlist
-ci: bench ci-place-rebuild ci-top-early
+# landing checks: the bench at both levels, the repaired copy's bench, the
+# partition through global placement with its own checks and sign-off's early
+# run, and the top's early run on its synthesized netlist
+ci: bench ci-repair ci-place-rebuild ci-top-early
 
 bench:
 	signoff run signoff/ct_port.toml --only $(CHECKS)

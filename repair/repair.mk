@@ -1,0 +1,62 @@
+# Functional repairs of the RTL (release 1.5): the patches in repair/ are
+# applied, after the ECO's in eco/, to a copy of the project's RTL, bench,
+# constraints and flow (build/repair/src), and the copy is laid out again by
+# its own Makefile. Release 1.2's files stay as they are.
+REPAIR_DIR := $(BUILD_DIR)/repair
+REPAIR_SRC := $(REPAIR_DIR)/src
+REPAIR_TREES := Makefile design.json designs rtl tb tests constraints flow rebuild repair scripts model eco
+
+.PHONY: repair-src
+repair-src:
+	@sum=$$(cd $(PROJECT_DIR) && find $(REPAIR_TREES) -type f | LC_ALL=C sort | xargs sha1sum | sha1sum | cut -c1-40); \
+	if test -f $(REPAIR_SRC)/content.sha1 && test "$$(cat $(REPAIR_SRC)/content.sha1)" = "$$sum"; then \
+	  echo "repair-src: $(REPAIR_SRC) is up to date"; \
+	else \
+	  rm -rf $(REPAIR_SRC) && mkdir -p $(REPAIR_SRC) && \
+	  (cd $(PROJECT_DIR) && cp -rp $(REPAIR_TREES) $(REPAIR_SRC)/) && \
+	  for patch in $(PROJECT_DIR)/eco/*.patch $(PROJECT_DIR)/repair/*.patch; do \
+	    echo "repair-src: $$patch"; patch -p1 -s -d $(REPAIR_SRC) < $$patch || exit 1; \
+	  done && \
+	  find $(REPAIR_SRC) -name '*.orig' -delete && \
+	  echo $$sum > $(REPAIR_SRC)/content.sha1; \
+	fi
+	python3 $(PROJECT_DIR)/repair/design_json.py $(REPAIR_SRC)/design.json build/repair/src $(REPAIR_DIR)/skara_ct.json
+	python3 $(PROJECT_DIR)/repair/design_json.py $(REPAIR_SRC)/designs/ct_port.json build/repair/src $(REPAIR_DIR)/ct_port.json
+
+# The copy is laid out by its own Makefile in a build folder beside it, so
+# that a new copy does not remove its results: the partition with the
+# rebuild's configuration (rebuild/ct_port), then the top with release 1.2's
+# flow and release 1.3's synthesis patch, against the new partition's views.
+REPAIR_BUILD := $(REPAIR_DIR)/build
+REPAIR_PORT_RESULTS := $(REPAIR_BUILD)/ct_port/results/asap7/ct_port/rebuild
+REPAIR_PORT_VIEWS := $(REPAIR_BUILD)/ct_port/abstract_rebuild
+REPAIR_TOP_RESULTS := $(REPAIR_BUILD)/skara_ct/results/asap7/skara_ct/base
+repair_make = $(MAKE) --no-print-directory -C $(REPAIR_SRC) BUILD_DIR=$(REPAIR_BUILD) \
+  PORT_VIEWS=$(REPAIR_PORT_VIEWS) PORT_GDS=$(REPAIR_PORT_RESULTS)/6_final.gds
+
+.PHONY: repair-port repair-top repair-flow
+repair-port: repair-src
+	$(repair_make) rebuild
+
+repair-top: repair-port
+	$(repair_make) final-skara_ct
+
+repair-flow: repair-top
+
+# the repaired RTL's bench, coverage and mutants at both levels, and its
+# four-state reset simulation
+REPAIR_CHECKS ?= lock,design,bench,mutants,coverage
+.PHONY: repair-bench repair-four-state ci-repair
+repair-bench: repair-src
+	status=0; \
+	signoff run signoff/ct_port_repair.toml --only $(REPAIR_CHECKS) || status=1; \
+	signoff run signoff/skara_ct_repair.toml --only $(REPAIR_CHECKS) || status=1; \
+	test $$status = 0
+
+repair-four-state: repair-src
+	cd $(REPAIR_SRC) && tclsh scripts/check_four_state.tcl $(REPAIR_DIR)/four_state
+
+# continuous integration on the repaired copy: its bench at both levels and
+# its four-state run
+ci-repair: repair-four-state
+	$(MAKE) --no-print-directory repair-bench REPAIR_CHECKS=lock,design,bench

@@ -1,0 +1,226 @@
+Functional repairs of the RTL
+=============================
+
+Ten behaviours of the RTL broke rules of doc/interface.rst, found with the top
+and the partition driven at their pins, and one assertion checked nothing.
+The repairs are patches on a copy of release 1.2's frozen files, applied after
+release 1.3's synthesis patch (``make repair-src``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - contents
+   * - repair/port.patch
+     - the partition's RTL (port_timebase, port_tx_fifo, port_tx_framer,
+       port_tx_cdc, port_config, port_elastic, port_rx_align,
+       port_rx_deframer, ct_port)
+   * - repair/top.patch
+     - the top's RTL (ct_scheduler, ct_port_entry, ct_memory_pair, ct_memory,
+       ct_source_status, ct_output_stage, ct_write_queue, ct_distributor,
+       ct_local_path, skara_ct)
+   * - repair/bench.patch
+     - the tests of both testbenches
+
+The copy is judged by signoff/ct_port_repair.toml and
+signoff/skara_ct_repair.toml, whose design descriptions
+(build/repair/ct_port.json, build/repair/skara_ct.json) name the patched files.
+Each commit of the repair gives its rule, cause and directed check.
+
+Causes and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule broken
+     - cause
+     - mend
+   * - TX words go only in the slot of their own index and frame
+     - the word's frame tag came from a TX view that moved at the frame
+       strobe, which reaches the partition after the first words of a frame
+       cut short; a word two frames away blocked the FIFO head
+     - each link frame is counted from its own start; a word's tag (link
+       frame number and a skipped bit) is chosen from the strobes up to its
+       own cycle; words of frames that will not be sent are dropped as late
+   * - received frame k released at F_k + D, a frame starting inside the one
+       in progress skipped
+     - the RX count was reloaded at every strobe, in the partition, and the
+       top kept one output count per parity and tagged received frames by a
+       gap of 127 cycles
+     - counts run from each accepted start, starts less than 320 cycles
+       apart are skipped at both levels, and a received frame takes the tag
+       of its accepted frame
+   * - only words that meet a full FIFO are lost
+     - the FIFO offered a new head only every second cycle after a pop
+     - the entry behind the head is read beside it, so a word leaves every
+       cycle
+   * - a raise of TX_OFFSET past 320 starts link frame k + 1 at
+       F_(k+1) + T
+     - the framer started the last link frame again from the next frame's
+       count
+     - every counted link frame starts once
+   * - TX pin latency constant while the lane runs
+     - after a one-cycle gap the crossing read on one beat shallower
+     - the framer marks the last beat before a gap and the crossing stops
+       after it
+   * - a port enabled again receives its first frame
+     - the alignment jumped on stale pointers of the gated read side
+     - the search waits four cycles after the enable; near_full is held off
+       for two cycles after a jump
+   * - a read ``COMMIT`` after the cut-off takes effect one frame later
+     - the read boundary was also high in the cycle that takes an output
+       frame's start
+     - that cycle is no boundary
+   * - a frame whose next marks are not read in step ends as not aligned
+     - the deframer reported such a frame as a CRC error
+     - it reports alignment lost
+   * - the error bit of output frame k reports frame k
+     - one status per port and parity took every report until
+       ``beam_eof``, frame k + 2's refusal included
+     - three status slots numbered by accepted frame
+   * - a word read for frame k is zero only when not written for k or
+       overwritten by k + 2
+     - one tag bit per word, and every read cleared its word
+     - a tag counted modulo 3 or empty per word; a read clears only its own
+       or an older frame's word, a new frame clears the words of its bank
+       that still hold its tag (frame k - 6's), and a read of frame k from
+       the start of frame k + 6 on is a miss
+   * - the elastic write pointer steps one bit at a time
+     - the assertion compared two values computed from one register
+     - it compares the next code with the registered Gray code
+
+Flops added, as the commits count them: 69 in each partition (port_timebase
+31, port_tx_fifo 24, port_tx_framer 2, the beat mark 9, port_rx_align 2,
+port_elastic 1 a lane, less port_rx_align's aligned flag) and 88 at the top
+(109 for the frame counts, tags and status slots, less 21 where the clear at
+each frame start replaced the clear on read), from Yosys's reading of each
+module before and after.
+
+Tests
+-----
+
+Each test was run on release 1.2's RTL, where it fails, and on the repaired
+copy. Bench runs of ``signoff run ... --only design,bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - run
+     - release 1.2's RTL
+     - repaired
+   * - TX word frames, cut frame (after 150), TX_SLOTS 1 to 62
+     - top lane_reset_disabled, crc_frame
+     - ``link frame of shelf 14 slot 4 word 3: expected ... actual 0``
+     - pass
+   * - frames cut short (after 3, 24, 50; 192 and 46)
+     - top lane_reset_disabled, crc_frame; partition link_errors
+     - ``status of parity 0 flags 0010 at no frame's time``
+     - pass
+   * - words after a skipped link frame
+     - top commit_cutoff, crc_frame
+     - ``link frame of shelf 35 slot 4 word 3 ... actual 0``
+     - pass
+   * - TX_OFFSET 394, 500, 639 from 45
+     - top tx_offset
+     - ``link frame of shelf 4: frame number 00000005, expected 00000004``
+     - pass
+   * - TX latency after a one-cycle gap
+     - top crc_frame
+     - ``beat 1acffc1d1acffc1d outside every link frame``
+     - pass
+   * - port enabled again
+     - top lane_reset_disabled
+     - ``output frame 10 ... (first received frame after the enable): error
+       bit 1, expected good``
+     - pass
+   * - read apply after the cut-off
+     - top crc_frame
+     - ``output at cycle 8090 outside every output frame``
+     - pass
+   * - status of a frame not read in step
+     - partition core_reset, config, window, link_errors, rx_window
+     - ``frame 18: status flags 0001, expected alignment lost at the next
+       release``
+     - pass
+   * - refused release of frame k + 2, R 395
+     - top tx_offset, crc_frame
+     - ``output frame 4 ... source 1: error bit 1, expected good``
+     - pass
+   * - memory word state, inputs A, B and C
+     - top frame_step, lane_reset_disabled, reconfig
+     - ``output frame 7 (shelf 7) source 1: 64 words are neither the word of
+       the frame nor zero``
+     - pass
+
+The checks that the tests added hold for every frame of every run, not only
+for the inputs above: every output word is its own frame's word or zero,
+every released frame's words lie in its bank, and every link frame carries
+its own frame's words where the FIFO cannot have overflowed.
+
+On the repaired copy both benches pass every run::
+
+    PASS  bench        18 of 18 items passed, 52 s      (ct_port_repair)
+    PASS  bench        28 of 28 items passed, 127 s     (skara_ct_repair)
+
+The first repair of the memory word state failed input C (reconfig)::
+
+    BENCH FAIL output frame 9 (shelf 9) source 1: 1 words are neither the word of the frame nor zero, first at position 316 (address 63)
+
+Frame 3's word at address 63 was never read, since output frames 3 and 5 were
+skipped, and a two-bit tag counted per pair of frames gives frame 9 the tag of
+frame 3. The word is now cleared as frame 9 starts, before any write of frame
+9 can reach it.
+
+The first repair of the status of a frame whose next marks are not read in
+step left the partition bench's rx_window sweep failing, since the sweep had
+taken the CRC bit as the status of a released frame; every frame of the sweep
+is the last under its D, so the run now expects alignment lost and the 64
+words in place.
+
+``signoff run signoff/ct_port_repair.toml --only
+lock,design,bench,mutants,coverage`` passes (mutants and coverage within their
+bars); its survivors are ``u_rx0_core_reset_sync.meta`` stuck at 1,
+``u_tx_fifo.next_empty`` stuck at 0 on the pop select, and
+``u_tx_framer.enable`` stuck at 1 in ``start_hit``, which no test reaches yet.
+
+The four-state reset simulation passes on the copy (1,400 samples of 14
+control outputs, none unknown).
+
+Open
+----
+
+- The repaired design is not laid out. ``make repair-flow`` builds it in
+  build/repair/build with the copy's own Makefile, the partition with the
+  rebuild's configuration (rebuild/ct_port) and the top with release 1.2's
+  flow; its sign-off runs, own checks and hand-off views have not run.
+- The TX start path of the partition (strobe, candidate start, compare of
+  ten bits, framer start) is deeper than before, and the top's new frame
+  counts sit on the scheduler's paths; no timing has been run on either.
+- A word that reaches ``txw_`` later than F_k + p + 6 is tagged right only
+  where it continues its frame's words with a rising index; a map change
+  with frames of one cycle can still mistag one word.
+- A received frame whose first word arrives 347 or more cycles after its
+  frame start can take the wrong tag when a frame is cut at the same time; the
+  slot table after reset does not reach it.
+- A stale word can alias when R above 320 starts frame k + 2 during the read
+  of frame k and the word was neither read nor rewritten for three frames of
+  its bank.
+- Cut frames that now give zero words with the error bit by the
+  "overwritten by frame k + 2" rule: output 26 after frame 26 cut after 24
+  delivers 51 port words and 13 zeros.
+- The partition bench cannot set ELASTIC_DEPTH, so the status test of a
+  LINK_DELAY change ran at depth 32, not at the 48 of the input that found it.
+- The top bench's TX model keeps an arrival window of F_k + p + 1 to
+  F_k + p + 6 for the FIFO where doc/interface.rst states p + 3; it is looser
+  than the design, never stricter.
+- The top bench takes 29 to 39 s of its 40 s on a loaded machine.
+- A word written for frame k and neither read nor overwritten is delivered as
+  zero with the error bit when it is read after frame k + 6 has started,
+  which only frames cut short can bring about; doc/interface.rst (Output
+  stream) does not state this limit.
+- The clear at a frame start and the guard on late port words (a port word of
+  a received frame that frame k + 6's start overtakes is written as empty)
+  were checked by directed runs outside the repository; no bench run reaches
+  the guard.

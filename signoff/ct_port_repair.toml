@@ -1,0 +1,125 @@
+include = "signoff/ct_port.limits.toml"
+design = "build/repair/ct_port.json"
+
+# the repaired copy's synthesized netlist and layout (repair/repair.mk)
+[files]
+synth = "build/repair/build/ct_port/results/asap7/ct_port/rebuild/1_2_yosys.v"
+odb = "build/repair/build/ct_port/results/asap7/ct_port/rebuild/6_final.odb"
+gds = "build/repair/build/ct_port/results/asap7/ct_port/rebuild/6_final.gds"
+
+# The top's pin plan and routing to the partition stay valid only if the
+# repaired partition keeps release 1.2's ports, pins, their order and the
+# outline.
+[frozen]
+start = "build/ct_port/results/asap7/ct_port/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the repaired partition is placed and routed from synthesis inside release 1.2's outline and pin plan, with the rebuild's configuration, so that the top keeps its boundary"
+
+# Where a lane chain passes between the lane tree and the core tree, a
+# lockup latch on the clock of the flop before it holds the bit for half a
+# shift cycle (rebuild/ct_port/scan_stitch.tcl).
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, one at each change of clock tree in the lane chains; they sit on the scan path alone, which carries nothing in function"
+
+# the core tree's mean arrival within 10 ps of release 1.2's (181.3 ps at
+# SS, 118.3 ps at FF), against which the top's trunk is balanced
+[[goal]]
+figure = "clock_arrival_core_clk_func_SS_ns"
+min = 0.1713
+max = 0.1913
+
+[[goal]]
+figure = "clock_arrival_core_clk_func_FF_ns"
+min = 0.1083
+max = 0.1283
+
+# The SRAM wrapper is among the design's files, although the partition holds no
+# SRAM, so its model is named here.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# port budgets
+# The core side is registered on both sides of the boundary, so each side
+# takes half the cycle. The lanes keep the top's 400 ps at its pins plus 50 ps
+# of top wiring, against this pin.
+[[timing.port]]
+name = ["core_rst_n", "txw_*", "cfg_*", "frame_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rxw_*", "status_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rx0_data*", "rx1_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+against = "pin"
+
+[[timing.port]]
+name = ["tx0_data*", "tx1_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["build/repair/src/constraints/ct_port.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["build/repair/src/constraints/ct_port.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports and ties the outputs low"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_cdc.write_gray", "u_tx_cdc.read_gray", "u_rx0_elastic.write_gray", "u_rx1_elastic.write_gray"]
+reason = "Gray pointers of the TX crossing FIFO and the elastic buffers, one bit changing per step, through ct_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_n"]
+to = ["u_tx_core_reset_sync.meta", "u_rx0_core_reset_sync.meta", "u_rx1_core_reset_sync.meta"]
+reason = "the core reset reaches each lane side as a level through ct_sync2, so that no core flop drives an asynchronous reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_cdc.entry_gen[*].beat"]
+to = ["u_tx_cdc.read_data"]
+reason = "FIFO beats, read only below the synchronized write pointer, which trails each write by two tx_clk edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx0_elastic.entry_gen[*].stored", "u_rx1_elastic.entry_gen[*].stored"]
+to = ["u_rx0_elastic.read_data", "u_rx0_elastic.read_mark", "u_rx1_elastic.read_data", "u_rx1_elastic.read_mark"]
+reason = "elastic buffer entries, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n", "rx0_rst_n", "rx1_rst_n"]
+modes = ["func"]
+reason = "lane resets from the top's pins, asserted asynchronously and released through ct_reset_sync in the lane and in the core domain"

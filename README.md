@@ -65,6 +65,15 @@ every goal met: 21,778 logic cells, 5,718.8 um2, 13.27 mW) and `--release`
 SIGNOFF PASS (29 checks), and `make checks-rebuild` passes. The top's
 re-timing against its views, and so release 1.4, has not run yet.
 
+The functional repairs of the RTL (runs/skara_ct/repair_rtl.rst) mend ten
+behaviours that broke doc/interface.rst around frames cut short, skipped and
+delayed link frames, a port enabled again, the read apply, status and the
+memory word state, and one assertion that checked nothing. They stand as
+patches in repair/, which make applies to a copy of release 1.2's files after
+release 1.3's patch (`make repair-src`). On that copy the partition bench
+passes all 18 runs and the top bench all 28; the repaired design is not laid
+out yet, so every layout above carries the faults.
+
 ## Releases
 
 Release 1.4 is not made yet. It is built by `make rebuild-all` from the
@@ -266,6 +275,48 @@ Open in the partition rebuild, and why:
   release 1.2's outline script does; only the views' LEF showed it, before
   the top used them. Sign-off's frozen outline would have refused it.
 
+Closed in the functional repairs (runs/skara_ct/repair_rtl.rst):
+- the repairs of the RTL, as patches on a copy of the frozen files (repair/),
+  with a test of each in the testbenches that fails on release 1.2's RTL;
+- both benches on the repaired copy (18 of 18 and 28 of 28 runs), the
+  partition's mutants and coverage on it, and its four-state run;
+- doc/interface.rst and doc/plan.rst state the design's behaviour where they
+  did not (the third core_clk edge for the beam outputs, the weight valid
+  after reset, a port enabled by a `COMMIT` in F_0 + 1, the TX FIFO bounds
+  T <= 81 and c0 + 8 <= T <= c0 + 23) and fifteen places where a reader had
+  to guess.
+
+Open in the functional repairs, and why:
+- The repaired design is not laid out: `make repair-flow` (partition with the
+  rebuild's configuration, then the top) and the sign-off runs of
+  signoff/ct_port_repair.toml and signoff/skara_ct_repair.toml have not run,
+  nor their own checks; the new TX start path and frame counts have no timing
+  yet.
+- The top's mutants and coverage on the repaired copy were not judged before
+  this commit; three mutants survive the partition's bench on it
+  (runs/skara_ct/repair_rtl.rst).
+- doc/interface.rst does not yet say when a dropped TX word frees its FIFO
+  entry, nor the status of a frame that is not aligned, since both follow
+  the repairs, which no release carries yet.
+- The reference model (model/) counts a TX word from six cycles after its
+  ingest position; the design puts it on `txw_` three cycles after, so the
+  model expects a FIFO overflow two values of T later than the design has.
+
+Closed on the own checks:
+- the four-state run samples `config_error` after reset with the other
+  control outputs (14), and refuses a copy of ct_config without its reset;
+- the floorplan check holds the top too: its plan puts `config_error` on the
+  west edge, `make checks`, `make checks-eco` and `make checks-retime` run it
+  on the top, and it refuses a partition turned from MX to R0
+  (runs/skara_ct/floorplan_check.rst).
+
+Open on the own checks:
+- The floorplan check passed on a floorplan of release 1.2's top built for it
+  (52.2% against 52%, pins, macros, M7), not on a placed top nor on release
+  1.3's layout of record, which was not on the machine: the build folder
+  went with the machine, and release 1.2 was being rebuilt from an empty
+  folder.
+
 Open:
 - How r9 was built. Its top is r8's routed database (a `make signoff` of
   013b9a0 on a clean checkout, brought to 55869f2 before its tree stage),
@@ -443,6 +494,7 @@ Known weaknesses:
 | flow/ | ORFS configurations and hooks, by level, flow/flow.mk, and the ECO stage (flow/eco.mk, flow/eco/) |
 | eco/ | the ECO's patches, applied by make to a copy of the frozen RTL, constraints and flow |
 | rebuild/ | release 1.4: the partition rebuild's synthesis, outline and scan steps and the top's re-timing (rebuild/rebuild.mk) |
+| repair/ | the functional repairs: patches of the RTL and the testbenches, applied to a copy (repair/repair.mk) |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations, the specification's limits and pending items |
 | runs/ | run table, run records and layout pictures |
@@ -463,6 +515,9 @@ Only SIGNOFF PASS at every level is sign-off.
 | `make rebuild`, `make retime` | release 1.4's partition rebuild to its views, and the top's re-timing on release 1.3's layout |
 | `make rebuild-all` | release 1.4 alone: rebuild, its sign-off with `--record`, `make checks-rebuild`, re-timing, its sign-off, `make checks-retime`, `make handoff-retime` |
 | `make checks-rebuild-bad` | the rebuild's new check rules, each refusing a bad input |
+| `make repair-src`, `make repair-bench`, `make repair-four-state` | the repaired copy in build/repair/src, its bench, coverage and mutants at both levels, and its four-state run |
+| `make repair-flow` | the repaired copy laid out by its own Makefile in build/repair/build: the partition with the rebuild's configuration, then the top |
+| `make check-floorplan-top` | the floorplan check on the top's final database (FLOORPLAN_TOP_ODB) |
 | `make place-ct_port`, `make place-skara_ct` | each level through placement |
 | `make signoff` (or `make`) | release 1.2: every level to GDS, the top's repair round and shift-mode hold step, `signoff run --record` on each, the own checks (`make checks`) and the hand-off views (`make handoff`); then the ECO on the top (`make eco`), its sign-off with `--record`, its own checks (`make checks-eco`) and its hand-off views (`make handoff-eco`); then release 1.4 (`make rebuild-all`) |
 | `make eco` | the functional ECO alone, from the released databases in build/: the patched copy in build/eco/src, its synthesis, the import into the released top, the release's repair rounds, the ECO's setup step and finish, in FLOW_VARIANT eco |
