@@ -564,6 +564,8 @@ Otherwise, or when a lane's buffer runs full or empty, the port is not aligned
 and searches again for marks to release at the next frame.
 A change of D therefore marks the last frame released under the old D as not
 aligned, because the next marks are read at the new release.
+A frame that is not aligned reports status bit 1, and bit 3 when its number is
+out of sequence; its CRC and flags are not checked.
 
 Data slot i of the received frame is written to address i of bank k mod 2 of
 the port's memory pair, whatever frame number the sync slot carries.
