@@ -184,6 +184,13 @@ lock,design,bench,mutants,coverage`` passes (mutants and coverage within their
 bars); its survivors are ``u_rx0_core_reset_sync.meta`` stuck at 1,
 ``u_tx_fifo.next_empty`` stuck at 0 on the pop select, and
 ``u_tx_framer.enable`` stuck at 1 in ``start_hit``, which no test reaches yet.
+``signoff run signoff/skara_ct_repair.toml --only mutants,coverage`` passes
+too; of its survivors, three are in repaired logic: ``u_memory.u_entry0.outdated``
+never set (the guard on late port words, which no bench run reaches), the TX
+FIFO's late test of a same-frame word behind the window (``too_late``, two
+mutants) and ``tx_overshoot``'s reset value in port_timebase. The others
+invert a lane clock at its mux and hold a reset synchronizer's output high,
+as in release 1.2.
 
 The four-state reset simulation passes on the copy (1,400 samples of 14
 control outputs, none unknown).

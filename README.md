@@ -278,8 +278,8 @@ Open in the partition rebuild, and why:
 Closed in the functional repairs (runs/skara_ct/repair_rtl.rst):
 - the repairs of the RTL, as patches on a copy of the frozen files (repair/),
   with a test of each in the testbenches that fails on release 1.2's RTL;
-- both benches on the repaired copy (18 of 18 and 28 of 28 runs), the
-  partition's mutants and coverage on it, and its four-state run;
+- both benches on the repaired copy (18 of 18 and 28 of 28 runs), mutants
+  and coverage of both levels on it, and its four-state run;
 - doc/interface.rst and doc/plan.rst state the design's behaviour where they
   did not (the third core_clk edge for the beam outputs, the weight valid
   after reset, a port enabled by a `COMMIT` in F_0 + 1, the TX FIFO bounds
@@ -292,9 +292,13 @@ Open in the functional repairs, and why:
   signoff/ct_port_repair.toml and signoff/skara_ct_repair.toml have not run,
   nor their own checks; the new TX start path and frame counts have no timing
   yet.
-- The top's mutants and coverage on the repaired copy were not judged before
-  this commit; three mutants survive the partition's bench on it
-  (runs/skara_ct/repair_rtl.rst).
+- The repairs change the frame counting of both levels and the memory word
+  state; an independent review of the patches against doc/interface.rst had
+  not reported by this commit, and doc/design_review.rst has no rows for them.
+- Mutants that survive both benches on the repaired copy in its new logic:
+  the guard on late port words in ct_port_entry, the TX FIFO's late test of a
+  word behind the window, tx_overshoot's reset and a FIFO pop select
+  (runs/skara_ct/repair_rtl.rst); the bars are met, but each wants a test.
 - doc/interface.rst does not yet say when a dropped TX word frees its FIFO
   entry, nor the status of a frame that is not aligned, since both follow
   the repairs, which no release carries yet.
