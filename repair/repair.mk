@@ -54,7 +54,7 @@ repair-bench: repair-src
 	test $$status = 0
 
 repair-four-state: repair-src
-	cd $(REPAIR_SRC) && tclsh scripts/check_four_state.tcl $(REPAIR_DIR)/four_state
+	cd $(REPAIR_SRC) && FLOW_HOME=$(FLOW_HOME) tclsh scripts/check_four_state.tcl $(REPAIR_DIR)/four_state
 
 # continuous integration on the repaired copy: its bench at both levels and
 # its four-state run

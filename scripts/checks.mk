@@ -14,15 +14,15 @@ checks-bad: check-four-state-bad check-floorplan-top-bad check-cells-bad check-c
 # four-state reset simulation of the RTL
 .PHONY: check-four-state check-four-state-bad
 check-four-state:
-	cd $(PROJECT_DIR) && tclsh scripts/check_four_state.tcl $(CHECKS_DIR)/four_state
+	cd $(PROJECT_DIR) && FLOW_HOME=$(FLOW_HOME) tclsh scripts/check_four_state.tcl $(CHECKS_DIR)/four_state
 
 check-four-state-bad:
 	cd $(PROJECT_DIR) && tclsh tests/cases/four_state_no_reset.tcl rtl/port/port_tx_cdc.sv $(CHECK_CASES)/port_tx_cdc.sv
-	cd $(PROJECT_DIR) && ! tclsh scripts/check_four_state.tcl $(CHECKS_DIR)/four_state_no_reset $(CHECK_CASES)/port_tx_cdc.sv \
+	cd $(PROJECT_DIR) && ! FLOW_HOME=$(FLOW_HOME) tclsh scripts/check_four_state.tcl $(CHECKS_DIR)/four_state_no_reset $(CHECK_CASES)/port_tx_cdc.sv \
 	  > $(CHECK_CASES)/four_state_no_reset.log 2>&1
 	grep -F -f $(PROJECT_DIR)/tests/cases/four_state_no_reset.expect $(CHECK_CASES)/four_state_no_reset.log
 	cd $(PROJECT_DIR) && tclsh tests/cases/four_state_config_error.tcl rtl/top/ct_config.sv $(CHECK_CASES)/ct_config.sv
-	cd $(PROJECT_DIR) && ! tclsh scripts/check_four_state.tcl $(CHECKS_DIR)/four_state_config_error $(CHECK_CASES)/ct_config.sv \
+	cd $(PROJECT_DIR) && ! FLOW_HOME=$(FLOW_HOME) tclsh scripts/check_four_state.tcl $(CHECKS_DIR)/four_state_config_error $(CHECK_CASES)/ct_config.sv \
 	  > $(CHECK_CASES)/four_state_config_error.log 2>&1
 	grep -F -f $(PROJECT_DIR)/tests/cases/four_state_config_error.expect $(CHECK_CASES)/four_state_config_error.log
 
