@@ -159,7 +159,8 @@ for the inputs above: every output word is its own frame's word or zero,
 every released frame's words lie in its bank, and every link frame carries
 its own frame's words where the FIFO cannot have overflowed.
 
-On the repaired copy both benches pass every run::
+The figures below are of the patches as committed in 4fedaa1. On the
+repaired copy both benches pass every run::
 
     PASS  bench        18 of 18 items passed, 52 s      (ct_port_repair)
     PASS  bench        28 of 28 items passed, 127 s     (skara_ct_repair)
