@@ -160,10 +160,22 @@ every released frame's words lie in its bank, and every link frame carries
 its own frame's words where the FIFO cannot have overflowed.
 
 The figures below are of the patches as committed in 4fedaa1. On the
-repaired copy both benches pass every run::
+repaired copy both benches passed every run::
 
     PASS  bench        18 of 18 items passed, 52 s      (ct_port_repair)
     PASS  bench        28 of 28 items passed, 127 s     (skara_ct_repair)
+
+Tests added later for the mutants that survived (below) found a fault that the
+repairs leave. In the partition bench's link_errors run, a frame cut short
+leaves one to six words of the skipped link frame waiting, and the next link
+frame's word 0 comes from an empty position at F + 7. The waiting words leave
+one a cycle from the next link frame's start, so with six of them word 0,
+19 cycles ahead of its slot, is dropped as late, and late is reported one sync
+slot after the one that opens the next link frame. TX timing wants the word
+sent and late in the opening sync slot. The run fails on the copy of the
+commit that adds this record, and stands in signoff/pending as a miss::
+
+    fail run/test=link_errors: BENCH FAIL cycle 15120: tx frame 52: flags 00011 of frame 51, expected 00001
 
 The first repair of the memory word state failed input C (reconfig)::
 
@@ -195,6 +207,53 @@ as in release 1.2.
 
 The four-state reset simulation passes on the copy (1,400 samples of 14
 control outputs, none unknown).
+
+The later checks catch the survivors in port_tx_framer (a disabled port
+sends zero beats after its last link frame, config run) and port_tx_fifo (a
+late word takes no FIFO entry, tx_overflow run; the first word behind dropped
+ones, link_errors run), each seen failing with the mutant copied in by hand.
+``tx_overshoot``'s reset showed no difference at the pins in the two inputs
+tried, and the guard on late port words cannot act at the pins: D is at most
+319, so every word of a received frame is written long before frame k + 6
+starts.
+
+Review
+------
+
+An independent review of the patches against doc/interface.rst, with
+simulations of its own, found these faults in the repaired RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what comes out
+     - severity
+   * - frame 5 full, frames 6 to 10 cut after 10 positions, R 320
+     - the frame count steps at every start, accepted or not, so frame 11
+       has frame 5's bank and tag; the read of output frame 5 expires and
+       the clear at frame 11's start empties its words: 52 port words and
+       the local words of each source zero, every error bit set
+     - breaks a rule for a storm of cut frames
+   * - the same cuts with R 639
+     - the read expiry count stops at 5, so output frames 5 and 6 deliver
+       frame 11's and frame 12's local words
+     - wrong data for a storm of cut frames
+   * - port 0 enabled at F_5 + 50 with T 400 and frame 5 cut after 100
+     - the first link frame starts at F_6 - 320 + T and every later number
+       is one ahead (as in release 1.2)
+     - breaks a rule in a corner
+   * - four-state run with frame pulses and a port enabled
+     - port_timebase's link counters have no reset, so beat 1 of each TX sync
+       slot carries X; the idle four-state run has no pulse and passes
+     - four-state rule
+   * - TX FIFO push and the TX start path
+     - about 19 and 18 gate levels, against 11 and 13 before; the frame bit
+       that release 1.2 registered ahead of the compare is back on the path
+     - timing risk at 1.0 GHz
+
+Each is open until a test shows it and a mend passes it; the repairs are not
+ready for layout before then.
 
 Open
 ----

@@ -70,9 +70,12 @@ behaviours that broke doc/interface.rst around frames cut short, skipped and
 delayed link frames, a port enabled again, the read apply, status and the
 memory word state, and one assertion that checked nothing. They stand as
 patches in repair/, which make applies to a copy of release 1.2's files after
-release 1.3's patch (`make repair-src`). On that copy the partition bench
-passes all 18 runs and the top bench all 28; the repaired design is not laid
-out yet, so every layout above carries the faults.
+release 1.3's patch (`make repair-src`). On that copy the top bench passes
+all 28 runs and the partition bench 17 of 18; a later test and an
+independent review found faults that the repairs leave (a TX word lost
+behind six waiting words, memory words lost or mixed after six frame starts
+within one read, TX link counters without reset, deeper TX paths). The
+repaired design is not laid out, so every layout above carries the faults.
 
 ## Releases
 
@@ -278,8 +281,8 @@ Open in the partition rebuild, and why:
 Closed in the functional repairs (runs/skara_ct/repair_rtl.rst):
 - the repairs of the RTL, as patches on a copy of the frozen files (repair/),
   with a test of each in the testbenches that fails on release 1.2's RTL;
-- both benches on the repaired copy (18 of 18 and 28 of 28 runs), mutants
-  and coverage of both levels on it, and its four-state run;
+- the top bench on the repaired copy (28 of 28 runs), mutants and coverage
+  of both levels on it as of 4fedaa1, and its four-state run;
 - doc/interface.rst and doc/plan.rst state the design's behaviour where they
   did not (the third core_clk edge for the beam outputs, the weight valid
   after reset, a port enabled by a `COMMIT` in F_0 + 1, the TX FIFO bounds
@@ -292,9 +295,18 @@ Open in the functional repairs, and why:
   signoff/ct_port_repair.toml and signoff/skara_ct_repair.toml have not run,
   nor their own checks; the new TX start path and frame counts have no timing
   yet.
-- The repairs change the frame counting of both levels and the memory word
-  state; an independent review of the patches against doc/interface.rst had
-  not reported by this commit, and doc/design_review.rst has no rows for them.
+- The partition bench's link_errors run fails on the repaired copy: the
+  first TX word after a skipped link frame, behind six waiting words, is
+  dropped as late (signoff/pending).
+- An independent review of the patches found five faults that the repairs
+  leave (runs/skara_ct/repair_rtl.rst, Review): after six frame starts within
+  one output frame's read, its words are lost (R 320) or taken from frame
+  k + 6 (R 639); a port enabled just after a cut frame with T of 320 or more
+  numbers its link frames one ahead; port_timebase's link counters have no
+  reset, so a four-state run with frame pulses shows X on the TX lanes; the
+  TX FIFO push and TX start paths are about 19 and 18 gate levels deep. They
+  are not in doc/design_review.rst, and the repairs are not ready for
+  layout.
 - Mutants that survive both benches on the repaired copy in its new logic:
   the guard on late port words in ct_port_entry, the TX FIFO's late test of a
   word behind the window, tx_overshoot's reset and a FIFO pop select
