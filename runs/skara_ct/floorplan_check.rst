@@ -36,5 +36,16 @@ the floorplan database::
     check_floorplan: passed
 
 On a floorplan no standard cell is placed yet, so the keep-out test had
-nothing to find. The check has not run on a placed or routed top, nor on
-release 1.3's layout of record.
+nothing to find. The placement of release 1.2's top (``3_place.odb``), from
+``make flow`` on this machine with an empty build folder, passes as well, no
+standard cell inside a keep-out::
+
+    utilization: 52.2% at floorplan, 52.7% placed, planned 52%
+    pins: 2132 signal ports against 4 planned edges
+    macros: 14 checked for orientation and keep-out
+    layers: flow routes to M7, planned M7
+    check_floorplan: passed
+
+and refuses ``u_port2`` turned to R0 on it. The check has not run on a routed
+top, nor on release 1.3's layout of record, which that build had not reached
+yet.

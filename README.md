@@ -327,11 +327,11 @@ Closed on the own checks:
   (runs/skara_ct/floorplan_check.rst).
 
 Open on the own checks:
-- The floorplan check passed on a floorplan of release 1.2's top built for it
-  (52.2% against 52%, pins, macros, M7), not on a placed top nor on release
-  1.3's layout of record, which was not on the machine: the build folder
-  went with the machine, and release 1.2 was being rebuilt from an empty
-  folder.
+- The floorplan check passed on the placement of release 1.2's top rebuilt
+  from an empty folder (52.2% at floorplan against 52%, pins, macros and
+  keep-outs, M7), but not yet on a routed top nor on release 1.3's layout of
+  record: the build folder went with the machine, and that rebuild had not
+  reached it.
 
 Open:
 - How r9 was built. Its top is r8's routed database (a `make signoff` of
