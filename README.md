@@ -464,9 +464,9 @@ Known weaknesses:
   F_k for a `COMMIT` in F_k - 1 or F_k against F_k + 1 for one in
   F_k + 1 is not tried at a later frame start, and a change of D was seen to
   flag the last frame under the old D only for an increase of one.
-- Whether a port enabled by a `COMMIT` after F_k still releases received
-  frame k cannot be seen at the pins, since that output frame is flagged
-  anyway; the specification does not state it.
+- Which received frame a port enabled by a `COMMIT` receives first cannot be
+  seen at the pins, since the output frame of that frame sets the port's
+  error bit either way.
 - Each partition holds 596 TIELO and 18 TIEHI cells, most of them on inputs of
   576 XOR and XNOR gates in u_tx_framer and u_rx_deframer (288 in each), of
   which 168 have both inputs tied: constants that synthesis did not
