@@ -414,8 +414,9 @@ A word that is sent frees its entry for a word on ``txw_`` from the cycle before
 its slot's framer cycle.
 Its words are sent in the order of their slots, and each word goes only in the
 data slot of its own index and frame.
-A word whose slot has passed is dropped, a data slot whose word has not arrived
-is sent idle, and a word that meets a full FIFO is dropped.
+A word that comes too late for its slot is dropped as it arrives on ``txw_`` and
+takes no entry, a data slot whose word has not arrived is sent idle, and a word
+that meets a full FIFO is dropped.
 Each case sets its flag in the next sync slot and disturbs no other word.
 
 A dropped word is never sent, so its data slot goes out idle and also sets
@@ -468,15 +469,16 @@ The port's framer starts counting at the first frame start F\ :sub:`k` that is
 no earlier than the cycle of the ``COMMIT`` word that enables the port, so a
 ``COMMIT`` in F\ :sub:`k` - 1 or F\ :sub:`k` starts it at F\ :sub:`k` and
 one in F\ :sub:`k` + 1 starts it at F\ :sub:`k+1`.
-Its first link frame is the first one that starts after that frame start, and
-a link frame whose start falls between the ``COMMIT`` and that frame start is
-not sent.
+Its first link frame is link frame k, which starts at F\ :sub:`k` + T, and no
+link frame of a frame that starts before F\ :sub:`k` is sent.
 
 A link frame of an enabled port that is skipped or not started (see
 Configuration) is never sent, although its words reach the port.
-Up to 16 of them wait in the TX word FIFO until the next link frame starts and
+Up to 16 of them wait in the TX word FIFO until the next link frame k starts and
 drops them as late, and the rest meet the full FIFO and are dropped as
 overflows.
+The waiting words leave together, so their entries are free for a word on
+``txw_`` from cycle F\ :sub:`k` + T - 1, however many there are.
 The sync slot that opens the next link frame therefore adds late, and overflow
 when the lost link frame had more than 16 words, to the flags that it carries
 for the link frame before it (or to flag bit 4 after an enable).
