@@ -56,7 +56,19 @@ repair-bench: repair-src
 repair-four-state: repair-src
 	cd $(REPAIR_SRC) && FLOW_HOME=$(FLOW_HOME) tclsh scripts/check_four_state.tcl $(REPAIR_DIR)/four_state
 
+# the four-state run refuses copies of the repaired RTL with a reset taken off:
+# the release's two cases, and the link counts of port_timebase once frames run
+REPAIR_CASES := $(REPAIR_BUILD)/checks/cases
+.PHONY: repair-four-state-bad
+repair-four-state-bad: repair-src
+	$(repair_make) check-four-state-bad
+	mkdir -p $(REPAIR_CASES)
+	cd $(REPAIR_SRC) && tclsh tests/cases/four_state_link_counts.tcl rtl/port/port_timebase.sv $(REPAIR_CASES)/port_timebase.sv
+	cd $(REPAIR_SRC) && ! FLOW_HOME=$(FLOW_HOME) tclsh scripts/check_four_state.tcl $(REPAIR_BUILD)/checks/four_state_link_counts \
+	  $(REPAIR_CASES)/port_timebase.sv > $(REPAIR_CASES)/four_state_link_counts.log 2>&1
+	grep -F -f $(REPAIR_SRC)/tests/cases/four_state_link_counts.expect $(REPAIR_CASES)/four_state_link_counts.log
+
 # continuous integration on the repaired copy: its bench at both levels and
-# its four-state run
-ci-repair: repair-four-state
+# its four-state run, with its bad inputs
+ci-repair: repair-four-state repair-four-state-bad
 	$(MAKE) --no-print-directory repair-bench REPAIR_CHECKS=lock,design,bench

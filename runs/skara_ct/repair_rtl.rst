@@ -217,43 +217,147 @@ tried, and the guard on late port words cannot act at the pins: D is at most
 319, so every word of a received frame is written long before frame k + 6
 starts.
 
-Review
-------
+Second round
+------------
 
-An independent review of the patches against doc/interface.rst, with
-simulations of its own, found these faults in the repaired RTL:
+A later test, an independent review with simulations of its own, and a
+further run against doc/interface.rst found faults that the first round left.
+Each is mended in the patches; each commit of the second round gives its rule,
+cause and directed check.
 
 .. list-table::
    :header-rows: 1
 
-   * - case
-     - what comes out
-     - severity
-   * - frame 5 full, frames 6 to 10 cut after 10 positions, R 320
-     - the frame count steps at every start, accepted or not, so frame 11
-       has frame 5's bank and tag; the read of output frame 5 expires and
-       the clear at frame 11's start empties its words: 52 port words and
-       the local words of each source zero, every error bit set
-     - breaks a rule for a storm of cut frames
-   * - the same cuts with R 639
-     - the read expiry count stops at 5, so output frames 5 and 6 deliver
-       frame 11's and frame 12's local words
-     - wrong data for a storm of cut frames
-   * - port 0 enabled at F_5 + 50 with T 400 and frame 5 cut after 100
-     - the first link frame starts at F_6 - 320 + T and every later number
-       is one ahead (as in release 1.2)
-     - breaks a rule in a corner
-   * - four-state run with frame pulses and a port enabled
-     - port_timebase's link counters have no reset, so beat 1 of each TX sync
-       slot carries X; the idle four-state run has no pulse and passes
-     - four-state rule
-   * - TX FIFO push and the TX start path
-     - about 19 and 18 gate levels, against 11 and 13 before; the frame bit
-       that release 1.2 registered ahead of the compare is back on the path
-     - timing risk at 1.0 GHz
+   * - rule broken
+     - cause
+     - mend
+   * - the waiting words of a link frame that is not sent leave as the next
+       link frame starts; a word in time is sent; late comes in the sync slot
+       that opens the next link frame
+     - the waiting words left the FIFO head one a cycle from the start, so with
+       n of them the next frame's first words were dropped, and drops after
+       the opening sync slot was formed were flagged a slot late; the oldest
+       waiting word also left one cycle ahead of the others
+     - the FIFO marks the waiting words at the framer's start and frees them
+       together at F_k + T - 1, whatever their number; a word of a skipped
+       frame is never taken as one link frame behind
+   * - TX pin distance constant after a TX lane clock stop
+     - across a gap of two or more cycles the crossing read out the beat that
+       the stop had left in it
+     - the framer fills every gap between link frames with fill beats from its
+       first link frame on, so the crossing keeps one depth
+   * - a refused release is no received frame in progress
+     - the partition took a start for the RX count only 320 cycles after the
+       last one it took
+     - every start is counted and tried once at F_k + D; a start that comes
+       before the counted start's release waits beside it
+   * - received frames the top did not accept never reach another frame's
+       words
+     - once the partition tries every start, a release of a start that the
+       top did not accept took the tag of the latest accepted frame of its
+       parity
+     - each port entry takes one release or refusal per accepted frame and
+       parity and writes any other as empty words, whose report reaches no
+       status slot
+   * - memory words of frame k are lost or mixed only by the rules of Output
+       stream
+     - the frame count stepped at every start, accepted or not, so after six
+       starts within one read frame k + 6 took frame k's bank and tag; the
+       read expiry count stopped at 5
+     - banks step at every start, tags count accepted frames only, local words
+       of frames not accepted are written empty, and a read expires after
+       three accepted starts
+   * - the first link frame after an enable
+     - the partition, gated while its port was disabled, took the frame
+       before its first one as 320 cycles long and sent its link frame when T
+       was 320 or more
+     - the first link frame is link frame k of the framer's first frame start,
+       whatever T; TX timing states it so
+   * - no control output unknown after reset
+     - port_timebase's link counters, word tags and RX counts had no reset,
+       so beat 1 of each TX sync slot was X in a run with frame pulses
+     - they take the core reset
 
-Each is open until a test shows it and a mend passes it; the repairs are not
-ready for layout before then.
+Flop bits, counted by Yosys on each flattened level before and after the
+second round: the partition holds 9,584 against 9,547 (+37, mostly the RX
+count of a waiting start and the FIFO's occupied bits in place of its count);
+the top with its four partitions holds 49,795 against 49,652, so the top's own
+logic lost 5. Logic depth by Yosys (``ltp -noff`` on each module):
+ct_scheduler 9, ct_memory 16, ct_port_entry 8 (6 before). The partition's TX
+FIFO push path is 17 cell levels and its TX start path 14 to 17, against 10
+and 11 in release 1.2, counted on a Yosys and ABC mapping to the kit's RVT
+cells; an attempt to register the start compares a cycle ahead moved the depth
+to the registers before them and was set aside, so the two paths are judged by
+the new layout's timing.
+
+Each test of the second round was run before its mend, where it fails, and
+after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - run
+     - before the mend
+     - after
+   * - waiting words leave together (inputs A, B, C, and every cut frame
+       through the TX FIFO reference)
+     - partition link_errors, workload, config, window, offset_high,
+       tx_overflow, alignment
+     - ``tx frame 70: data slot 0 carries 0000000000000000, reference its
+       word``; ``tx frame 80: data slot 1 carries 9d165d3c8d0d5812, reference
+       idle``; ``tx frame 87: sync slot flags 00110, reference 00100``
+     - pass
+   * - TX pin distance after a clock stop, across a 2-cycle gap
+     - partition tx_clock_pause
+     - ``tx frame 33: first beat 8 cycles after its start, earlier 9``
+     - pass
+   * - a start after a refused release is tried
+     - partition window
+     - ``frame 16: 0 statuses, expected one``
+     - pass
+   * - received frame the top did not accept
+     - top tx_late
+     - ``output frame 14 (shelf 14) source 1: 11 words are neither the word
+       of the frame nor zero``
+     - pass
+   * - storms of cut frames at R 320 and 639
+     - top resets
+     - the review's runs: 52 port words and the local words of each source
+       zero at R 320, frames 11 and 12's local words at R 639
+     - pass
+   * - first link frame after an enable
+     - partition offset_high; top resets
+     - ``first tx link frame is frame 0, expected 1``; ``port 3 TX cycle
+       11118 beat 1acffc1d1acffc1d outside every link frame``
+     - pass
+   * - no unknown output with frames running
+     - four-state run (``make repair-four-state``)
+     - a copy of port_timebase without the link count reset:
+       ``four_state FAIL: p0_tx1_data is 000000000000000000000000000100x0 in
+       cycle 130 after reset``
+     - pass
+
+On the copy made from the patches of this commit (``make repair-src``,
+``make repair-four-state``, ``make repair-four-state-bad``,
+``make repair-bench``)::
+
+    PASS  bench        18 of 18 items passed, 60 s          (ct_port_repair)
+    PASS  coverage     3 of 3 items passed, 71 s
+    PASS  mutants      2 of 2 items passed, 145 s
+    PASS  bench        28 of 28 items passed, 111 s         (skara_ct_repair)
+    PASS  coverage     3 of 3 items passed, 128 s
+    PASS  mutants      2 of 2 items passed, 450 s
+    four_state: 100 idle cycles, 1605 cycles with frames, 23870 samples of 14 control outputs, 0 unknown
+
+The partition's two pending rows (link_errors and mutants) had nothing left
+to fail, and were removed before the partition's run above. Survivors in
+repaired logic: the TX crossing's fill count reset condition
+(port_tx_cdc), the FIFO pop select (``next_empty``), the FIFO's late test of
+a word behind the window (``too_late``, two mutants), ``tx_overshoot``'s
+reset value, and ``arrival`` stuck at 1 in a port entry's unreported flag;
+the others hold a reset synchronizer's output high or invert a lane clock at
+its mux, as in release 1.2.
 
 Open
 ----
@@ -261,33 +365,27 @@ Open
 - The repaired design is not laid out. ``make repair-flow`` builds it in
   build/repair/build with the copy's own Makefile, the partition with the
   rebuild's configuration (rebuild/ct_port) and the top with release 1.2's
-  flow; its sign-off runs, own checks and hand-off views have not run.
-- The TX start path of the partition (strobe, candidate start, compare of
-  ten bits, framer start) is deeper than before, and the top's new frame
-  counts sit on the scheduler's paths; no timing has been run on either.
+  flow; its sign-off runs, own checks and hand-off views have not run, and
+  the deeper TX paths have no timing yet.
+- The top tells a partition's release of a start that it did not accept from
+  one of its own accepted frames by the order of the releases alone, since
+  ``rxw_`` carries the bank and not the frame. Legal inputs where that order
+  does not hold stay wrong: an accepted start that the partition counts but
+  never tries, while a start that the top did not accept of the same parity
+  is released; a release or refusal of a start that the top did not accept
+  that comes more than about 12 cycles after the next accepted start of its
+  parity; D + 4 sigma of the first RX data slot above 326; and a ``COMMIT``
+  that enables a port before the partition has applied its disable. Each
+  needs a frame cut short or a refused release, and none has a bench run.
+- The partition keeps one waiting start: with three or more starts within D
+  cycles and the counted one refused, the newest is tried, not the earliest.
 - A word that reaches ``txw_`` later than F_k + p + 6 is tagged right only
   where it continues its frame's words with a rising index; a map change
   with frames of one cycle can still mistag one word.
-- A received frame whose first word arrives 347 or more cycles after its
-  frame start can take the wrong tag when a frame is cut at the same time; the
-  slot table after reset does not reach it.
-- A stale word can alias when R above 320 starts frame k + 2 during the read
-  of frame k and the word was neither read nor rewritten for three frames of
-  its bank.
-- Cut frames that now give zero words with the error bit by the
-  "overwritten by frame k + 2" rule: output 26 after frame 26 cut after 24
-  delivers 51 port words and 13 zeros.
-- The partition bench cannot set ELASTIC_DEPTH, so the status test of a
-  LINK_DELAY change ran at depth 32, not at the 48 of the input that found it.
+- The partition bench cannot set ELASTIC_DEPTH, so its refused-release tests
+  run at depth 32.
 - The top bench's TX model keeps an arrival window of F_k + p + 1 to
   F_k + p + 6 for the FIFO where doc/interface.rst states p + 3; it is looser
   than the design, never stricter.
-- The top bench takes 29 to 39 s of its 40 s on a loaded machine.
-- A word written for frame k and neither read nor overwritten is delivered as
-  zero with the error bit when it is read after frame k + 6 has started,
-  which only frames cut short can bring about; doc/interface.rst (Output
-  stream) does not state this limit.
-- The clear at a frame start and the guard on late port words (a port word of
-  a received frame that frame k + 6's start overtakes is written as empty)
-  were checked by directed runs outside the repository; no bench run reaches
-  the guard.
+- The reference model (model/) counts a TX word from p + 6 and still sends
+  link frame k - 1 after an enable with T past one frame.
