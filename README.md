@@ -54,7 +54,8 @@ checks; setup +13.0 ps at SS, hold +6.5 ps at FF), and every own check on
 its layout passes (`make checks-eco`).
 
 Release 1.4, a rebuild of the partition and the top's re-timing against it,
-is in progress (runs/ct_port/rebuild.rst). The rebuild propagates the
+is deferred until the functional repairs below are laid out
+(runs/ct_port/rebuild.rst). The rebuild propagates the
 constants that synthesis left on tie cells into the CRC logic and shares the
 partition's 9,446 scan flops over its four chains (2,362, 2,362, 2,362 and
 2,360, with six lockup latches) inside release 1.2's outline and pins
@@ -63,23 +64,27 @@ than the released one and was set aside; the second, inside the released
 outline, gives SIGNOFF PASS on signoff/ct_port_rebuild.toml (28 checks,
 every goal met: 21,778 logic cells, 5,718.8 um2, 13.27 mW) and `--release`
 SIGNOFF PASS (29 checks), and `make checks-rebuild` passes. The top's
-re-timing against its views, and so release 1.4, has not run yet.
+re-timing against its views, and so release 1.4, has not run. The repaired
+partition is laid out with the rebuild's configuration.
 
 The functional repairs of the RTL (runs/skara_ct/repair_rtl.rst) mend ten
 behaviours that broke doc/interface.rst around frames cut short, skipped and
 delayed link frames, a port enabled again, the read apply, status and the
 memory word state, and one assertion that checked nothing. They stand as
 patches in repair/, which make applies to a copy of release 1.2's files after
-release 1.3's patch (`make repair-src`). On that copy the top bench passes
-all 28 runs and the partition bench 17 of 18; a later test and an
-independent review found faults that the repairs leave (a TX word lost
-behind six waiting words, memory words lost or mixed after six frame starts
-within one read, TX link counters without reset, deeper TX paths). The
-repaired design is not laid out, so every layout above carries the faults.
+release 1.3's patch (`make repair-src`). A second round mends what a later
+test and an independent review found in the first: waiting TX words of a
+link frame that is not sent, the TX pin distance after a lane clock stop, a
+frame after a refused release, memory words after a storm of cut frames,
+received frames that the top did not accept, the first link frame after an
+enable, and link counters without reset. On the copy of bd62c0c both benches
+pass every run (28 and 18), mutants and coverage pass at both levels, and
+the four-state run with frames passes. The repaired design is not laid out,
+so every layout above carries the faults.
 
 ## Releases
 
-Release 1.4 is not made yet. It is built by `make rebuild-all` from the
+Release 1.4 is deferred, and not made. It would be built by `make rebuild-all` from the
 released databases of releases 1.2 and 1.3 in build/ (the partition rebuild
 in FLOW_VARIANT rebuild of the partition's work folder, its views in
 build/ct_port/abstract_rebuild, the top's re-timing in FLOW_VARIANT retime of
@@ -241,7 +246,7 @@ Open in the functional ECO:
   margin back. The 75 registers' clock kept its place (508.0 to 514.7 ps at
   SS, against 506.0 to 510.8 ps below the gates in release 1.2).
 
-Closed in the partition rebuild (release 1.4, in progress):
+Closed in the partition rebuild (release 1.4, deferred):
 - the review of the proposed rebuild (doc/design_review.rst, P1 to P11), and
   the fixes that it called for before the rebuild: lockup latches on the
   ungated root of their tree, no chain segment beginning on a synchronizer's
@@ -279,44 +284,41 @@ Open in the partition rebuild, and why:
   the top used them. Sign-off's frozen outline would have refused it.
 
 Closed in the functional repairs (runs/skara_ct/repair_rtl.rst):
-- the repairs of the RTL, as patches on a copy of the frozen files (repair/),
-  with a test of each in the testbenches that fails on release 1.2's RTL;
-- the top bench on the repaired copy (28 of 28 runs), mutants and coverage
-  of both levels on it as of 4fedaa1, and its four-state run;
+- the repairs of the RTL in two rounds, as patches on a copy of the frozen
+  files (repair/), with a test of each in the testbenches that fails before
+  its mend;
+- on the copy of bd62c0c: the top bench (28 of 28 runs) and the partition
+  bench (18 of 18), mutants and coverage of both levels, the four-state run
+  with frame pulses and every port enabled, and its three bad inputs
+  (`make repair-four-state-bad`);
 - doc/interface.rst and doc/plan.rst state the design's behaviour where they
   did not (the third core_clk edge for the beam outputs, the weight valid
   after reset, a port enabled by a `COMMIT` in F_0 + 1, the TX FIFO bounds
-  T <= 81 and c0 + 8 <= T <= c0 + 23) and fifteen places where a reader had
-  to guess.
+  T <= 81 and c0 + 8 <= T <= c0 + 23, the cycle from which dropped TX words
+  free their entries, the first link frame after an enable) and fifteen
+  places where a reader had to guess.
 
 Open in the functional repairs, and why:
 - The repaired design is not laid out: `make repair-flow` (partition with the
   rebuild's configuration, then the top) and the sign-off runs of
   signoff/ct_port_repair.toml and signoff/skara_ct_repair.toml have not run,
-  nor their own checks; the new TX start path and frame counts have no timing
-  yet.
-- The partition bench's link_errors run fails on the repaired copy: the
-  first TX word after a skipped link frame, behind six waiting words, is
-  dropped as late (signoff/pending).
-- An independent review of the patches found five faults that the repairs
-  leave (runs/skara_ct/repair_rtl.rst, Review): after six frame starts within
-  one output frame's read, its words are lost (R 320) or taken from frame
-  k + 6 (R 639); a port enabled just after a cut frame with T of 320 or more
-  numbers its link frames one ahead; port_timebase's link counters have no
-  reset, so a four-state run with frame pulses shows X on the TX lanes; the
-  TX FIFO push and TX start paths are about 19 and 18 gate levels deep. They
-  are not in doc/design_review.rst, and the repairs are not ready for
-  layout.
-- Mutants that survive both benches on the repaired copy in its new logic:
-  the guard on late port words in ct_port_entry, the TX FIFO's late test of a
-  word behind the window, tx_overshoot's reset and a FIFO pop select
-  (runs/skara_ct/repair_rtl.rst); the bars are met, but each wants a test.
-- doc/interface.rst does not yet say when a dropped TX word frees its FIFO
-  entry, nor the status of a frame that is not aligned, since both follow
-  the repairs, which no release carries yet.
+  nor their own checks. The partition's TX FIFO push and TX start paths are
+  about 17 cell levels deep against 10 and 11 in release 1.2, so they are
+  judged by that layout's timing.
+- The top tells a partition's release of a start that it did not accept from
+  one of its accepted frames by the order of the releases, since `rxw_`
+  carries the bank and not the frame; four legal inputs with frames cut short
+  or refused releases where that order does not hold stay wrong, and have no
+  bench run (runs/skara_ct/repair_rtl.rst, Open).
+- The partition keeps one waiting received-frame start, so with three or more
+  starts within D cycles and the counted one refused, the newest is tried.
+- Mutants that survive both benches in repaired logic: the TX crossing's
+  fill count reset condition, the TX FIFO's pop select and its late test of a
+  word behind the window, tx_overshoot's reset, and a port entry's
+  unreported flag; the bars are met, but each wants a test.
 - The reference model (model/) counts a TX word from six cycles after its
-  ingest position; the design puts it on `txw_` three cycles after, so the
-  model expects a FIFO overflow two values of T later than the design has.
+  ingest position, where the design puts it on `txw_` three cycles after, and
+  still sends link frame k - 1 after an enable with T past one frame.
 
 Closed on the own checks:
 - the four-state run samples `config_error` after reset with the other
@@ -531,7 +533,7 @@ Only SIGNOFF PASS at every level is sign-off.
 | `make rebuild`, `make retime` | release 1.4's partition rebuild to its views, and the top's re-timing on release 1.3's layout |
 | `make rebuild-all` | release 1.4 alone: rebuild, its sign-off with `--record`, `make checks-rebuild`, re-timing, its sign-off, `make checks-retime`, `make handoff-retime` |
 | `make checks-rebuild-bad` | the rebuild's new check rules, each refusing a bad input |
-| `make repair-src`, `make repair-bench`, `make repair-four-state` | the repaired copy in build/repair/src, its bench, coverage and mutants at both levels, and its four-state run |
+| `make repair-src`, `make repair-bench`, `make repair-four-state`, `make repair-four-state-bad` | the repaired copy in build/repair/src, its bench, coverage and mutants at both levels, its four-state run, and the four-state run's three bad inputs on the copy |
 | `make repair-flow` | the repaired copy laid out by its own Makefile in build/repair/build: the partition with the rebuild's configuration, then the top |
 | `make check-floorplan-top` | the floorplan check on the top's final database (FLOORPLAN_TOP_ODB) |
 | `make place-ct_port`, `make place-skara_ct` | each level through placement |
