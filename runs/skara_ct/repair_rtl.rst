@@ -342,22 +342,50 @@ On the copy made from the patches of this commit (``make repair-src``,
 ``make repair-four-state``, ``make repair-four-state-bad``,
 ``make repair-bench``)::
 
-    PASS  bench        18 of 18 items passed, 60 s          (ct_port_repair)
-    PASS  coverage     3 of 3 items passed, 71 s
-    PASS  mutants      2 of 2 items passed, 145 s
-    PASS  bench        28 of 28 items passed, 111 s         (skara_ct_repair)
-    PASS  coverage     3 of 3 items passed, 128 s
-    PASS  mutants      2 of 2 items passed, 450 s
+    PASS  bench        18 of 18 items passed, 58 s          (ct_port_repair)
+    PASS  coverage     3 of 3 items passed, 68 s
+    PASS  mutants      2 of 2 items passed, 138 s
+    PASS  bench        28 of 28 items passed, 145 s         (skara_ct_repair)
+    PASS  coverage     3 of 3 items passed, 168 s
+    PASS  mutants      2 of 2 items passed, 420 s
     four_state: 100 idle cycles, 1605 cycles with frames, 23870 samples of 14 control outputs, 0 unknown
 
 The partition's two pending rows (link_errors and mutants) had nothing left
-to fail, and were removed before the partition's run above. Survivors in
-repaired logic: the TX crossing's fill count reset condition
-(port_tx_cdc), the FIFO pop select (``next_empty``), the FIFO's late test of
-a word behind the window (``too_late``, two mutants), ``tx_overshoot``'s
-reset value, and ``arrival`` stuck at 1 in a port entry's unreported flag;
-the others hold a reset synchronizer's output high or invert a lane clock at
-its mux, as in release 1.2.
+to fail, and were removed.
+
+A first mutant run of the second round left survivors in repaired logic. Two
+now have tests, each seen failing with the mutant copied into a scratch copy
+of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - check
+     - with the mutant
+   * - the TX crossing's fill count takes its reset value outside reset
+       (port_tx_cdc)
+     - partition, every run: no nonzero TX beat at the pins more than two
+       cycles after ``status_busy`` fell; reset_release disables the port
+       where T is above D
+     - ``tx beat e11cf392c389a0d2 at cycle 3686, status_busy low since cycle
+       3683``
+   * - ``arrival`` stuck at 1 in a port entry's unreported flag
+     - top tx_late: a refused frame's port 1 words stay zero when a frame of
+       its bank that the top did not accept is released during its read
+     - ``output frame 14 port 1 address 8, frame refused: ae704d90...,
+       expected zero``
+
+Survivors in repaired logic that remain: the TX FIFO's late test of a word
+behind the window (``too_late``, two mutants) at the top, which the partition
+bench catches in link_errors and tx_overflow but no top run reaches; the FIFO
+pop select (``next_empty``), which acts only on words out of index order on
+``txw_``, which the top never sends; and ``passed_q``'s reset in
+port_timebase (reported as ``tx_overshoot``'s), which by reading the RTL
+changes nothing after any reset, since every reader is gated by the reset and
+the value is reloaded in the first cycle after it. The others hold a reset
+synchronizer's output high or invert a lane clock at its mux, as in release
+1.2.
 
 Open
 ----

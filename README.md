@@ -77,7 +77,7 @@ test and an independent review found in the first: waiting TX words of a
 link frame that is not sent, the TX pin distance after a lane clock stop, a
 frame after a refused release, memory words after a storm of cut frames,
 received frames that the top did not accept, the first link frame after an
-enable, and link counters without reset. On the copy of bd62c0c both benches
+enable, and link counters without reset. On the copy of this commit's patches both benches
 pass every run (28 and 18), mutants and coverage pass at both levels, and
 the four-state run with frames passes. The repaired design is not laid out,
 so every layout above carries the faults.
@@ -287,7 +287,7 @@ Closed in the functional repairs (runs/skara_ct/repair_rtl.rst):
 - the repairs of the RTL in two rounds, as patches on a copy of the frozen
   files (repair/), with a test of each in the testbenches that fails before
   its mend;
-- on the copy of bd62c0c: the top bench (28 of 28 runs) and the partition
+- on the copy of the patches as committed: the top bench (28 of 28 runs) and the partition
   bench (18 of 18), mutants and coverage of both levels, the four-state run
   with frame pulses and every port enabled, and its three bad inputs
   (`make repair-four-state-bad`);
@@ -312,10 +312,11 @@ Open in the functional repairs, and why:
   bench run (runs/skara_ct/repair_rtl.rst, Open).
 - The partition keeps one waiting received-frame start, so with three or more
   starts within D cycles and the counted one refused, the newest is tried.
-- Mutants that survive both benches in repaired logic: the TX crossing's
-  fill count reset condition, the TX FIFO's pop select and its late test of a
-  word behind the window, tx_overshoot's reset, and a port entry's
-  unreported flag; the bars are met, but each wants a test.
+- Mutants that survive in repaired logic: the TX FIFO's late test of a word
+  behind the window at the top (the partition bench catches it), its pop
+  select, which acts only on words out of index order, and a reset value in
+  port_timebase that by reading changes nothing after any reset; the bars
+  are met.
 - The reference model (model/) counts a TX word from six cycles after its
   ingest position, where the design puts it on `txw_` three cycles after, and
   still sends link frame k - 1 after an enable with T past one frame.
