@@ -77,7 +77,7 @@ test and an independent review found in the first: waiting TX words of a
 link frame that is not sent, the TX pin distance after a lane clock stop, a
 frame after a refused release, memory words after a storm of cut frames,
 received frames that the top did not accept, the first link frame after an
-enable, and link counters without reset. On the copy of this commit's patches both benches
+enable, and link counters without reset. On the copy of 88669c3's patches both benches
 pass every run (28 and 18), mutants and coverage pass at both levels, and
 the four-state run with frames passes. The repaired design is not laid out,
 so every layout above carries the faults.
@@ -287,7 +287,7 @@ Closed in the functional repairs (runs/skara_ct/repair_rtl.rst):
 - the repairs of the RTL in two rounds, as patches on a copy of the frozen
   files (repair/), with a test of each in the testbenches that fails before
   its mend;
-- on the copy of the patches as committed: the top bench (28 of 28 runs) and the partition
+- on the copy of 88669c3's patches: the top bench (28 of 28 runs) and the partition
   bench (18 of 18), mutants and coverage of both levels, the four-state run
   with frame pulses and every port enabled, and its three bad inputs
   (`make repair-four-state-bad`);
