@@ -92,7 +92,10 @@ eco-import: eco-synth
 # sign-off's extraction read +22.6 ps in release 1.2; the margin covers the
 # 1.5 ps by which r9's flow figure (+21.1 ps) and sign-off's differed.
 ECO_SETUP_MARGIN ?= 10
-eco_round = for reroute in changed signal all; do \
+# Named apart from flow.mk's eco_round, which the release's own flow runs:
+# make variables are global, so one name would give the release's repair
+# round the ECO's scripts and folder.
+eco_stage_round = for reroute in changed signal all; do \
     $(call eco_run,$(ECO_SRC)/flow/$(ECO_LEVEL)/eco.tcl,5_4_eco) ECO_REROUTE=$$reroute && break; \
     cp $(ECO_LOGS)/5_4_eco.log $(ECO_LOGS)/5_4_eco_stop_$$reroute.log; \
     grep -q 'ERROR DRT-1231' $(ECO_LOGS)/5_4_eco.log && test $$reroute != all || exit 1; \
@@ -102,7 +105,7 @@ eco_round = for reroute in changed signal all; do \
 eco-repair: eco-import
 	cd $(ECO_RESULTS) && \
 	{ test 5_4_eco.odb -nt 5_3_fillcell.odb || \
-	  { $(call eco_run,$(ECO_SRC)/flow/$(ECO_LEVEL)/eco_extract.tcl,5_4_eco_extract) && { $(eco_round); }; }; } && \
+	  { $(call eco_run,$(ECO_SRC)/flow/$(ECO_LEVEL)/eco_extract.tcl,5_4_eco_extract) && { $(eco_stage_round); }; }; } && \
 	{ test 5_5_shift.odb -nt 5_4_eco.odb || \
 	  { $(call eco_run,$(ECO_SRC)/flow/$(ECO_LEVEL)/eco_extract.tcl,5_5_shift_extract) ECO_EXTRACT_STEM=5_4_eco ECO_EXTRACT_SPEF=5_5_shift && \
 	    $(call eco_run,$(ECO_SRC)/flow/$(ECO_LEVEL)/eco_shift.tcl,5_5_shift_choose) ECO_SHIFT_STEP=choose && \

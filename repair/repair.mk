@@ -6,18 +6,30 @@ REPAIR_DIR := $(BUILD_DIR)/repair
 REPAIR_SRC := $(REPAIR_DIR)/src
 REPAIR_TREES := Makefile design.json designs rtl tb tests constraints flow rebuild repair scripts model eco
 
+# The patched copy is made in a staging folder; a file of the copy is
+# replaced only where its content differs, and keeps its date otherwise, so
+# that the copy's flow redoes a stage only when its inputs' content changes.
 .PHONY: repair-src
 repair-src:
 	@sum=$$(cd $(PROJECT_DIR) && find $(REPAIR_TREES) -type f | LC_ALL=C sort | xargs sha1sum | sha1sum | cut -c1-40); \
 	if test -f $(REPAIR_SRC)/content.sha1 && test "$$(cat $(REPAIR_SRC)/content.sha1)" = "$$sum"; then \
 	  echo "repair-src: $(REPAIR_SRC) is up to date"; \
 	else \
-	  rm -rf $(REPAIR_SRC) && mkdir -p $(REPAIR_SRC) && \
-	  (cd $(PROJECT_DIR) && cp -rp $(REPAIR_TREES) $(REPAIR_SRC)/) && \
+	  rm -rf $(REPAIR_SRC).new && mkdir -p $(REPAIR_SRC).new $(REPAIR_SRC) && \
+	  (cd $(PROJECT_DIR) && cp -rp $(REPAIR_TREES) $(REPAIR_SRC).new/) && \
 	  for patch in $(PROJECT_DIR)/eco/*.patch $(PROJECT_DIR)/repair/*.patch; do \
-	    echo "repair-src: $$patch"; patch -p1 -s -d $(REPAIR_SRC) < $$patch || exit 1; \
+	    echo "repair-src: $$patch"; patch -p1 -s -d $(REPAIR_SRC).new < $$patch || exit 1; \
 	  done && \
-	  find $(REPAIR_SRC) -name '*.orig' -delete && \
+	  find $(REPAIR_SRC).new -name '*.orig' -delete && \
+	  rm -f $(REPAIR_SRC)/content.sha1 && \
+	  (cd $(REPAIR_SRC).new && find . -type f) | while read -r f; do \
+	    cmp -s $(REPAIR_SRC).new/$$f $(REPAIR_SRC)/$$f || \
+	      { echo "repair-src: new $$f"; mkdir -p $$(dirname $(REPAIR_SRC)/$$f) && cp $(REPAIR_SRC).new/$$f $(REPAIR_SRC)/$$f; } || exit 1; \
+	  done && \
+	  (cd $(REPAIR_SRC) && find . -type f) | while read -r f; do \
+	    test -e $(REPAIR_SRC).new/$$f || { echo "repair-src: gone $$f"; rm $(REPAIR_SRC)/$$f; } || exit 1; \
+	  done && \
+	  rm -rf $(REPAIR_SRC).new && \
 	  echo $$sum > $(REPAIR_SRC)/content.sha1; \
 	fi
 	python3 $(PROJECT_DIR)/repair/design_json.py $(REPAIR_SRC)/design.json build/repair/src $(REPAIR_DIR)/skara_ct.json
