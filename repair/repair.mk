@@ -84,3 +84,50 @@ repair-four-state-bad: repair-src
 # its four-state run, with its bad inputs
 ci-repair: repair-four-state repair-four-state-bad
 	$(MAKE) --no-print-directory repair-bench REPAIR_CHECKS=lock,design,bench
+
+# own checks of the repaired layout, with the project's check scripts and
+# constraints (the patches change neither): the partition's clock trees and
+# scan shift through its chains (repair-checks-port), then the top's
+# floorplan targets, both levels' clock trees, flat timing with four repaired
+# partitions from both sign-off runs, scan shift through the top's chains,
+# the cell counts and the copy's four-state run (repair-checks)
+REPAIR_PORT_REPORTS := $(REPAIR_BUILD)/ct_port/reports/asap7/ct_port/rebuild
+REPAIR_TOP_REPORTS := $(REPAIR_BUILD)/skara_ct/reports/asap7/skara_ct/base
+REPAIR_PORT_SIGNOFF := $(BUILD_DIR)/signoff/ct_port_repair
+REPAIR_TOP_SIGNOFF := $(BUILD_DIR)/signoff/skara_ct_repair
+.PHONY: repair-checks-port repair-checks repair-handoff
+repair-checks-port: ANALYSIS_CORES = 2
+repair-checks-port:
+	test -f $(REPAIR_PORT_RESULTS)/6_final.odb || { echo "repair-checks-port FAIL: no repaired partition $(REPAIR_PORT_RESULTS)/6_final.odb"; false; }
+	status=0; \
+	{ $(call check_clocks,ct_port,$(REPAIR_PORT_RESULTS)/6_final.odb,clocks_repair); } || status=1; \
+	SCAN_MAX_CYCLES=$(REBUILD_SCAN_CYCLES) $(MAKE) --no-print-directory check-scan-shift-ct_port SCAN_PORT_ODB=$(REPAIR_PORT_RESULTS)/6_final.odb \
+	  SCAN_PORT_CHAINS=$(REPAIR_PORT_REPORTS)/scan_chains.txt SCAN_DIR=$(CHECKS_DIR)/scan_shift_repair_port || status=1; \
+	test $$status = 0
+
+repair-checks: ANALYSIS_CORES = 2
+repair-checks: FLAT_PORT_NETLIST = $(REPAIR_PORT_SIGNOFF)/layout/final.v
+repair-checks: FLAT_PORT_PARASITICS = $(REPAIR_PORT_SIGNOFF)/parasitics
+repair-checks: repair-checks-port
+	test -f $(REPAIR_TOP_RESULTS)/6_final.odb || { echo "repair-checks FAIL: no repaired top $(REPAIR_TOP_RESULTS)/6_final.odb"; false; }
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan-top FLOORPLAN_TOP_ODB=$(REPAIR_TOP_RESULTS)/6_final.odb \
+	  FLOORPLAN_TOP_FLOORPLAN=$(REPAIR_TOP_RESULTS)/2_floorplan.odb || status=1; \
+	{ $(call check_clocks,skara_ct,$(REPAIR_TOP_RESULTS)/6_final.odb,clocks_repair); } || status=1; \
+	{ $(call flat_timing,$(REPAIR_TOP_SIGNOFF)/layout/final.v,$(REPAIR_TOP_SIGNOFF)/parasitics,$(FLAT_RUNS),$(CHECKS_DIR)/flat_timing_repair); } || status=1; \
+	SCAN_MAX_CYCLES=$(REBUILD_SCAN_CYCLES) $(MAKE) --no-print-directory check-scan-shift-skara_ct SCAN_TOP_ODB=$(REPAIR_TOP_RESULTS)/6_final.odb \
+	  SCAN_PORT_ODB=$(REPAIR_PORT_RESULTS)/6_final.odb SCAN_PORT_CHAINS=$(REPAIR_PORT_REPORTS)/scan_chains.txt \
+	  SCAN_TOP_CHAINS=$(REPAIR_TOP_REPORTS)/scan_chains.txt SCAN_DIR=$(CHECKS_DIR)/scan_shift_repair || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_PORT_ODB=$(REPAIR_PORT_RESULTS)/6_final.odb CELLS_TOP_ODB=$(REPAIR_TOP_RESULTS)/6_final.odb \
+	  CELLS_PORT_UTILIZATION=$(REBUILD_UTILIZATION) CELLS_PORT_PLAN=$(REBUILD_CELLS_PLAN) \
+	  CELLS_TOP_FLOORPLAN_ODB=$(REPAIR_TOP_RESULTS)/2_floorplan.odb || status=1; \
+	$(MAKE) --no-print-directory repair-four-state || status=1; \
+	test $$status = 0
+
+# hand-off views of the repaired pair, with both levels' stitching reports
+repair-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(BUILD_DIR)/handoff_repair \
+	  HANDOFF_RESULTS_ct_port=$(REPAIR_PORT_RESULTS) HANDOFF_RESULTS_skara_ct=$(REPAIR_TOP_RESULTS)
+	cp $(REPAIR_PORT_REPORTS)/scan_chains.txt $(BUILD_DIR)/handoff_repair/ct_port/scan_chains.txt
+	cp $(REPAIR_PORT_REPORTS)/scan_lockups.txt $(BUILD_DIR)/handoff_repair/ct_port/scan_lockups.txt
+	cp $(REPAIR_TOP_REPORTS)/scan_chains.txt $(BUILD_DIR)/handoff_repair/skara_ct/scan_chains.txt
