@@ -35,7 +35,8 @@ STATUS_SEQUENCE = 1 << 3
 # pin-cycle figures
 TX_FIFO_WORDS = 16
 TX_ARRIVAL_LEAD = 12
-TXW_LATEST = 6
+TX_LATE_LEAD = 6
+TXW_LATEST = 3
 RELEASE_FIRST = 7
 RELEASE_FULL_MARGIN = 2
 LOCAL_READY = 16
@@ -289,7 +290,6 @@ class LinkFrame:
     beats: list = None
     flags: int = 0
     crc: int = None
-    exact: bool = True
     word_states: dict = field(default_factory=dict)
 
 
@@ -343,8 +343,7 @@ def assemble_link_frame(slot_words, slot_list, number, previous_flags, previous_
     beats = sync_beats(number, previous_flags, previous_crc)
     words = dict(zip(slot_list, slot_words))
     for slot in range(1, SLOTS):
-        word = words.get(slot, 0)
-        beats += word_beats(word) if word is not None else [None] * SLOT_BEATS
+        beats += word_beats(words.get(slot, 0))
     return beats
 
 
@@ -352,8 +351,6 @@ def data_slot_crc(beats, slot_list, method=link_crc.table_beats):
     fed = []
     for slot in slot_list:
         fed += beats[SLOT_BEATS * slot:SLOT_BEATS * (slot + 1)]
-    if any(beat is None for beat in fed):
-        return None
     return method(fed)
 
 
@@ -628,10 +625,8 @@ class SkaraCt:
             slot_cycle = link.start + SLOT_BEATS * slot
             if word is None or (flush is not None and word.arrival + TXW_LATEST <= flush):
                 states[index] = "missing"
-            elif word.arrival >= slot_cycle:
+            elif word.arrival >= slot_cycle - TX_LATE_LEAD:
                 states[index] = "late"
-            elif word.arrival > slot_cycle - TX_ARRIVAL_LEAD:
-                states[index] = UNDEFINED
             else:
                 states[index] = "sent"
 
@@ -641,7 +636,7 @@ class SkaraCt:
         early_overflow = 0
 
         # words of a link frame that was not sent wait until this one starts and drops them as
-        # late, one every second cycle, and the rest meet the full FIFO
+        # late, all in one cycle, and the rest meet the full FIFO
         stale = []
         for number in [number for number in self.tx_unsent[port] if number < link.frame]:
             stale += self.frames[number].words.get(port, {}).values()
@@ -652,24 +647,21 @@ class SkaraCt:
             if sum(1 for begin, end in held if begin <= enter < end) >= TX_FIFO_WORDS:
                 early_overflow = FLAG_OVERFLOW
             else:
-                held.append((enter, link.start + 1 + 2 * kept))
+                held.append((enter, link.start - 1))
                 kept += 1
         early_late = FLAG_LATE if kept else 0
-        drained = link.start + 2 * kept + 4
 
+        # a sent word's entry takes a new word from the cycle before its slot
         waiting = sorted((words[index].arrival, index) for index, state in states.items()
-                         if state in ("sent", UNDEFINED))
+                         if state == "sent")
         for arrival, index in waiting:
             enter = arrival + TXW_LATEST
-            if kept and link.start - TXW_LATEST <= enter <= drained:
-                states[index] = UNDEFINED
-                held.append((enter, link.start + SLOT_BEATS * link.slots[index]))
-            elif sum(1 for begin, end in held if begin <= enter < end) >= TX_FIFO_WORDS:
+            if sum(1 for begin, end in held if begin <= enter < end) >= TX_FIFO_WORDS:
                 states[index] = "overflow"
                 if enter < link.start:
                     early_overflow = FLAG_OVERFLOW
             else:
-                held.append((enter, link.start + SLOT_BEATS * link.slots[index]))
+                held.append((enter, link.start + SLOT_BEATS * link.slots[index] - 1))
 
         flags = FLAG_LATE if any(index >= len(link.slots) for index in words) else 0
         if any(state == "overflow" and words[index].arrival + TXW_LATEST >= link.start
@@ -681,11 +673,7 @@ class SkaraCt:
         for index in range(len(link.slots)):
             state = states[index]
             flags |= TX_STATE_FLAGS.get(state, 0)
-            link.exact = link.exact and state != UNDEFINED
-            if state == "sent":
-                slot_words.append(words[index].data)
-            else:
-                slot_words.append(None if state == UNDEFINED else 0)
+            slot_words.append(words[index].data if state == "sent" else 0)
         link.word_states = states
 
         previous_flags = self.link_flags[port] | early_overflow | early_late
@@ -693,9 +681,9 @@ class SkaraCt:
         previous_crc = None if link.first else self.link_crc[port]
         link.beats = assemble_link_frame(slot_words, link.slots, link.number,
                                          previous_flags, previous_crc)
-        link.flags = flags if link.exact else None
+        link.flags = flags
         previous = self.links[port][-2] if len(self.links[port]) > 1 else None
-        if previous is not None and previous.flags is not None:
+        if previous is not None:
             previous.flags |= early_overflow | early_late
         link.crc = data_slot_crc(link.beats, link.slots)
         self.link_flags[port] = flags
@@ -984,7 +972,6 @@ def run_scenario(name, channel_map, setup_words, local_error=False, frames=8):
         channels = [channel for channel in range(CHANNELS) if channel_map[channel] == port]
         previous = None
         for link in model.links[port]:
-            assert link.exact
             if 1 <= link.frame < frames:
                 for index, slot in enumerate(link.slots):
                     time, index_in_time = divmod(index, CHANNELS_PER_DESTINATION)
@@ -1080,6 +1067,65 @@ def check_overflow_flags():
         assert previous.flags == opening
     print("overflow flags: 0x0C or 0x0D after the link frame, or 0x04 or 0x05 with overflow "
           "in the sync slot that opens it")
+
+
+def tx_link_model(tx_offset, mask):
+    model = SkaraCt()
+    model.frames = [Frame(0, 0, reset_map(), [True] * PORTS),
+                    Frame(1, FRAME_CYCLES, reset_map(), [True] * PORTS)]
+    link = LinkFrame(1, FRAME_CYCLES + tx_offset, 1, False, mask)
+    model.links[0] = [link]
+    return model, link
+
+
+def check_tx_timing():
+    mask = [slot for slot in range(8, 72)]
+    model, link = tx_link_model(40, mask)
+    slot_cycles = [link.start + SLOT_BEATS * slot for slot in mask]
+
+    # words 0 to 15 fill the FIFO; word 16 is on txw_ in the cycle before slot 0, word 17
+    # two cycles before slot 1 and word 18 in the cycle before it
+    arrivals = [link.start - 40 + index for index in range(16)]
+    arrivals += [slot_cycles[0] - 4, slot_cycles[1] - 5, slot_cycles[1] - 4]
+    arrivals += [slot_cycles[index] - 16 for index in range(19, 62)]
+    arrivals += [slot_cycles[62] - 7, slot_cycles[63] - 6]
+    model.frames[1].words[0] = {index: SentWord(1, index, arrival, index + 1, False)
+                                for index, arrival in enumerate(arrivals)}
+    model.finish_link(0, link)
+    expected = {index: "sent" for index in range(WORDS_PER_FRAME)}
+    expected[17] = "overflow"
+    expected[63] = "late"
+    assert link.word_states == expected, link.word_states
+    assert link.flags == FLAG_LATE | FLAG_MISSING | FLAG_OVERFLOW, hex(link.flags)
+    assert model.tx_fifo_peak(0) == TX_FIFO_WORDS
+    slot = mask[62]
+    assert beats_word(link.beats[SLOT_BEATS * slot:SLOT_BEATS * (slot + 1)]) == 63
+    print("TX timing: a word is on txw_ 3 cycles after its position, sent from 7 cycles ahead "
+          "of its slot, late from 6, and frees its entry in the cycle before its slot")
+
+
+def check_unsent_words():
+    mask = [slot for slot in range(8, 72)]
+    model, link = tx_link_model(40, mask)
+    slot_cycles = [link.start + SLOT_BEATS * slot for slot in mask]
+
+    # link frame 0 is not sent and 16 of its 20 words wait; word 0 of link frame 1 is on txw_
+    # two cycles before its start, words 1 to 16 from the cycle before it on
+    model.tx_unsent[0] = [0]
+    model.frames[0].words[0] = {index: SentWord(0, index, 10 + index, index + 1, False)
+                                for index in range(20)}
+    arrivals = [link.start - 5 + index for index in range(17)]
+    arrivals += [slot_cycles[index] - 16 for index in range(17, WORDS_PER_FRAME)]
+    model.frames[1].words[0] = {index: SentWord(1, index, arrival, index + 1, False)
+                                for index, arrival in enumerate(arrivals)}
+    model.finish_link(0, link)
+    expected = {index: "sent" for index in range(WORDS_PER_FRAME)}
+    expected[0] = "overflow"
+    assert link.word_states == expected, link.word_states
+    assert (link.beats[1] >> 32) & 0xFF == FLAG_LATE | FLAG_OVERFLOW, hex(link.beats[1])
+    assert link.flags == FLAG_MISSING, hex(link.flags)
+    print("unsent link frame: its waiting words leave together and free 16 entries for a "
+          "word on txw_ from F + T - 1")
 
 
 def check_weight_bus():
@@ -1348,6 +1394,8 @@ def self_check():
     check_windows()
     check_release_window()
     check_overflow_flags()
+    check_tx_timing()
+    check_unsent_words()
     check_weight_bus()
     check_refused_writes()
     check_before_first_pulse()
