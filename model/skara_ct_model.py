@@ -604,7 +604,7 @@ class SkaraCt:
             start = frame.start + active["tx_offset"]
             if start > cycle:
                 break
-            running = active["port_enable"] and self.time_base_running(port, cycle)
+            running = active["port_enable"] and self.time_base_running(port, frame)
             if start == cycle and self.link_current[port] is None and running:
                 link = LinkFrame(frame.number, cycle, self.link_number[port] & 0xFFFF,
                                  self.link_first[port], data_slots(active["tx_slots"]))
@@ -717,7 +717,8 @@ class SkaraCt:
             release = frame.start + active["link_delay"]
             if release > cycle:
                 break
-            if release == cycle and self.release_current[port] is None and active["port_enable"]:
+            running = active["port_enable"] and self.time_base_running(port, frame)
+            if release == cycle and self.release_current[port] is None and running:
                 self.try_release(port, frame.number, cycle, active["rx_slots"])
             self.release_next[port] += 1
 
@@ -726,15 +727,14 @@ class SkaraCt:
         return RELEASE_FIRST + shift, self.elastic_depth - RELEASE_FULL_MARGIN + shift
 
     # a disabled port's framer starts at the first frame start no earlier than the COMMIT that
-    # enables it, and runs on while either side of the port is enabled
+    # enables it, and runs on while either side of the port is enabled; the port sends and
+    # receives only frames from that start on, whatever T and D
     def time_base_enable(self, port, other, group):
         if not self.registers.active[other]["port_enable"]:
             self.port_commit[port] = self.registers.view_commit[group]
 
-    def time_base_running(self, port, cycle):
-        commit = self.port_commit[port]
-        starts = [frame.start for frame in self.frames if frame.start >= commit]
-        return bool(starts) and cycle > starts[0]
+    def time_base_running(self, port, frame):
+        return frame.start >= self.port_commit[port]
 
     def try_release(self, port, frame_number, cycle, slot_mask):
         chosen = []
@@ -1389,6 +1389,31 @@ def check_idle_apply():
           "then under the old value")
 
 
+def check_enable_start():
+    setup = [config_word(port_address(port, PORT_TX_OFFSET), 400) for port in range(PORTS)]
+    setup.append(config_word(ADDRESS_COMMIT, 0))
+    enables = [config_word(port_address(port, PORT_ENABLE), 1) for port in range(PORTS)]
+
+    # with T past one frame, a COMMIT in F1 starts the ports at F1 and one in F1 + 1 at F2
+    for commit_cycle, first in ((frame_cycle(1, 0), 1), (frame_cycle(1, 1), 2)):
+        words = words_from(0, setup)
+        words.update(words_from(frame_cycle(0, 100), enables))
+        words[commit_cycle] = config_word(ADDRESS_COMMIT, 0)
+        model = run_words(words)
+        for port in range(PORTS):
+            link = model.links[port][0]
+            assert (link.frame, link.start, link.number, link.first) == \
+                (first, frame_cycle(first, 400), 0, True), (commit_cycle, port, link.frame)
+            opening = (link.beats[1] >> 32) & 0xFF
+            assert opening & (FLAG_NO_PREVIOUS | FLAG_LATE) == FLAG_NO_PREVIOUS, hex(opening)
+            assert min(model.releases[port]) == first, (commit_cycle, port)
+        if first == 1:
+            assert all(set(model.links[port][0].word_states.values()) == {"missing"}
+                       for port in range(PORTS))
+    print("enable: the first link frame and received frame are those of the framer's first "
+          "frame start, with T = 400")
+
+
 def self_check():
     check_crc()
     check_windows()
@@ -1401,6 +1426,7 @@ def self_check():
     check_before_first_pulse()
     check_cutoffs()
     check_idle_apply()
+    check_enable_start()
     enables = [config_word(port_address(port, PORT_ENABLE), 1) for port in range(PORTS)]
     run_scenario("map after reset", reset_map(), enables)
     setup = map_words(block_map()) + enables
