@@ -481,7 +481,7 @@ class SkaraCt:
         locked = False
         expected = None
         misses = 0
-        last_seen = None
+        candidate = None
         for index in order:
             frame = frames[index]
             arrival = frame.lane_arrival[lane]
@@ -497,13 +497,21 @@ class SkaraCt:
                     if locked:
                         marks[index] = arrival
                     expected = arrival + FRAME_CYCLES
-            if not locked and pattern:
-                if last_seen is not None and arrival - last_seen == FRAME_CYCLES:
-                    locked = True
-                    misses = 0
-                    expected = arrival + FRAME_CYCLES
-                    marks[index] = arrival
-                last_seen = arrival
+            if locked:
+                continue
+
+            # a search keeps its first pattern and ignores others until 320 beats later
+            if candidate is not None and arrival - candidate == FRAME_CYCLES and pattern:
+                locked = True
+                misses = 0
+                expected = arrival + FRAME_CYCLES
+                marks[index] = arrival
+                candidate = None
+                continue
+            if candidate is not None and arrival - candidate >= FRAME_CYCLES:
+                candidate = None
+            if candidate is None and pattern:
+                candidate = arrival
         return marks
 
     def run(self, ingest, cycles):
@@ -1030,6 +1038,23 @@ def check_release_window():
     print("release window: offsets 7+s..ELASTIC_DEPTH-2+s at depths 24, 32, 48, s = -1, 0, 1")
 
 
+def check_lane_search():
+    sync = peer_frames(0, 1, 0, 0, 0, 0)[0].beats
+    idle = [0] + sync[1:]
+
+    def marked(arrivals):
+        frames = [ReceivedFrame((arrival, arrival), sync if pattern else idle)
+                  for arrival, pattern in arrivals]
+        return sorted(frames[index].lane_arrival[0] for index in SkaraCt.lane_marks(frames, 0))
+
+    assert marked([(0, 1), (100, 1), (320, 1), (640, 1)]) == [320, 640]
+    assert marked([(0, 1), (320, 0), (400, 1), (720, 1)]) == [720]
+    assert marked([(0, 1), (320, 1), (640, 0), (960, 0), (1280, 1), (1600, 1)]) == \
+        [320, 640, 1600]
+    print("lane search: the first pattern is kept until 320 beats later; one missing "
+          "pattern is marked, the second unlocks")
+
+
 def check_overflow_flags():
     tx_offset = 40
     mask = [slot for slot in range(8, 72)]
@@ -1418,6 +1443,7 @@ def self_check():
     check_crc()
     check_windows()
     check_release_window()
+    check_lane_search()
     check_overflow_flags()
     check_tx_timing()
     check_unsent_words()
