@@ -31,6 +31,7 @@ STATUS_CRC = 1 << 0
 STATUS_ALIGN = 1 << 1
 STATUS_PEER = 1 << 2
 STATUS_SEQUENCE = 1 << 3
+PEER_FLAGS = 0x1F
 
 # pin-cycle figures
 TX_FIFO_WORDS = 16
@@ -712,8 +713,10 @@ class SkaraCt:
 
     def rx_boundary(self, port, cycle):
         current = self.release_current[port]
+        closing = None
         if current is not None and cycle == current.cycle + FRAME_CYCLES:
             self.release_current[port] = None
+            closing = current
         if self.release_current[port] is None:
             enabled_before = self.registers.active[("rx", port)]["port_enable"]
             if self.registers.apply(("rx", port), cycle):
@@ -729,6 +732,10 @@ class SkaraCt:
             if release == cycle and self.release_current[port] is None and running:
                 self.try_release(port, frame.number, cycle, active["rx_slots"])
             self.release_next[port] += 1
+
+        # a frame with no release 320 cycles after it closes as not aligned
+        if closing is not None and self.release_current[port] is None:
+            closing.status = STATUS_ALIGN | (closing.status & STATUS_SEQUENCE)
 
     def release_window(self, port, lane):
         shift = self.pointer_shift.get((port, lane), 0)
@@ -771,6 +778,13 @@ class SkaraCt:
                 for beat in range(FRAME_CYCLES)]
 
     def release_status(self, port, release, beats, slot_list):
+        status = 0
+        previous = self.releases[port].get(release.frame - 1)
+        if previous is not None and previous.number is not None:
+            if release.number != (previous.number + 1) & 0xFFFF:
+                status |= STATUS_SEQUENCE
+
+        # a frame that is not aligned has its crc and flags unchecked
         following = []
         for lane in range(2):
             index = release.link_frames[lane]
@@ -778,19 +792,15 @@ class SkaraCt:
             after = [later for later, mark in self.marks[port][lane].items()
                      if mark == arrival + FRAME_CYCLES]
             if not after:
-                return STATUS_ALIGN
+                return status | STATUS_ALIGN
             following.append(after[0])
         next_beats = self.merged_beats(port, following)
-        status = 0
-        flags = (next_beats[1] >> 32) & 0xFF
+        flags = (next_beats[1] >> 32) & PEER_FLAGS
         if flags:
             status |= STATUS_PEER
-        if data_slot_crc(beats, slot_list) != next_beats[2] & LANE_MASK:
+        crc_valid = not flags & FLAG_NO_PREVIOUS
+        if crc_valid and data_slot_crc(beats, slot_list) != next_beats[2] & LANE_MASK:
             status |= STATUS_CRC
-        previous = self.releases[port].get(release.frame - 1)
-        if previous is not None and previous.number is not None:
-            if release.number != (previous.number + 1) & 0xFFFF:
-                status |= STATUS_SEQUENCE
         return status
 
     # corner-turn memory
@@ -1053,6 +1063,43 @@ def check_lane_search():
         [320, 640, 1600]
     print("lane search: the first pattern is kept until 320 beats later; one missing "
           "pattern is marked, the second unlocks")
+
+
+def check_release_status():
+    stream = peer_frames(0, 4, 1000, 0, 0, 0)
+
+    def status(frame_number, changes=None, previous_number=None):
+        frames = [ReceivedFrame(frame.lane_arrival, list(frame.beats)) for frame in stream]
+        for beat, value in (changes or {}).items():
+            frames[2].beats[beat] = value
+        model = SkaraCt()
+        model.receive(0, frames)
+        if previous_number is not None:
+            model.releases[0][frame_number - 1] = Release(frame_number - 1, 0, (0, 0), 0,
+                                                          previous_number)
+        model.try_release(0, frame_number, stream[frame_number].lane_arrival[0] + 20,
+                          reset_slot_mask())
+        return model.releases[0][frame_number].status
+
+    # flags of the sync slot that follows frame 1, and frame 3 with no frame after it
+    beats = stream[2].beats
+    assert status(1) == 0
+    assert status(1, {1: beats[1] | (0xE0 << 32)}) == 0
+    assert status(1, {1: beats[1] | (FLAG_NO_PREVIOUS << 32), 2: beats[2] ^ 1}) == STATUS_PEER
+    assert status(1, {2: beats[2] ^ 1}) == STATUS_CRC
+    assert status(3, previous_number=7) == STATUS_ALIGN | STATUS_SEQUENCE
+
+    # a change of D leaves the last frame at the old D without a release 320 cycles later
+    words = words_from(0, [config_word(port_address(port, PORT_ENABLE), 1)
+                           for port in range(PORTS)] + [config_word(ADDRESS_COMMIT, 0)])
+    words[frame_cycle(2, 101)] = config_word(port_address(2, PORT_LINK_DELAY), 66)
+    words[frame_cycle(2, 64 + 314)] = config_word(ADDRESS_COMMIT, 0)
+    model = run_words(words)
+    statuses = [model.releases[2][frame].status for frame in range(4)]
+    assert statuses == [0, 0, STATUS_ALIGN, 0], statuses
+    assert output_of(model, 2).error == [False, False, False, True, False]
+    print("release status: flag bits 7:5 ignored, no CRC check after flag bit 4, a frame "
+          "not aligned reports bit 1 and bit 3")
 
 
 def check_overflow_flags():
@@ -1444,6 +1491,7 @@ def self_check():
     check_windows()
     check_release_window()
     check_lane_search()
+    check_release_status()
     check_overflow_flags()
     check_tx_timing()
     check_unsent_words()
