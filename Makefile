@@ -11,9 +11,14 @@ CHECKS := lock,design,bench,mutants,coverage
 .PHONY: ci bench ci-abstract ci-top-early flow signoff clean
 
 # landing checks: the bench at both levels, the repaired copy's bench, the
-# partition through global placement with its own checks and sign-off's early
-# run, and the top's early run on its synthesized netlist
-ci: bench ci-repair ci-place-rebuild ci-top-early
+# reference model's self-check, the partition through global placement with
+# its own checks and sign-off's early run, and the top's early run on its
+# synthesized netlist
+ci: bench ci-repair model-check ci-place-rebuild ci-top-early
+
+.PHONY: model-check
+model-check:
+	python3 model/skara_ct_model.py --check
 
 bench:
 	signoff run signoff/ct_port.toml --only $(CHECKS)
