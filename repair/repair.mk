@@ -131,3 +131,18 @@ repair-handoff:
 	cp $(REPAIR_PORT_REPORTS)/scan_chains.txt $(BUILD_DIR)/handoff_repair/ct_port/scan_chains.txt
 	cp $(REPAIR_PORT_REPORTS)/scan_lockups.txt $(BUILD_DIR)/handoff_repair/ct_port/scan_lockups.txt
 	cp $(REPAIR_TOP_REPORTS)/scan_chains.txt $(BUILD_DIR)/handoff_repair/skara_ct/scan_chains.txt
+
+# the repaired pair from the patches: layout, each level's sign-off run, and
+# the own checks and hand-off views; a stopped run resumes from the last
+# finished stage
+.PHONY: repair-all
+repair-all:
+	status=0; \
+	$(MAKE) --no-print-directory repair-port || status=1; \
+	signoff run signoff/ct_port_repair.toml --record || status=1; \
+	$(MAKE) --no-print-directory repair-checks-port || status=1; \
+	$(MAKE) --no-print-directory repair-flow || status=1; \
+	signoff run signoff/skara_ct_repair.toml --record || status=1; \
+	$(MAKE) --no-print-directory repair-checks || status=1; \
+	$(MAKE) --no-print-directory repair-handoff || status=1; \
+	test $$status = 0
