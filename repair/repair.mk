@@ -47,7 +47,22 @@ repair_make = $(MAKE) --no-print-directory -C $(REPAIR_SRC) BUILD_DIR=$(REPAIR_B
   PORT_VIEWS=$(REPAIR_PORT_VIEWS) PORT_GDS=$(REPAIR_PORT_RESULTS)/6_final.gds
 
 .PHONY: repair-port repair-top repair-flow
+# The partition's routed layout gets one more step before its finish stage
+# (repair/port_slew.tcl): the drivers of pins over the slew limit at the slow
+# corner take the faster flavour, which keeps every wire. Its database
+# becomes 5_route.odb, from which the finish stage runs.
+repair_port_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(REPAIR_SRC)/rebuild/ct_port/config.mk WORK_HOME=$(REPAIR_BUILD)/ct_port FLOW_VARIANT=rebuild \
+  NUM_CORES=$(REBUILD_CORES) OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
+  YOSYS_EXE=$(shell command -v yosys) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 repair-port: repair-src
+	$(repair_make) rebuild-route
+	cd $(REPAIR_PORT_RESULTS) && \
+	{ test 5_4_slew.odb -nt 5_3_fillcell.odb || \
+	  { $(call repair_port_run,$(PROJECT_DIR)/flow/skara_ct/eco_extract.tcl,5_4_slew_extract) ECO_EXTRACT_SPEF=5_4_slew && \
+	    $(call repair_port_run,$(PROJECT_DIR)/repair/port_slew.tcl,5_4_slew); }; } && \
+	{ test 5_route.odb -nt 5_4_slew.odb || { cp -p 5_4_slew.odb 5_route.odb && touch 5_route.odb; }; }
 	$(repair_make) rebuild
 
 repair-top: repair-port

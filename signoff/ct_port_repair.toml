@@ -100,6 +100,14 @@ scheme = "synchroniser"
 from = ["u_tx_cdc.write_gray", "u_tx_cdc.read_gray", "u_rx0_elastic.write_gray", "u_rx1_elastic.write_gray"]
 reason = "Gray pointers of the TX crossing FIFO and the elastic buffers, one bit changing per step, through ct_sync2"
 
+# The top bit of a Gray count equals the binary count's top bit, and both
+# registers of the TX crossing FIFO's write side take the same enable and
+# reset, so synthesis keeps one flop for both, named write_pointer[3].
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_cdc.write_pointer[3]"]
+reason = "the top bit of the TX crossing FIFO's Gray write pointer, merged by synthesis with the binary pointer's top bit (equal by construction), through ct_sync2 like the other Gray bits"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_reset_n"]

@@ -46,6 +46,34 @@ standard cell inside a keep-out::
     layers: flow routes to M7, planned M7
     check_floorplan: passed
 
-and refuses ``u_port2`` turned to R0 on it. The check has not run on a routed
-top, nor on release 1.3's layout of record, which that build had not reached
-yet.
+and refuses ``u_port2`` turned to R0 on it.
+
+Routed top
+----------
+
+The same build of release 1.2's top then routed (``5_3_fillcell.odb``, the
+routed and filled layout before the flow's repair round, of 7d03202's
+``make final-skara_ct``). ``make check-floorplan-top
+FLOORPLAN_TOP_ODB=.../base/5_3_fillcell.odb`` passes on it::
+
+    utilization: 52.2% at floorplan, 53.5% placed, planned 52%
+    pins: 2132 signal ports against 4 planned edges
+    macros: 14 checked for orientation and keep-out
+    layers: flow routes to M7, planned M7
+    scan: 8866 scan flops, 2 reset synchronizer stages, 0 lockup latches
+    check_floorplan: passed
+
+and ``make check-floorplan-top-bad`` on the same database refuses the copy
+with ``u_port2`` turned to R0::
+
+    check_floorplan FAIL: macro u_port2 (ct_port) is R0, planned MX
+
+Not run
+-------
+
+The repair round, finish stage and release 1.3's ECO of that build did not
+run: the repair round's detailed route needs about 31 GB, and beside the
+repaired partition's detailed route (17 GB) the machine ran out of memory,
+which stopped the round. The check has therefore not run on release 1.3's
+layout of record. It runs on the repaired layout in ``make repair-checks``,
+which has not run yet.
