@@ -79,8 +79,12 @@ frame after a refused release, memory words after a storm of cut frames,
 received frames that the top did not accept, the first link frame after an
 enable, and link counters without reset. On the copy of 88669c3's patches both benches
 pass every run (28 and 18), mutants and coverage pass at both levels, and
-the four-state run with frames passes. The repaired design is not laid out,
-so every layout above carries the faults.
+the four-state run with frames passes. The repaired partition is routed
+(runs/ct_port/repair_layout.rst): its first sign-off run met timing at every
+corner and mode, the deeper TX paths included (worst setup +91.8 ps), and
+failed crossings and electrical, which the configuration and a slew step on
+the routed layout now address. The repaired top is not laid out, so every
+released layout above carries the faults.
 
 ## Releases
 
@@ -98,7 +102,9 @@ rebuild/.
 Release 1.3 is the commit f795d12: the ECO's layout (run e1,
 runs/skara_ct/eco1.rst) with the partition of release 1.2, and the records
 of its runs. The figures in this README come from the runs named with them,
-as landed at f795d12. It was built in a clean checkout of 0543880 (the
+as landed at f795d12, except those of the repaired partition, which come from
+its run of 12-29 (88669c3's patches, the flow of 7d03202,
+runs/ct_port/repair_layout.rst). It was built in a clean checkout of 0543880 (the
 commit after release 1.2 that carries the frozen RTL, constraints and flow
 unchanged) whose `make flow` rebuilt release 1.2 from an empty build folder,
 then brought to the ECO's commits: `make eco` with the ECO stage of
@@ -291,6 +297,12 @@ Closed in the functional repairs (runs/skara_ct/repair_rtl.rst):
   bench (18 of 18), mutants and coverage of both levels, the four-state run
   with frame pulses and every port enabled, and its three bad inputs
   (`make repair-four-state-bad`);
+- the reference model (model/) follows doc/interface.rst as it now stands:
+  a word on `txw_` three cycles after its ingest position, late drops that
+  take no FIFO entry, waiting words that leave together, the first link frame
+  and received frame after an enable, a lane's pattern search, and the
+  received-frame status bits; each change has a self-check case that fails
+  on the model before it (`make model-check`, run in CI);
 - doc/interface.rst and doc/plan.rst state the design's behaviour where they
   did not (the third core_clk edge for the beam outputs, the weight valid
   after reset, a port enabled by a `COMMIT` in F_0 + 1, the TX FIFO bounds
@@ -299,12 +311,20 @@ Closed in the functional repairs (runs/skara_ct/repair_rtl.rst):
   places where a reader had to guess.
 
 Open in the functional repairs, and why:
-- The repaired design is not laid out: `make repair-flow` (partition with the
-  rebuild's configuration, then the top) and the sign-off runs of
-  signoff/ct_port_repair.toml and signoff/skara_ct_repair.toml have not run,
-  nor their own checks. The partition's TX FIFO push and TX start paths are
-  about 17 cell levels deep against 10 and 11 in release 1.2, so they are
-  judged by that layout's timing.
+- The repaired layout is not finished (runs/ct_port/repair_layout.rst).
+  The partition routed, and its first sign-off run on
+  signoff/ct_port_repair.toml gave SIGNOFF FAIL with 26 checks passed: every
+  timing check passed (setup +91.8 ps, hold +8.0 ps), crossings failed on the
+  top bit of the TX crossing FIFO's Gray write pointer, which synthesis
+  merged with the binary pointer's (now listed, and `--only crossings`
+  passes), and electrical failed on 53 pins of the rx1 scan enable net at SS
+  (0.410 ns against 0.320 ns). The slew step that buffers that net
+  (repair/port_slew.tcl) was in its incremental detailed route at this
+  commit, so the partition has no passing sign-off run yet. The top's flow
+  reached global route on the first views and must run again from synthesis
+  on the views of the mended partition. The top's sign-off, `--release` on
+  both levels, `make repair-checks` and `make repair-handoff` have not run;
+  `make repair-all` runs them all.
 - The top tells a partition's release of a start that it did not accept from
   one of its accepted frames by the order of the releases, since `rxw_`
   carries the bank and not the frame; four legal inputs with frames cut short
@@ -317,17 +337,26 @@ Open in the functional repairs, and why:
   select, which acts only on words out of index order, and a reset value in
   port_timebase that by reading changes nothing after any reset; the bars
   are met.
-- The reference model (model/) counts a TX word from six cycles after its
-  ingest position, where the design puts it on `txw_` three cycles after, and
-  still sends link frame k - 1 after an enable with T past one frame.
+- doc/interface.rst leaves four points open that the reference model had to
+  settle: when a port's FIFO and word register are emptied at an enable (the
+  model empties the words on `txw_` before the COMMIT applies, so with the
+  map after reset every port loses word 0 of link frame 0); which sync slot
+  reports an early overflow once T is past about 323, where TX timing and
+  Partition ports disagree (the model follows Partition ports); which sync
+  slot reports a late drop of a word whose index has no data slot; and the
+  reference of the frame-number check after a refused or unreleased frame
+  (the model skips the check). None of these has a bench run.
 
 Closed on the own checks:
 - the four-state run samples `config_error` after reset with the other
   control outputs (14), and refuses a copy of ct_config without its reset;
 - the floorplan check holds the top too: its plan puts `config_error` on the
-  west edge, `make checks`, `make checks-eco` and `make checks-retime` run it
-  on the top, and it refuses a partition turned from MX to R0
-  (runs/skara_ct/floorplan_check.rst).
+  west edge, `make checks`, `make checks-eco`, `make checks-retime` and
+  `make repair-checks` run it on the top, it passes on release 1.2's routed
+  top rebuilt on this machine and refuses a partition turned from MX to R0
+  there (runs/skara_ct/floorplan_check.rst). It has not run on release 1.3's
+  layout of record, whose rebuild stopped for memory, nor on the repaired
+  layout, which is not finished.
 
 Open on the own checks:
 - The floorplan check passed on the placement of release 1.2's top rebuilt
@@ -399,8 +428,8 @@ Known weaknesses:
 - After a link frame that is not sent, the top bench checks late and overflow
   in the next sync slot exactly, but neither which words the next link frame
   loses nor its own flags. The reference model lets the waiting words leave
-  the FIFO one every second cycle from the next start, which rests on reading
-  port_tx_framer.sv.
+  together as the next link frame starts, as TX timing states, but the model
+  is not run against the design.
 - The distributor still drops and marks a 17th channel of one destination in
   a time sample, but the configuration decoder now refuses every map that
   would give one (doc/interface.rst, "Refused writes"), so that logic can no
@@ -535,7 +564,10 @@ Only SIGNOFF PASS at every level is sign-off.
 | `make rebuild-all` | release 1.4 alone: rebuild, its sign-off with `--record`, `make checks-rebuild`, re-timing, its sign-off, `make checks-retime`, `make handoff-retime` |
 | `make checks-rebuild-bad` | the rebuild's new check rules, each refusing a bad input |
 | `make repair-src`, `make repair-bench`, `make repair-four-state`, `make repair-four-state-bad` | the repaired copy in build/repair/src, its bench, coverage and mutants at both levels, its four-state run, and the four-state run's three bad inputs on the copy |
-| `make repair-flow` | the repaired copy laid out by its own Makefile in build/repair/build: the partition with the rebuild's configuration, then the top |
+| `make repair-port`, `make repair-flow` | the repaired copy laid out by its own Makefile in build/repair/build: the partition with the rebuild's configuration and the slew step (repair/port_slew.tcl), then the top |
+| `make repair-checks-port`, `make repair-checks`, `make repair-handoff` | the own checks of the repaired partition, of the repaired pair, and the pair's hand-off views in build/handoff_repair |
+| `make repair-all` | the repaired pair: layout, both sign-off runs with `--record`, the own checks and the hand-off views |
+| `make model-check` | the reference model's self-check (CI) |
 | `make check-floorplan-top` | the floorplan check on the top's final database (FLOORPLAN_TOP_ODB) |
 | `make place-ct_port`, `make place-skara_ct` | each level through placement |
 | `make signoff` (or `make`) | release 1.2: every level to GDS, the top's repair round and shift-mode hold step, `signoff run --record` on each, the own checks (`make checks`) and the hand-off views (`make handoff`); then the ECO on the top (`make eco`), its sign-off with `--record`, its own checks (`make checks-eco`) and its hand-off views (`make handoff-eco`); then release 1.4 (`make rebuild-all`) |
