@@ -48,9 +48,10 @@ repair_make = $(MAKE) --no-print-directory -C $(REPAIR_SRC) BUILD_DIR=$(REPAIR_B
 
 .PHONY: repair-port repair-top repair-flow
 # The partition's routed layout gets one more step before its finish stage
-# (repair/port_slew.tcl): the drivers of pins over the slew limit at the slow
-# corner take the faster flavour, which keeps every wire. Its database
-# becomes 5_route.odb, from which the finish stage runs.
+# (repair/port_slew.tcl), on its own extraction: the drivers of pins over the
+# slew limit at the slow corner take the faster flavour, and repair_design
+# buffers what is left, with an incremental route. Its database becomes
+# 5_route.odb, from which the finish stage runs.
 repair_port_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(REPAIR_SRC)/rebuild/ct_port/config.mk WORK_HOME=$(REPAIR_BUILD)/ct_port FLOW_VARIANT=rebuild \
   NUM_CORES=$(REBUILD_CORES) OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
@@ -59,14 +60,39 @@ repair_port_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 repair-port: repair-src
 	$(repair_make) rebuild-route
 	cd $(REPAIR_PORT_RESULTS) && \
+	{ test 5_4_slew.spef -nt 5_3_fillcell.odb || \
+	  $(call repair_port_run,$(PROJECT_DIR)/flow/skara_ct/eco_extract.tcl,5_4_slew_extract) ECO_EXTRACT_SPEF=5_4_slew; } && \
 	{ test 5_4_slew.odb -nt 5_3_fillcell.odb || \
-	  { $(call repair_port_run,$(PROJECT_DIR)/flow/skara_ct/eco_extract.tcl,5_4_slew_extract) ECO_EXTRACT_SPEF=5_4_slew && \
-	    $(call repair_port_run,$(PROJECT_DIR)/repair/port_slew.tcl,5_4_slew); }; } && \
+	  $(call repair_port_run,$(PROJECT_DIR)/repair/port_slew.tcl,5_4_slew); } && \
 	{ test 5_route.odb -nt 5_4_slew.odb || { cp -p 5_4_slew.odb 5_route.odb && touch 5_route.odb; }; }
+	$(MAKE) --no-print-directory repair-route-views
 	$(repair_make) rebuild
 
+# The top is laid out against the views of the routed partition before its
+# slew step, which changes no pin and moves the Liberty arcs by 1.5 ps at
+# most, so that the step does not send the top back to synthesis. They are
+# written from the routed database with the step's own extraction, one
+# corner a session, and a view is replaced only where its content differs.
+# Sign-off of the top reads the final views.
+REPAIR_ROUTE_VIEWS := $(REPAIR_BUILD)/ct_port/abstract_route
+REPAIR_TOP_VIEWS ?= $(REPAIR_ROUTE_VIEWS)
+.PHONY: repair-route-views
+repair-route-views:
+	cd $(REPAIR_PORT_RESULTS) && ln -sf 5_4_slew.spef 5_3_fillcell.spef
+	rm -rf $(REPAIR_ROUTE_VIEWS).new
+	$(foreach corner,slow typical fast,\
+	  $(call repair_port_run,$(REPAIR_SRC)/flow/common/abstract.tcl,abstract_route_$(corner)) \
+	  CORNERS=$(corner) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' ABSTRACT_SOURCE=5_3_fillcell \
+	  ABSTRACT_DIR=$(REPAIR_ROUTE_VIEWS).new &&) true
+	mkdir -p $(REPAIR_ROUTE_VIEWS)
+	for view in ct_port.lef ct_port_slow.lib ct_port_typical.lib ct_port_fast.lib; do \
+	  test -s $(REPAIR_ROUTE_VIEWS).new/$$view || { echo "repair-route-views: no $$view written"; exit 1; }; \
+	  cmp -s $(REPAIR_ROUTE_VIEWS).new/$$view $(REPAIR_ROUTE_VIEWS)/$$view && echo "repair-route-views: $$view unchanged" || \
+	    { cp $(REPAIR_ROUTE_VIEWS).new/$$view $(REPAIR_ROUTE_VIEWS)/$$view && echo "repair-route-views: $$view written"; }; \
+	done
+
 repair-top: repair-port
-	$(repair_make) final-skara_ct
+	$(repair_make) final-skara_ct PORT_VIEWS=$(REPAIR_TOP_VIEWS)
 
 repair-flow: repair-top
 
@@ -161,3 +187,18 @@ repair-all:
 	$(MAKE) --no-print-directory repair-checks || status=1; \
 	$(MAKE) --no-print-directory repair-handoff || status=1; \
 	test $$status = 0
+
+# pictures of the repaired layout, from each level's final GDS
+.PHONY: repair-picture-port repair-picture-top
+repair-picture-port:
+	test -f $(REPAIR_PORT_RESULTS)/6_final.gds || { echo "repair-picture-port: no final GDS in $(REPAIR_PORT_RESULTS)"; false; }
+	rm -f $(REPAIR_DIR)/ct_port_routed.png
+	PICTURE_GDS=$(REPAIR_PORT_RESULTS)/6_final.gds PICTURE_PNG=$(REPAIR_DIR)/ct_port_routed.png \
+	  klayout -zz -r $(PROJECT_DIR)/flow/common/picture.py
+	test -s $(REPAIR_DIR)/ct_port_routed.png
+repair-picture-top:
+	test -f $(REPAIR_TOP_RESULTS)/6_final.gds || { echo "repair-picture-top: no final GDS in $(REPAIR_TOP_RESULTS)"; false; }
+	rm -f $(REPAIR_DIR)/skara_ct_routed.png
+	PICTURE_GDS=$(REPAIR_TOP_RESULTS)/6_final.gds PICTURE_PNG=$(REPAIR_DIR)/skara_ct_routed.png \
+	  klayout -zz -r $(PROJECT_DIR)/flow/common/picture.py
+	test -s $(REPAIR_DIR)/skara_ct_routed.png

@@ -67,3 +67,63 @@ slew. repair_design then buffered the net on the extracted parasitics
 new cells are legalized with every other cell locked. The nets on them and
 on the cells beside them (85) are routed again incrementally, and the
 result becomes ``5_route.odb``.
+
+The step ran on 12-29 from 21:06 to 23:01. Its incremental detailed route
+took 1 h 47 min (16.8 GB peak) and ended clean::
+
+    iteration   0    1    2    3   4   5   6   7
+    violations  947  443  423  22  2   1   1   0
+
+Second sign-off run
+-------------------
+
+``signoff run signoff/ct_port_repair.toml --record`` on the finished layout,
+then ``--release``::
+
+    SIGNOFF PASS ct_port_repair: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ct_port_repair: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+==========================  ================  ================
+Figure                      first run         second run
+==========================  ================  ================
+worst slew at SS            0.410 ns (53 pins 0.274 ns
+                            over 0.320)
+setup, func SS              +91.8 ps          +91.4 ps
+hold, worst (shift FF)      +8.0 ps           +7.3 ps
+cell area                   5,841.96 um2      5,842.61 um2
+wire length                 199,446 um        199,479 um
+TT power                    13.497 mW         13.499 mW
+==========================  ================  ================
+
+The worst hold path runs from ``scan_in[3]`` to a scan flop of the rx1
+elastic buffer, beside the new buffers, and the worst function hold is
++12.5 ps at FF.
+
+Views for the top
+-----------------
+
+The finish stage wrote the partition's views again. The LEF is unchanged.
+The Liberty views differ from those of the first finish in about 2,330
+lines each, by at most 1.5 ps at SS and 1.0 ps at TT and FF, since every
+arc comes from the new extraction. The repaired top is laid out against the
+views of the routed partition before the slew step (``make
+repair-route-views``, written from the routed database with the step's
+extraction), which equal those of the first finish byte for byte, so the
+top resumed at detailed route from its global route on them. Sign-off of the
+top reads the final views.
+
+Own checks
+----------
+
+``make repair-checks-port`` on the finished layout passes::
+
+    clock: core_clk   slow   7096 registers, insertion 167.0 to 202.3 ps, skew 35.3 ps, limits 595 and 100 ps
+    clock: core_clk   fast   7096 registers, insertion 107.2 to 136.7 ps, skew 29.5 ps, limits 595 and 100 ps
+    clock: scan_clk   slow   9566 registers, insertion 167.0 to 240.4 ps, skew 73.4 ps
+    check_clocks PASS
+    scan_shift: chain 0 (core) stitched with 2387 flops, inverted
+    scan_shift: 2515 shift cycles, limit 2600
+    scan_shift PASS
+
+The lane and TX trees are within 20.6 ps of skew at SS. The layout picture is
+runs/ct_port_routed_repair.png (``make repair-picture-port``).

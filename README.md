@@ -17,6 +17,8 @@ the hardened port partition `ct_port` under the top `skara_ct`.
 
 ![ct_port routed, third run](runs/ct_port_routed.png)
 
+![ct_port routed, functional repairs (signed off, not released at the top)](runs/ct_port_routed_repair.png)
+
 The design is signed off at both levels. The top's layout of record is
 release 1.3, functional ECO 1 on release 1.2's top (below). Release 1.2's
 layout is r9 (runs/skara_ct/clean_r9.rst): `make signoff` on a clean checkout of the
@@ -79,12 +81,12 @@ frame after a refused release, memory words after a storm of cut frames,
 received frames that the top did not accept, the first link frame after an
 enable, and link counters without reset. On the copy of 88669c3's patches both benches
 pass every run (28 and 18), mutants and coverage pass at both levels, and
-the four-state run with frames passes. The repaired partition is routed
-(runs/ct_port/repair_layout.rst): its first sign-off run met timing at every
-corner and mode, the deeper TX paths included (worst setup +91.8 ps), and
-failed crossings and electrical, which the configuration and a slew step on
-the routed layout now address. The repaired top is not laid out, so every
-released layout above carries the faults.
+the four-state run with frames passes. The repaired partition is signed off
+(runs/ct_port/repair_layout.rst): after a slew step on its routed layout,
+`signoff run signoff/ct_port_repair.toml --record` gives SIGNOFF PASS (28
+checks; setup +91.4 ps at SS, hold +7.3 ps at FF) and `--release` SIGNOFF
+PASS (29 checks), and `make repair-checks-port` passes. The repaired top is
+in its detailed route, so every released top above carries the faults.
 
 ## Releases
 
@@ -103,8 +105,9 @@ Release 1.3 is the commit f795d12: the ECO's layout (run e1,
 runs/skara_ct/eco1.rst) with the partition of release 1.2, and the records
 of its runs. The figures in this README come from the runs named with them,
 as landed at f795d12, except those of the repaired partition, which come from
-its run of 12-29 (88669c3's patches, the flow of 7d03202,
-runs/ct_port/repair_layout.rst). It was built in a clean checkout of 0543880 (the
+its runs of 12-29 (88669c3's patches, runs/ct_port/repair_layout.rst): the
+layout of the flow of 7d03202 with the slew step of a4e9cf8, signed off with
+the configuration of a4e9cf8. It was built in a clean checkout of 0543880 (the
 commit after release 1.2 that carries the frozen RTL, constraints and flow
 unchanged) whose `make flow` rebuilt release 1.2 from an empty build folder,
 then brought to the ECO's commits: `make eco` with the ECO stage of
@@ -311,20 +314,19 @@ Closed in the functional repairs (runs/skara_ct/repair_rtl.rst):
   places where a reader had to guess.
 
 Open in the functional repairs, and why:
-- The repaired layout is not finished (runs/ct_port/repair_layout.rst).
-  The partition routed, and its first sign-off run on
-  signoff/ct_port_repair.toml gave SIGNOFF FAIL with 26 checks passed: every
-  timing check passed (setup +91.8 ps, hold +8.0 ps), crossings failed on the
-  top bit of the TX crossing FIFO's Gray write pointer, which synthesis
-  merged with the binary pointer's (now listed, and `--only crossings`
-  passes), and electrical failed on 53 pins of the rx1 scan enable net at SS
-  (0.410 ns against 0.320 ns). The slew step that buffers that net
-  (repair/port_slew.tcl) was in its incremental detailed route at this
-  commit, so the partition has no passing sign-off run yet. The top's flow
-  reached global route on the first views and must run again from synthesis
-  on the views of the mended partition. The top's sign-off, `--release` on
-  both levels, `make repair-checks` and `make repair-handoff` have not run;
-  `make repair-all` runs them all.
+- The repaired top is not finished. The partition is signed off
+  (runs/ct_port/repair_layout.rst): its first sign-off run failed crossings
+  (the top bit of the TX crossing FIFO's Gray write pointer, merged with the
+  binary pointer's, now listed) and electrical (53 pins of the rx1 scan
+  enable net at 0.410 ns against 0.320 ns at SS); the slew step
+  (repair/port_slew.tcl) buffered that net and routed 85 nets again, and the
+  second run gives SIGNOFF PASS with `--record` and `--release`, with the
+  own clock and scan shift checks passing. The top resumed from its global
+  route on the routed partition's views before the slew step (`make
+  repair-route-views`, equal byte for byte to the views that its global
+  route read); its detailed route, repair round, finish, sign-off run and
+  `--release`, `make repair-checks` and `make repair-handoff` have not
+  finished. `make repair-all` runs them all.
 - The top tells a partition's release of a start that it did not accept from
   one of its accepted frames by the order of the releases, since `rxw_`
   carries the bank and not the frame; four legal inputs with frames cut short
@@ -564,7 +566,8 @@ Only SIGNOFF PASS at every level is sign-off.
 | `make rebuild-all` | release 1.4 alone: rebuild, its sign-off with `--record`, `make checks-rebuild`, re-timing, its sign-off, `make checks-retime`, `make handoff-retime` |
 | `make checks-rebuild-bad` | the rebuild's new check rules, each refusing a bad input |
 | `make repair-src`, `make repair-bench`, `make repair-four-state`, `make repair-four-state-bad` | the repaired copy in build/repair/src, its bench, coverage and mutants at both levels, its four-state run, and the four-state run's three bad inputs on the copy |
-| `make repair-port`, `make repair-flow` | the repaired copy laid out by its own Makefile in build/repair/build: the partition with the rebuild's configuration and the slew step (repair/port_slew.tcl), then the top |
+| `make repair-port`, `make repair-flow` | the repaired copy laid out by its own Makefile in build/repair/build: the partition with the rebuild's configuration and the slew step (repair/port_slew.tcl), its views before that step (`make repair-route-views`), then the top against them |
+| `make repair-picture-port`, `make repair-picture-top` | pictures of the repaired layout in build/repair |
 | `make repair-checks-port`, `make repair-checks`, `make repair-handoff` | the own checks of the repaired partition, of the repaired pair, and the pair's hand-off views in build/handoff_repair |
 | `make repair-all` | the repaired pair: layout, both sign-off runs with `--record`, the own checks and the hand-off views |
 | `make model-check` | the reference model's self-check (CI) |
