@@ -14,8 +14,10 @@ gds = "build/repair/build/skara_ct/results/asap7/skara_ct/base/6_final.gds"
 
 # The chip's view of the top stays: ports, pins, their order and the outline
 # of release 1.2's top, which release 1.3's sign-off held frozen as well.
+# They are read from that top's routed database ahead of its repair round,
+# whose steps edit cells and wires only.
 [frozen]
-start = "build/skara_ct/results/asap7/skara_ct/base/6_final.odb"
+start = "build/skara_ct/results/asap7/skara_ct/base/5_3_fillcell.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the repaired top is placed and routed from synthesis with release 1.2's floorplan and pin plan and release 1.3's synthesis patch, so that chip integration keeps its boundary"
 
