@@ -376,16 +376,32 @@ of the RTL:
      - ``output frame 14 port 1 address 8, frame refused: ae704d90...,
        expected zero``
 
-Survivors in repaired logic that remain: the TX FIFO's late test of a word
-behind the window (``too_late``, two mutants) at the top, which the partition
-bench catches in link_errors and tx_overflow but no top run reaches; the FIFO
-pop select (``next_empty``), which acts only on words out of index order on
-``txw_``, which the top never sends; and ``passed_q``'s reset in
-port_timebase (reported as ``tx_overshoot``'s), which by reading the RTL
-changes nothing after any reset, since every reader is gated by the reset and
-the value is reloaded in the first cycle after it. The others hold a reset
-synchronizer's output high or invert a lane clock at its mux, as in release
-1.2.
+The top bench's crc_frame run now also leaves a link frame unstarted on
+ports 0, 2 and 3: slots 1 to 62 are marked, T is raised from 16 to 19 to 100
+in frame 22 and set to 72 by a COMMIT at F_23 + 80, so link frame 23 is not
+started, words 62 and 63 of link frame 22 wait, and link frame 24 must send
+its own words at T = 72. That run kills the mutant that holds
+``tx_overshoot``'s next value at 0 in port_timebase, so that the framer never
+rebases. It had survived because it was drawn on port 2, and it is not the
+reset value of ``passed_q`` that the first mutant run's note named::
+
+    BENCH FAIL port 2 TX cycle 8253 link frame of shelf 24 slot 15 word 14: expected 5fde06d3... actual 0000...
+
+``signoff run signoff/skara_ct_repair.toml --only design,bench,mutants,coverage``
+on the copy with this bench passes (28 of 28 runs; mutants 2 of 2).
+
+Survivors in repaired logic that remain are the two mutants of the TX FIFO's
+late test of a word behind the window (``too_late``, drawn on u_port0 and
+u_port1). The partition bench kills them with its own bursts of late words
+on ``txw_``. At the top's pins they cannot act: the top sends each port's
+words in frame order and rising index three cycles after their position, so
+a word of the open frame whose index is behind always meets an empty FIFO,
+becomes its head and leaves as late in the same sync slot, and a word tagged
+for a skipped frame has left ``txw_`` before that frame's number can equal
+the window's. The FIFO pop select (``next_empty``) was not drawn in this run;
+it acts only when a take follows a late pop onto a word of an empty
+position, which no top run produced. The others hold a reset synchronizer's
+output high or invert a lane clock at its mux, as in release 1.2.
 
 Open
 ----

@@ -334,11 +334,18 @@ Open in the functional repairs, and why:
   bench run (runs/skara_ct/repair_rtl.rst, Open).
 - The partition keeps one waiting received-frame start, so with three or more
   starts within D cycles and the counted one refused, the newest is tried.
-- Mutants that survive in repaired logic: the TX FIFO's late test of a word
-  behind the window at the top (the partition bench catches it), its pop
-  select, which acts only on words out of index order, and a reset value in
-  port_timebase that by reading changes nothing after any reset; the bars
-  are met.
+- Mutants that survive in repaired logic: the two of the TX FIFO's late test
+  of a word behind the window (`too_late`) at the top, which the partition
+  bench kills and which no input at the top's pins can reach (the top sends
+  each port's words in order, three cycles after their position); the FIFO
+  pop select (`next_empty`) has no top run that reaches it either. The
+  crc_frame run now kills the mutant that stops a port's TX rebase
+  (`tx_overshoot`), which had survived (runs/skara_ct/repair_rtl.rst).
+- The top bench's TX model sets the incomplete flag for a word of an empty
+  position even when that word is dropped as late, where doc/interface.rst
+  sets it for sent words only; the new crc_frame case places its
+  configuration words so that no such word arises, and no run checks the
+  flag in that case.
 - doc/interface.rst leaves four points open that the reference model had to
   settle: when a port's FIFO and word register are emptied at an enable (the
   model empties the words on `txw_` before the COMMIT applies, so with the
