@@ -94,6 +94,24 @@ repair-route-views:
 repair-top: repair-port
 	$(repair_make) final-skara_ct PORT_VIEWS=$(REPAIR_TOP_VIEWS)
 
+# the repaired top through global route, with its stage report and congestion
+# map, to be read before its detailed route
+.PHONY: repair-top-grt
+repair-top-grt:
+	$(repair_make) report-grt-skara_ct congestion-skara_ct PORT_VIEWS=$(REPAIR_TOP_VIEWS)
+
+# The start of the top's frozen check: release 1.2's top, synthesized and
+# floorplanned from the project's own files (not the copy) against the same
+# partition views as the repaired top. Its outline, partition and SRAM places
+# and pins come from release 1.2's floorplan scripts and pin plan
+# (flow/skara_ct/outline.tcl, macros.tcl, pins.tcl), and its ports from
+# release 1.2's RTL; the partition's own frozen check holds the repaired
+# partition's outline and pins to release 1.2's.
+REPAIR_FROZEN_TOP := $(REPAIR_DIR)/frozen
+.PHONY: repair-frozen-top
+repair-frozen-top:
+	$(call orfs,skara_ct,$(REPAIR_FROZEN_TOP)) floorplan PORT_VIEWS=$(REPAIR_TOP_VIEWS)
+
 repair-flow: repair-top
 
 # the repaired RTL's bench, coverage and mutants at both levels, and its
@@ -173,16 +191,19 @@ repair-handoff:
 	cp $(REPAIR_PORT_REPORTS)/scan_lockups.txt $(BUILD_DIR)/handoff_repair/ct_port/scan_lockups.txt
 	cp $(REPAIR_TOP_REPORTS)/scan_chains.txt $(BUILD_DIR)/handoff_repair/skara_ct/scan_chains.txt
 
-# the repaired pair from the patches: layout, each level's sign-off run, and
-# the own checks and hand-off views; a stopped run resumes from the last
+# the repaired pair from the patches: layout, the start databases of each
+# level's frozen check (release 1.2's floorplans), each level's sign-off run,
+# and the own checks and hand-off views; a stopped run resumes from the last
 # finished stage
 .PHONY: repair-all
 repair-all:
 	status=0; \
 	$(MAKE) --no-print-directory repair-port || status=1; \
+	$(MAKE) --no-print-directory floorplan-ct_port || status=1; \
 	signoff run signoff/ct_port_repair.toml --record || status=1; \
 	$(MAKE) --no-print-directory repair-checks-port || status=1; \
 	$(MAKE) --no-print-directory repair-flow || status=1; \
+	$(MAKE) --no-print-directory repair-frozen-top || status=1; \
 	signoff run signoff/skara_ct_repair.toml --record || status=1; \
 	$(MAKE) --no-print-directory repair-checks || status=1; \
 	$(MAKE) --no-print-directory repair-handoff || status=1; \

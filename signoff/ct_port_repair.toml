@@ -9,9 +9,13 @@ gds = "build/repair/build/ct_port/results/asap7/ct_port/rebuild/6_final.gds"
 
 # The top's pin plan and routing to the partition stay valid only if the
 # repaired partition keeps release 1.2's ports, pins, their order and the
-# outline.
+# outline. They are read from release 1.2's floorplan database (`make
+# floorplan-ct_port`), where the outline is drawn and every pin is placed
+# from the pin plan (flow/ct_port/pins.tcl, read as IO_CONSTRAINTS);
+# flow/ct_port/io_placement.tcl skips the pin placer, and no later stage of
+# release 1.2 adds a port or moves a pin.
 [frozen]
-start = "build/ct_port/results/asap7/ct_port/base/6_final.odb"
+start = "build/ct_port/results/asap7/ct_port/base/2_floorplan.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the repaired partition is placed and routed from synthesis inside release 1.2's outline and pin plan, with the rebuild's configuration, so that the top keeps its boundary"
 

@@ -14,10 +14,13 @@ gds = "build/repair/build/skara_ct/results/asap7/skara_ct/base/6_final.gds"
 
 # The chip's view of the top stays: ports, pins, their order and the outline
 # of release 1.2's top, which release 1.3's sign-off held frozen as well.
-# They are read from that top's routed database ahead of its repair round,
-# whose steps edit cells and wires only.
+# They are read from release 1.2's top floorplanned from the project's own
+# files against the repaired partition's views (`make repair-frozen-top`):
+# the outline and every pin are drawn at floorplan by release 1.2's scripts,
+# and the partition's frozen check holds the views' outline and pins to
+# release 1.2's.
 [frozen]
-start = "build/skara_ct/results/asap7/skara_ct/base/5_3_fillcell.odb"
+start = "build/repair/frozen/results/asap7/skara_ct/base/2_floorplan.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the repaired top is placed and routed from synthesis with release 1.2's floorplan and pin plan and release 1.3's synthesis patch, so that chip integration keeps its boundary"
 
