@@ -403,6 +403,69 @@ it acts only when a take follows a late pop onto a word of an empty
 position, which no top run produced. The others hold a reset synchronizer's
 output high or invert a lane clock at its mux, as in release 1.2.
 
+TX model of the top bench
+-------------------------
+
+The top bench's reference of the TX word FIFO and sync-slot flags
+(skara_ct_tb_pkg) was looser than doc/interface.rst in two places, and now
+follows its TX timing and sync-slot rules:
+
+- Incomplete is expected only from a word of an empty position that is sent.
+  The model had set it for every empty position of the link frame, including
+  a word dropped as late or without a data slot, and left it unchecked
+  whenever the FIFO could overflow and a position was empty. It is now left
+  unchecked only when an empty-position word may meet the full FIFO and no
+  certain word is empty.
+- A word is on ``txw_`` in cycle F_k + p + 3, where the model had allowed any
+  cycle from p + 1 to p + 6. A sent word frees its entry for a word on
+  ``txw_`` from the cycle before its slot (the model had kept it until four
+  cycles after the slot), a late word takes no entry, and the waiting words
+  of a link frame that is not sent free theirs from F_k + T - 1 of the next
+  link frame (the model had kept them two cycles longer). An overflow may be
+  reported in the sync slot that opens link frame k only for a word on
+  ``txw_`` by F_k + T - 1.
+
+crc_frame now leaves position 66 of frame 21 empty. It carries word 13 of
+port 0, which enters the ingest pins six cycles ahead of its slot at T = 16
+under slots 1 to 62 and is dropped as late, and no other word of that link
+frame comes from an empty position. The run asserts that the sync slot of
+link frame 22 was checked with incomplete clear. With the stated FIFO cycles,
+link frame 24 after the unstarted one holds 48, 49 and 49 certain words on
+ports 0, 2 and 3, against 43, 46 and 47 before, and check_unstarted_link
+counts them.
+
+Each rule was seen failing on a scratch copy of the repaired RTL, kept out
+of the repository, with all twelve runs of the top bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scratch copy
+     - runs that fail
+     - first line
+   * - incomplete also set by a word of an empty position dropped as late
+       (port_tx_fifo, port_tx_framer, ct_port)
+     - crc_frame
+     - ``BENCH FAIL port 0 TX cycle 7495 flags of link frame of shelf 21 are
+       07, expected 06 under mask 19``
+   * - the waiting words of a link frame that is not sent swept one cycle
+       later (port_tx_fifo)
+     - crc_frame, tx_late, commit_cutoff, resets, lane_reset_disabled; the
+       previous bench passes all twelve
+     - ``BENCH FAIL port 2 TX cycle 8249 link frame of shelf 24 slot 14 word
+       13: expected d906aae5... actual 0000...``
+
+On the copy with this bench, ``signoff run signoff/skara_ct_repair.toml
+--only lock,design,bench`` gives::
+
+    PASS  design       14 of 14 items passed
+    PASS  bench        28 of 28 items passed
+
+``--only design,bench,mutants,coverage`` on the same copy also passes
+(coverage 3 of 3, mutants 2 of 2), and the survivors in repaired logic are
+the same two ``too_late`` mutants as before. The partition bench is not
+changed and was not run again.
+
 Open
 ----
 
@@ -428,8 +491,9 @@ Open
   with frames of one cycle can still mistag one word.
 - The partition bench cannot set ELASTIC_DEPTH, so its refused-release tests
   run at depth 32.
-- The top bench's TX model keeps an arrival window of F_k + p + 1 to
-  F_k + p + 6 for the FIFO where doc/interface.rst states p + 3; it is looser
-  than the design, never stricter.
+- The top bench's TX model holds a word without a data slot until the next
+  link frame starts, because doc/interface.rst gives no earlier cycle, and
+  counts words dropped at a full FIFO as held, so a word behind a possible
+  overflow can stay uncertain where the design's outcome is fixed.
 - The reference model (model/) counts a TX word from p + 6 and still sends
   link frame k - 1 after an enable with T past one frame.

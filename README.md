@@ -300,6 +300,14 @@ Closed in the functional repairs (runs/skara_ct/repair_rtl.rst):
   bench (18 of 18), mutants and coverage of both levels, the four-state run
   with frame pulses and every port enabled, and its three bad inputs
   (`make repair-four-state-bad`);
+- the top bench's TX model follows doc/interface.rst: a word is on `txw_` in
+  cycle F_k + p + 3 (the model had allowed p + 1 to p + 6), FIFO entries are
+  freed in the stated cycles, and incomplete is expected only from a sent
+  word. crc_frame drops the word of an empty position as late and checks
+  the flag clear. Each check fails on a scratch copy of the RTL that breaks
+  its rule, and `signoff run signoff/skara_ct_repair.toml --only
+  lock,design,bench` passes the copy's top bench with 28 of 28 items
+  (runs/skara_ct/repair_rtl.rst, TX model of the top bench);
 - the reference model (model/) follows doc/interface.rst as it now stands:
   a word on `txw_` three cycles after its ingest position, late drops that
   take no FIFO entry, waiting words that leave together, the first link frame
@@ -341,11 +349,10 @@ Open in the functional repairs, and why:
   pop select (`next_empty`) has no top run that reaches it either. The
   crc_frame run now kills the mutant that stops a port's TX rebase
   (`tx_overshoot`), which had survived (runs/skara_ct/repair_rtl.rst).
-- The top bench's TX model sets the incomplete flag for a word of an empty
-  position even when that word is dropped as late, where doc/interface.rst
-  sets it for sent words only; the new crc_frame case places its
-  configuration words so that no such word arises, and no run checks the
-  flag in that case.
+- The top bench's TX model holds a word without a data slot until the next
+  link frame starts, because doc/interface.rst gives no earlier cycle, and
+  counts words dropped at a full FIFO as held, so a word behind a possible
+  overflow can stay uncertain where the design's outcome is fixed.
 - doc/interface.rst leaves four points open that the reference model had to
   settle: when a port's FIFO and word register are emptied at an enable (the
   model empties the words on `txw_` before the COMMIT applies, so with the
