@@ -469,11 +469,9 @@ changed and was not run again.
 Open
 ----
 
-- The repaired design is not laid out. ``make repair-flow`` builds it in
-  build/repair/build with the copy's own Makefile, the partition with the
-  rebuild's configuration (rebuild/ct_port) and the top with release 1.2's
-  flow; its sign-off runs, own checks and hand-off views have not run, and
-  the deeper TX paths have no timing yet.
+- The repaired top is not laid out. The partition is laid out and signed off
+  (runs/ct_port/repair_layout.rst), and the deeper TX paths meet timing
+  there; the top's layout, sign-off and own checks are open (README.md).
 - The top tells a partition's release of a start that it did not accept from
   one of its own accepted frames by the order of the releases alone, since
   ``rxw_`` carries the bank and not the frame. Legal inputs where that order
@@ -495,5 +493,3 @@ Open
   link frame starts, because doc/interface.rst gives no earlier cycle, and
   counts words dropped at a full FIFO as held, so a word behind a possible
   overflow can stay uncertain where the design's outcome is fixed.
-- The reference model (model/) counts a TX word from p + 6 and still sends
-  link frame k - 1 after an enable with T past one frame.
