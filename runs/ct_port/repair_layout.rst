@@ -127,3 +127,28 @@ Own checks
 
 The lane and TX trees are within 20.6 ps of skew at SS. The layout picture is
 runs/ct_port_routed_repair.png (``make repair-picture-port``).
+
+Second build on another machine
+-------------------------------
+
+The build folder of these runs was lost with its machine. On 12-30 ``make
+repair-port`` laid the partition out again from the same patches on a
+replacement machine, from an empty build folder, every stage on 12 threads.
+It repeated the runs above. The detailed route passed through the same
+violation counts and ended clean, and so did the slew step::
+
+    detailed route  16258 3040 2335 116 11 6 6 0   1 h 11 min, 16.7 GB peak
+    slew step       947 443 423 22 2 1 1 0
+
+The frozen check now starts from release 1.2's partition floorplan (``make
+floorplan-ct_port``), where the outline is drawn and every pin is placed
+from the pin plan, in place of release 1.2's routed partition, which that
+machine did not hold. ``signoff run signoff/ct_port_repair.toml --record``
+gives SIGNOFF PASS (28 checks, frozen 0 changes in ports, pins, pin order and
+outline) and left runs/signoff.csv unchanged, since every recorded figure
+equals the first build's (setup +91.4 ps at SS, hold +7.3 ps at FF, 5,842.61
+um2, 199,479 um, 13.499 mW). ``--release`` in its own output folder gives
+SIGNOFF PASS (29 checks), and ``make repair-checks-port`` passes with the
+same figures as above (core_clk skew 35.3 ps at SS and 29.5 ps at FF, 2,515
+shift cycles). The route views for the top (``make repair-route-views``)
+were written from this build's routed database and extraction.
