@@ -95,9 +95,11 @@ repair-top: repair-port
 	$(repair_make) final-skara_ct PORT_VIEWS=$(REPAIR_TOP_VIEWS)
 
 # the repaired top through global route, with its stage report and congestion
-# map, to be read before its detailed route
+# map, to be read before its detailed route; the clock tree stage comes first,
+# since the top's shift-mode hold step follows the flow's own tree stage
 .PHONY: repair-top-grt
 repair-top-grt:
+	$(repair_make) cts-skara_ct PORT_VIEWS=$(REPAIR_TOP_VIEWS)
 	$(repair_make) report-grt-skara_ct congestion-skara_ct PORT_VIEWS=$(REPAIR_TOP_VIEWS)
 
 # The start of the top's frozen check: release 1.2's top, synthesized and
