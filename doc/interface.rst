@@ -695,6 +695,8 @@ later it leaves output frame 0 at F\ :sub:`0` + 390.
 The frame after a lost frame starts under the new values.
 The frame after one that runs under the old values is skipped when its new start
 falls before the end of that frame, as below.
+A later ``COMMIT`` whose values move that frame's start past the apply brings it
+back, and the frame runs under those values at the read, TX and RX groups alike.
 A frame that is not started is seen as follows:
 
 .. list-table::
