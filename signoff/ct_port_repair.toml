@@ -17,8 +17,8 @@ gds = "build/repair/build/ct_port/results/asap7/ct_port/rebuild/6_final.gds"
 [frozen]
 start = "build/ct_port/results/asap7/ct_port/base/2_floorplan.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-except = ["frame_tag*", "rxw_tag*", "status_tag*"]
-reason = "the repaired partition is placed and routed from synthesis inside release 1.2's outline and pin plan, with the rebuild's configuration, so that the top keeps its boundary; the six pins of the received-frame tags are new ports of the repair, placed on free tracks of the core edge (repair/pins.patch), and every other port and pin keeps its place"
+except = ["frame_tag*", "rxw_tag*", "status_tag*", "frame_strobe", "rxw_data[99]", "status_flags[0]", "status_parity"]
+reason = "the repaired partition is placed and routed from synthesis inside release 1.2's outline and pin plan, with the rebuild's configuration, so that the top keeps its boundary; the six pins of the received-frame tags are new ports of the repair, placed on free tracks of the core edge (repair/pins.patch), and every other port and pin keeps its place; the four pins after a new one in the edge order (frame_strobe, rxw_data[99], status_flags[0] and status_parity) keep their places and shapes, and only their predecessor in pin_order changes"
 
 # Where a lane chain passes between the lane tree and the core tree, a
 # lockup latch on the clock of the flop before it holds the bit for half a

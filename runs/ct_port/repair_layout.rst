@@ -152,3 +152,54 @@ SIGNOFF PASS (29 checks), and ``make repair-checks-port`` passes with the
 same figures as above (core_clk skew 35.3 ps at SS and 29.5 ps at FF, 2,515
 shift cycles). The route views for the top (``make repair-route-views``)
 were written from this build's routed database and extraction.
+
+Third build, with the received-frame history and tags
+-----------------------------------------------------
+
+The copy of ba8d9cd's patches keeps every received-frame start in a
+one-bit-per-cycle history in ``port_timebase`` and carries a tag from each
+frame strobe to the words and status of its received frame, with three new
+2-bit ports (``frame_tag``, ``rxw_tag``, ``status_tag``) on free tracks of
+the core edge (repair/pins.patch). ``make repair-port`` laid it out on 12-31
+from an empty build folder, every stage on 12 threads, inside release 1.2's
+outline.
+
+=========================  ================  ================
+figure                     12-30 build       12-31 build
+=========================  ================  ================
+synthesized cells          24,264            26,872
+cell area                  5,842.6 um2       6,232.9 um2
+utilization                (not read)        70.5%
+DRT violations by pass     16,258 ... 0      17,274 3,263 2,296 185 33 1 1 0
+detailed route             1 h 11 min        1 h 08 min, 18.1 GB
+pins over slew (step)      53                0, no cell swapped
+setup at SS, func          +91.4 ps          +38.0 ps
+hold at FF, func           +7.3 ps           +4.1 ps
+power, workload            13.5 mW           15.3 mW
+=========================  ================  ================
+
+The worst setup path now runs from the link delay register into the RX slot
+table's write (``u_config.rx_delay[1]`` to ``u_config.rx_slots[25]``), which
+the history's read position shares.
+
+``signoff run signoff/ct_port_repair.toml --record`` on this layout::
+
+    SIGNOFF FAIL ct_port_repair (not signed off): 26 passed; failed: frozen, slack
+
+The frozen check named the six new ports and four existing pins whose
+predecessor in the edge order is now a new pin (``frame_strobe``,
+``rxw_data[99]``, ``status_flags[0]``, ``status_parity``). Their places and
+shapes are unchanged (``pins: 0 changes``), so signoff/ct_port_repair.toml
+lists the ten names with the reason, and ``--only frozen`` then passes.
+
+Slack fails on one shift-mode hold path, at every corner::
+
+    hold/shift/SS: -0.007658 ns, scan_in[3] to u_rx1_elastic/entry_gen[21].stored[27]$_DFF_P_/SI; 1 of 20497 endpoints miss
+
+Lane chain 3 now begins on an elastic buffer entry beside the pin, so the
+scan input reaches it with no gate in between. A scripted hold step on the
+routed layout (a buffer in front of that flop input, legalized with every
+other cell locked and routed incrementally) is the fix; it has not run, so
+the partition is not signed off on this build, the failed run's figures were
+not kept in runs/signoff.csv, and ``--release``, ``make repair-checks-port``
+and the picture of this layout are open.

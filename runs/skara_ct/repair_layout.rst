@@ -65,3 +65,24 @@ That layout was lost with its build folder before its global route had been
 read, when the machine was replaced. The top is now laid out once more,
 with the received-frame tags of commit ba8d9cd, against the views of a
 partition routed again with them.
+
+Global route against the tagged partition
+-----------------------------------------
+
+``make repair-top-grt`` on 12-31 laid the top out from synthesis against the
+routed views of the third partition build (runs/ct_port/repair_layout.rst),
+with the new scan output budget. Global route took 24 min with no overflow
+(46,054 cells placed). The function-mode report after the flow's repair::
+
+    slack: slow setup WNS -14.7 ps, TNS -58.8 ps; hold WNS 23.7 ps
+    slack: fast setup WNS 192.3 ps; hold WNS 6.3 ps
+    Startpoint: u_ingest/word_data[34]$_DFF_P_
+    Endpoint: u_config/map_count[0][6]$_SDFFCE_PN0P_
+
+Shift mode meets setup and hold at both corners. ``scan_out[2]`` and
+``scan_out[3]`` no longer appear among the failing endpoints, so the -164 ps
+of the second layout is gone. The decoder's ``map_count`` paths remain, as
+in release 1.3's ECO, and are left to the repair round on the routed layout
+and, if needed, the setup step of flavour swaps. The congestion map is
+runs/skara_ct_congestion_repair.png. The detailed route, repair round,
+finish, sign-off runs, own checks and hand-off views have not run on it.

@@ -466,24 +466,55 @@ On the copy with this bench, ``signoff run signoff/skara_ct_repair.toml
 the same two ``too_late`` mutants as before. The partition bench is not
 changed and was not run again.
 
+Third round
+-----------
+
+Two received-frame faults stayed after the second round. The partition kept
+one waiting start, which a newer start replaced, so of three starts within D
+cycles whose first was refused the newest was tried. The top told a
+partition's release of a start that it did not accept from one of its
+accepted frames by the order of the releases, which a received frame whose
+first data slot comes after the next frame start breaks.
+
+``port_timebase`` now keeps every start in a history of one bit per cycle
+(313 entries, with the frame parity beside each) and tries the start whose
+count equals D, in the order of the starts, once. Every frame strobe carries
+a 2-bit tag, the accepted frame's status slot or 3, which the partition keeps
+for its latest tagged start and returns on ``rxw_tag`` and ``status_tag``;
+the top's port entries write words and report status under that tag, and
+the order-based matching and its per-parity expectations are gone.
+
+The partition bench drives the tag with every strobe and checks it on every
+word and status. Its rx_window run adds the refused-first case (beat 0 of
+both lanes 197 cycles after each frame start, D 200, two frames of 20 cycles:
+the second start is released at offset 23 into bank 1 and the third
+skipped) and four starts 0 to 9 cycles apart tried at offsets 3, 4, 5 and 12.
+On the copy of 00b013a's patches, with the tag pins and checks left out::
+
+    BENCH FAIL cycle 137994: short frame 423 (20 cycles, tag 3, lane offsets 23 23): 0 of 64 words of peer link frame 6 in bank 1, 64 wrong in cycle, data or tag
+
+The top bench's elastic_skew run adds port 0 at D 318 with data slots 6 to
+69, R 425 and frame 5 cut at position 12, and the scoreboard requires every
+port word read inside its window to be the received frame's word::
+
+    BENCH FAIL outcome: output frame 5 port 0: 0 words of received frame 5 and 64 zero words, expected every word inside the read window (51) ...
+
+With R 425, 51 of the 64 words lie inside the read window of
+doc/interface.rst, so the run asks for those and accepts zero or the own
+word for the rest. Both cases pass on the copy of ba8d9cd's patches. Cases
+for the three further inputs of the same cause and for random frame lengths
+were written but are not in the bench; one of them failed on the new copy in
+a run whose other failures came from the case itself, so its cause is not
+known.
+
 Open
 ----
 
-- The repaired top is not laid out. The partition is laid out and signed off
-  (runs/ct_port/repair_layout.rst), and the deeper TX paths meet timing
-  there; the top's layout, sign-off and own checks are open (README.md).
-- The top tells a partition's release of a start that it did not accept from
-  one of its own accepted frames by the order of the releases alone, since
-  ``rxw_`` carries the bank and not the frame. Legal inputs where that order
-  does not hold stay wrong: an accepted start that the partition counts but
-  never tries, while a start that the top did not accept of the same parity
-  is released; a release or refusal of a start that the top did not accept
-  that comes more than about 12 cycles after the next accepted start of its
-  parity; D + 4 sigma of the first RX data slot above 326; and a ``COMMIT``
-  that enables a port before the partition has applied its disable. Each
-  needs a frame cut short or a refused release, and none has a bench run.
-- The partition keeps one waiting start: with three or more starts within D
-  cycles and the counted one refused, the newest is tried, not the earliest.
+- The repaired design of the third round is not laid out: its partition
+  fails sign-off on one shift hold path and its top reached global route
+  only (README.md).
+- The three further inputs of the order-of-releases cause and runs with
+  random frame lengths have no bench run yet (see Third round).
 - A word that reaches ``txw_`` later than F_k + p + 6 is tagged right only
   where it continues its frame's words with a rising index; a map change
   with frames of one cycle can still mistag one word.

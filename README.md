@@ -85,8 +85,16 @@ the four-state run with frames passes. The repaired partition is signed off
 (runs/ct_port/repair_layout.rst): after a slew step on its routed layout,
 `signoff run signoff/ct_port_repair.toml --record` gives SIGNOFF PASS (28
 checks; setup +91.4 ps at SS, hold +7.3 ps at FF) and `--release` SIGNOFF
-PASS (29 checks), and `make repair-checks-port` passes. The repaired top is
-in its detailed route, so every released top above carries the faults.
+PASS (29 checks), and `make repair-checks-port` passes. A third round
+(ba8d9cd) mends the two received-frame faults that the second left: every
+received-frame start is kept in a history and tried in order, and every
+frame strobe carries a tag that the partition returns with each word and
+status, so the top no longer tells frames apart by the order of releases.
+It adds three 2-bit ports to the partition. That partition was laid out
+again on 12-31 and fails sign-off on one shift-mode hold path (-7.7 ps at
+`scan_in[3]`); the top against it reached global route only. The layout of
+record is still release 1.3 (f795d12), and it carries every fault that the
+functional repairs mend.
 
 ## Releases
 
@@ -105,7 +113,8 @@ Release 1.3 is the commit f795d12: the ECO's layout (run e1,
 runs/skara_ct/eco1.rst) with the partition of release 1.2, and the records
 of its runs. The figures in this README come from the runs named with them,
 as landed at f795d12, except those of the repaired partition, which come from
-its runs of 12-29 (88669c3's patches, runs/ct_port/repair_layout.rst): the
+its runs of 12-29 (88669c3's patches, runs/ct_port/repair_layout.rst, whose
+third build of 12-31 with ba8d9cd's patches is not signed off): the
 layout of the flow of 7d03202 with the slew step of a4e9cf8, signed off with
 the configuration of a4e9cf8. It was built in a clean checkout of 0543880 (the
 commit after release 1.2 that carries the frozen RTL, constraints and flow
@@ -168,6 +177,9 @@ runs/skara_ct/clean_r9.rst); other figures in parentheses are r6's (release
 | sign-off, skara_ct | SIGNOFF PASS | release 1.3: SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks (r9: 29 and 30) | runs/skara_ct/eco1.rst |
 | ECO changes against release 1.2 | [frozen] and goals | 176 cells added (at most 300), 6 removed, 34 resized, 6 moved, 1,737 nets routed again (at most 3,000); ports, pins, pin order and outline unchanged | sign-off frozen and goals |
 | own checks, skara_ct | every one passes | clocks, flat timing, scan shift (20 chains) and cells pass on the ECO (`make checks-eco`); four-state passed on r9, and the RTL did not change (r7 and r8: clocks and flat timing failed on skew) | `make checks-eco` |
+| floorplan check, top of record | passes | not run on release 1.3's layout (its rebuild stopped for memory) nor on a routed repaired top (not routed); passed on the placement of release 1.2's rebuilt top and of the repaired top of 12-30 | `check-floorplan-top` |
+| elastic buffer assertion on the registered Gray code | checks the crossing code | miss in the delivered RTL (`write_step_one_bit` compares `write_code` with itself); mended in the repair patch, not in a layout | repair/port.patch |
+| sign-off, repaired ct_port (ba8d9cd) | SIGNOFF PASS | SIGNOFF FAIL: shift hold -7.7 ps at SS on `scan_in[3]`, every other check passes; setup +38.0 ps at SS | runs/ct_port/repair_layout.rst, 12-31 |
 | routing, DRC, LVS, skara_ct | clean | 0 router violations, 0 shorts, 0 of 50,399 nets open, no DRC class beyond a stock block's, LVS pass (metal traced to pins) | runs/skara_ct/eco1.rst |
 | setup / hold, skara_ct | met | +13.0 ps at SS / +6.5 ps at FF in func; shift hold +6.5 ps at FF (r9: +22.6 / +3.6, shift +3.0; r6: +7.3 / +1.8, shift +1.6) | runs/skara_ct/eco1.rst |
 | detailed route, skara_ct | clean | the ECO's import route 0 violations, its repair round's route 0 (r8's route: 0 after 17 passes; r9's repair round 0 after 8) | runs/skara_ct/eco1.rst, clean_r8.rst, clean_r9.rst |
@@ -322,7 +334,21 @@ Closed in the functional repairs (runs/skara_ct/repair_rtl.rst):
   places where a reader had to guess.
 
 Open in the functional repairs, and why:
-- The repaired top is not finished. The partition is signed off
+- The repaired design of ba8d9cd is not laid out. Its partition (six new
+  pins for the received-frame tags) was routed on 12-31 and
+  `signoff run signoff/ct_port_repair.toml --record` fails slack on one
+  shift-mode hold path, `scan_in[3]` to the first flop of lane chain 3, by
+  7.7 ps at SS (runs/ct_port/repair_layout.rst, third build); a scripted hold
+  step on the routed layout is to be written and run, then `--release` and
+  `make repair-checks-port`. The top reached global route against that
+  partition with no overflow, setup -14.7 ps at SS on the decoder's
+  `map_count` paths and hold met (runs/skara_ct/repair_layout.rst); its
+  detailed route, repair round, finish, both sign-off runs, `make
+  repair-checks` and `make repair-handoff` have not run. Each of the build
+  folders of 12-29 and 12-30 was lost with its machine before the top
+  finished. The layout of record is release 1.3 (f795d12), which carries
+  every fault below that the repairs mend. The partition of 88669c3's
+  patches was signed off
   (runs/ct_port/repair_layout.rst): its first sign-off run failed crossings
   (the top bit of the TX crossing FIFO's Gray write pointer, merged with the
   binary pointer's, now listed) and electrical (53 pins of the rx1 scan
@@ -335,13 +361,37 @@ Open in the functional repairs, and why:
   route read); its detailed route, repair round, finish, sign-off run and
   `--release`, `make repair-checks` and `make repair-handoff` have not
   finished. `make repair-all` runs them all.
-- The top tells a partition's release of a start that it did not accept from
-  one of its accepted frames by the order of the releases, since `rxw_`
-  carries the bank and not the frame; four legal inputs with frames cut short
-  or refused releases where that order does not hold stay wrong, and have no
-  bench run (runs/skara_ct/repair_rtl.rst, Open).
-- The partition keeps one waiting received-frame start, so with three or more
-  starts within D cycles and the counted one refused, the newest is tried.
+- Mended in the copy (ba8d9cd), not in a layout: of received-frame starts
+  within D cycles whose first is refused, the newest was tried, and a
+  received frame whose first data slot comes after the next frame start
+  could lose its words to the wrong output frame. The partition bench's
+  rx_window run checks the first (three starts 20 cycles apart, and four
+  starts 0 to 9 cycles apart tried at offsets 3, 4, 5 and 12) and the tag of
+  every word and status; the top bench's elastic_skew run checks the second
+  (LINK_DELAY 318, data slots 6 to 69, frame 5 cut at position 12). Each
+  fails on the copy of 00b013a's patches and passes on ba8d9cd's
+  (`signoff run --only lock,design,bench`, 18 of 18 and 28 of 28). The
+  three further inputs of the same cause (an accepted start never tried
+  while an unaccepted one of its parity is released, a late release or
+  refusal of an unaccepted start, an enable `COMMIT` before the partition
+  applies the disable) and random frame lengths have cases written but not
+  in the bench: the first fails on ba8d9cd's copy in a run whose other
+  failures come from the case itself (a peer model that truncates link
+  frames, a relock expectation, a slot table left moved), so whether the
+  design is at fault there is not known. The partition bench runs at the
+  default `ELASTIC_DEPTH` of 32, not 48, and the bench limit of 12 runs per
+  level puts each case inside an existing run.
+- The history keeps each start for 313 cycles and tries it when its count
+  equals D. A start whose count is already past a lowered D when the RX group
+  applies it is not tried; doc/interface.rst does not say what happens to
+  such a start, and no run checks it. The partition holds the tag of its
+  latest tagged start only, which doc/interface.rst states as the top's
+  spacing of tags.
+- In the repaired copy, a TX frame skipped by a `COMMIT`'s apply stays
+  skipped when a later `COMMIT` one cycle after the cut-off moves its start
+  past the apply, where doc/interface.rst (Configuration) and release 1.3 run
+  it; the read and RX groups run it in both designs (scratch runs of the top
+  bench, seed 1, not kept).
 - Mutants that survive in repaired logic: the two of the TX FIFO's late test
   of a word behind the window (`too_late`) at the top, which the partition
   bench kills and which no input at the top's pins can reach (the top sends
@@ -370,16 +420,21 @@ Closed on the own checks:
   west edge, `make checks`, `make checks-eco`, `make checks-retime` and
   `make repair-checks` run it on the top, it passes on release 1.2's routed
   top rebuilt on this machine and refuses a partition turned from MX to R0
-  there (runs/skara_ct/floorplan_check.rst). It has not run on release 1.3's
-  layout of record, whose rebuild stopped for memory, nor on the repaired
-  layout, which is not finished.
+  there (runs/skara_ct/floorplan_check.rst).
 
 Open on the own checks:
-- The floorplan check passed on the placement of release 1.2's top rebuilt
-  from an empty folder (52.2% at floorplan against 52%, pins, macros and
-  keep-outs, M7), but not yet on a routed top nor on release 1.3's layout of
-  record: the build folder went with the machine, and that rebuild had not
-  reached it.
+- The floorplan check has not run on the top's layout of record. It passed
+  on the placement of release 1.2's top rebuilt from an empty folder (52.2%
+  at floorplan against 52%, pins, macros and keep-outs, M7) and on a
+  placement of the repaired top of 12-30 (52.6% and 53.0%), but release 1.3's
+  rebuild stopped for memory and the repaired top has not been routed, so no
+  routed top of record has been held to it.
+- The elastic buffer's assertion `write_step_one_bit` in the delivered RTL
+  (release 1.3) takes both operands from `write_code`, so it checks Gray
+  arithmetic and not the registered `write_gray` that crosses into
+  core_clk. The repair patch compares `write_gray_next` with `write_gray`
+  from the first write reset on, and both benches pass with it on the copy;
+  it reaches the delivered RTL only with the repaired layout.
 
 Open:
 - How r9 was built. Its top is r8's routed database (a `make signoff` of
