@@ -199,7 +199,15 @@ Slack fails on one shift-mode hold path, at every corner::
 Lane chain 3 now begins on an elastic buffer entry beside the pin, so the
 scan input reaches it with no gate in between. A scripted hold step on the
 routed layout (a buffer in front of that flop input, legalized with every
-other cell locked and routed incrementally) is the fix; it has not run, so
-the partition is not signed off on this build, the failed run's figures were
-not kept in runs/signoff.csv, and ``--release``, ``make repair-checks-port``
-and the picture of this layout are open.
+other cell locked and routed incrementally) was written and run once on
+this layout. It found the one violator (-16.9 ps at slow on the step's
+extraction) and placed a BUFx2 beside the flop (+37.1 ps on the placement
+estimate), but its detailed route stopped at 90% of its first pass with 547
+violations::
+
+    [ERROR DRT-1231] Pin u_tx_fifo/entry_gen\[6\].word\[104\]$_DFF_P_/SE does not have access point
+
+The legalized buffer covers the access point of a neighbouring flop's pin.
+The step was not kept. The partition is not signed off on this build, the
+failed run's figures were not kept in runs/signoff.csv, and ``--release``,
+``make repair-checks-port`` and the picture of this layout are open.

@@ -338,9 +338,11 @@ Open in the functional repairs, and why:
   pins for the received-frame tags) was routed on 12-31 and
   `signoff run signoff/ct_port_repair.toml --record` fails slack on one
   shift-mode hold path, `scan_in[3]` to the first flop of lane chain 3, by
-  7.7 ps at SS (runs/ct_port/repair_layout.rst, third build); a scripted hold
-  step on the routed layout is to be written and run, then `--release` and
-  `make repair-checks-port`. The top reached global route against that
+  7.7 ps at SS (runs/ct_port/repair_layout.rst, third build). A scripted
+  hold step that buffers that flop input on the routed layout was tried
+  once and stopped in its detailed route (DRT-1231: the new buffer covered a
+  neighbouring pin's access point), so it was not kept; the step, then
+  `--release` and `make repair-checks-port`, are open. The top reached global route against that
   partition with no overflow, setup -14.7 ps at SS on the decoder's
   `map_count` paths and hold met (runs/skara_ct/repair_layout.rst); its
   detailed route, repair round, finish, both sign-off runs, `make
