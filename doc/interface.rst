@@ -1064,11 +1064,6 @@ and ``scan_mode`` selects ``core_clk`` for the three lane domains.
      - 1
      - ``core_clk``
      - bank, the parity of the frame that released it
-   * - ``rxw_tag``
-     - out
-     - 2
-     - ``core_clk``
-     - the ``frame_tag`` of the frame that released it
    * - ``cfg_valid``
      - in
      - 1
@@ -1099,12 +1094,6 @@ and ``scan_mode`` selects ``core_clk`` for the three lane domains.
      - 1
      - ``core_clk``
      - k mod 2, valid with ``frame_strobe``
-   * - ``frame_tag``
-     - in
-     - 2
-     - ``core_clk``
-     - tag of frame k, valid with ``frame_strobe``: the top's status slot of an
-       accepted frame, 3 for a frame that gets no output frame
    * - ``status_valid``
      - out
      - 1
@@ -1115,11 +1104,6 @@ and ``scan_mode`` selects ``core_clk`` for the three lane domains.
      - 1
      - ``core_clk``
      - parity of the frame that the status belongs to
-   * - ``status_tag``
-     - out
-     - 2
-     - ``core_clk``
-     - the ``frame_tag`` of the frame that the status belongs to
    * - ``status_flags``
      - out
      - 4
@@ -1153,12 +1137,6 @@ sync slot leaving the elastic buffers.
 The status of a refused release reaches ``status_`` within 6 cycles of
 F\ :sub:`k` + D, and the word of data slot σ of a released frame is on ``rxw_`` in
 cycle F\ :sub:`k` + D + 4 σ + 6.
-Every word and status of received frame k carries the ``frame_tag`` that came
-with frame k's ``frame_strobe``, so the top takes each to the output frame of
-its own frame whatever the order of the releases.
-A tag other than 3 is held for the latest frame that came with one, so the
-top gives such tags at least 320 cycles apart, as it does to accepted frames;
-an earlier frame still waiting for its release then carries tag 3.
 A word on ``txw_`` in cycle F\ :sub:`k` + T - 1 or earlier that meets a full FIFO
 sets overflow in the sync slot of link frame k, and one from cycle
 F\ :sub:`k` + T on in the sync slot of link frame k + 1.

@@ -1,10 +1,10 @@
 # Functional repairs of the RTL (release 1.5): the patches in repair/ are
 # applied, after the ECO's in eco/, to a copy of the project's RTL, bench,
-# constraints and flow (build/repair/src), and the copy is laid out again by
-# its own Makefile. Release 1.2's files stay as they are.
+# constraints, flow and interface document (build/repair/src), and the copy
+# is laid out again by its own Makefile. Release 1.2's files stay as they are.
 REPAIR_DIR := $(BUILD_DIR)/repair
 REPAIR_SRC := $(REPAIR_DIR)/src
-REPAIR_TREES := Makefile design.json designs rtl tb tests constraints flow rebuild repair scripts model eco
+REPAIR_TREES := Makefile design.json designs doc rtl tb tests constraints flow rebuild repair scripts model eco
 
 # The patched copy is made in a staging folder; a file of the copy is
 # replaced only where its content differs, and keeps its date otherwise, so

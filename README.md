@@ -90,7 +90,10 @@ PASS (29 checks), and `make repair-checks-port` passes. A third round
 received-frame start is kept in a history and tried in order, and every
 frame strobe carries a tag that the partition returns with each word and
 status, so the top no longer tells frames apart by the order of releases.
-It adds three 2-bit ports to the partition. That partition was laid out
+It adds three 2-bit ports to the partition (`frame_tag`, `rxw_tag`,
+`status_tag`), which the copy's interface document states
+(repair/interface.patch) and doc/interface.rst, which describes the layout
+of record, does not. That partition was laid out
 again on 12-31 and fails sign-off on one shift-mode hold path (-7.7 ps at
 `scan_in[3]`); the top against it reached global route only. The layout of
 record is still release 1.3 (f795d12), and it carries every fault that the
@@ -387,8 +390,8 @@ Open in the functional repairs, and why:
   equals D. A start whose count is already past a lowered D when the RX group
   applies it is not tried; doc/interface.rst does not say what happens to
   such a start, and no run checks it. The partition holds the tag of its
-  latest tagged start only, which doc/interface.rst states as the top's
-  spacing of tags.
+  latest tagged start only, which the copy's interface document
+  (repair/interface.patch) states as the top's spacing of tags.
 - In the repaired copy, a TX frame skipped by a `COMMIT`'s apply stays
   skipped when a later `COMMIT` one cycle after the cut-off moves its start
   past the apply, where doc/interface.rst (Configuration) and release 1.3 run
