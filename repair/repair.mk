@@ -47,11 +47,14 @@ repair_make = $(MAKE) --no-print-directory -C $(REPAIR_SRC) BUILD_DIR=$(REPAIR_B
   PORT_VIEWS=$(REPAIR_PORT_VIEWS) PORT_GDS=$(REPAIR_PORT_RESULTS)/6_final.gds
 
 .PHONY: repair-port repair-top repair-flow
-# The partition's routed layout gets one more step before its finish stage
-# (repair/port_slew.tcl), on its own extraction: the drivers of pins over the
-# slew limit at the slow corner take the faster flavour, and repair_design
-# buffers what is left, with an incremental route. Its database becomes
-# 5_route.odb, from which the finish stage runs.
+# The partition's routed layout gets two more steps before its finish stage,
+# on its own extraction. In the slew step (repair/port_slew.tcl) the drivers
+# of pins over the slew limit at the slow corner take the faster flavour,
+# and repair_design buffers what is left. In the hold step
+# (repair/port_hold.tcl) each shift-mode hold violator at the slow corner
+# gets a buffer in front of it, as a scan input that reaches its chain's
+# first flop straight from the pin can need. Each routes incrementally. The
+# hold step's database becomes 5_route.odb, from which the finish stage runs.
 repair_port_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(REPAIR_SRC)/rebuild/ct_port/config.mk WORK_HOME=$(REPAIR_BUILD)/ct_port FLOW_VARIANT=rebuild \
   NUM_CORES=$(REBUILD_CORES) OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
@@ -64,7 +67,9 @@ repair-port: repair-src
 	  $(call repair_port_run,$(PROJECT_DIR)/flow/skara_ct/eco_extract.tcl,5_4_slew_extract) ECO_EXTRACT_SPEF=5_4_slew; } && \
 	{ test 5_4_slew.odb -nt 5_3_fillcell.odb || \
 	  $(call repair_port_run,$(PROJECT_DIR)/repair/port_slew.tcl,5_4_slew); } && \
-	{ test 5_route.odb -nt 5_4_slew.odb || { cp -p 5_4_slew.odb 5_route.odb && touch 5_route.odb; }; }
+	{ test 5_4_hold.odb -nt 5_4_slew.odb || \
+	  $(call repair_port_run,$(PROJECT_DIR)/repair/port_hold.tcl,5_4_hold) PORT_HOLD_MARGIN=2 PORT_HOLD_BUFFER=BUFx2_ASAP7_75t_L; } && \
+	{ test 5_route.odb -nt 5_4_hold.odb || { cp -p 5_4_hold.odb 5_route.odb && touch 5_route.odb; }; }
 	$(MAKE) --no-print-directory repair-route-views
 	$(repair_make) rebuild
 
