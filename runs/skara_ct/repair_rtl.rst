@@ -507,6 +507,80 @@ were written but are not in the bench; one of them failed on the new copy in
 a run whose other failures came from the case itself, so its cause is not
 known.
 
+Fourth round
+------------
+
+Three partition faults were left in the copy of ba8d9cd's patches.
+
+- Waiting words of link frames two or three back were never swept. A
+  stored word was stale at a link frame's start only if its 2-bit link tag
+  equalled the starting frame's minus one, so a word two or three frames
+  back could not be told from one a frame or two ahead. With T 355 lowered
+  to 24 and 48 data slots, the FIFO held 16 such words when link frame 7
+  started, and that frame sent no word.
+- A TX frame skipped because a lowered T had put its count past its start
+  stayed skipped when a later T moved its start past the count, because
+  ``passed_q`` held until the next frame start.
+- An RX group that applied a disable and was enabled again, while the TX
+  group stayed enabled, kept the start history, which cleared only with both
+  groups off. Starts from before the enabling ``COMMIT`` were then tried.
+
+The mends, in repair/port.patch:
+
+- The word tags and the framer's word window count link frames modulo 8.
+  A word lies at most 3 link frames ahead of the window and 4 behind it, so
+  the 3-bit difference tells the two apart. The FIFO's ``stale`` and
+  ``too_late`` and the framer's head tests all use it, for words of skipped
+  frames too.
+- A link frame stays passed only once it has started. A frame that has not
+  started counts as passed only while its count is at or past T, and stays
+  the frame being timed until the next link frame reaches its own start, so
+  a later T brings it back. This also covers T above one frame, where the
+  skipped frame is the one waiting behind the newest.
+- ``port_timebase`` takes ``rx_enable`` and clears the start history and the
+  held tag while the RX group is disabled.
+
+The first two were checked on scratch cases at the partition pins before and
+after the mend (the statement's cases, a pending frame with T 400 lowered to
+330 and raised to 450, and T 20 then 340 committed in F_7 + 2). The third was
+found by a scratch probe of the three further inputs of the order-of-releases
+cause. With RX disabled at F_7 + 5 and enabled at F_7 + 9 (D 200, T 300,
+frame 6 cut after 20 positions), the copy refused frame 6 at F_7 + 180 and
+released frame 7 at F_7 + 200; after the mend frames 6 and 7 are not tried
+and frame 8 is released at F_8 + 200 into bank 0. The probe's other cases
+(an accepted start never tried while an unaccepted one of its parity is
+released, a late release or refusal of an unaccepted start, an enable while
+both groups are busy) gave the outcome of the interface document before and
+after the mend.
+
+Bench cases, through repair/bench.patch:
+
+- Partition, end of tx_overflow: link frames 26 to 30 at T 355 with the
+  48-slot table, T 24 committed in F_31 + 180. Link frame 33 must send its
+  43 words from data index 4. On the copy before the mend::
+
+      tx frame 33 after the waiting words: 0 words sent from data index -1, 43 slots wrong
+
+- Top, end of tx_offset: port 1 at T 21, T 20 committed before the cut-off
+  in frame 6 and T 36 after it. Link frame 6 must leave port 1's pins 8 to
+  14 cycles after F_6 + 36 with number 6. On the copy before the mend::
+
+      no sync slot within 14 cycles of F + 36 of frame 6 of the epoch (cycle 9376)
+
+Both pass on the mended copy (``--only lock,design,bench``: 18 of 18 at the
+partition and 28 of 28 at the top).
+
+A word on ``txw_`` later than F_k + p + 3 cannot come from the top. The path
+from the ingest pins to ``txw_`` is three registers (the ingest pin register,
+the distributor's route stage and the port word register) with no stall or
+queue, ``txw_valid`` is loaded again in every cycle, and the port word
+register and the partition share the gated port clock, which the scheduler
+keeps running while the port is enabled, an enable is pending or a word is
+routed to it, and for four cycles after, so no word is held over a clock
+stop. The tag logic for words later than F_k + p + 6 is
+therefore reached only by the partition bench, which drives such words on
+purpose.
+
 Open
 ----
 
@@ -514,10 +588,13 @@ Open
   fails sign-off on one shift hold path and its top reached global route
   only (README.md).
 - The three further inputs of the order-of-releases cause and runs with
-  random frame lengths have no bench run yet (see Third round).
+  random frame lengths have no bench run yet. Scratch cases of the three
+  inputs gave the document's outcome after the fourth round's mends.
 - A word that reaches ``txw_`` later than F_k + p + 6 is tagged right only
   where it continues its frame's words with a rising index; a map change
-  with frames of one cycle can still mistag one word.
+  with frames of one cycle can still mistag one word. The top never puts a
+  word on ``txw_`` later than F_k + p + 3 (Fourth round); no bench run
+  asserts this at the top's partition pins.
 - The partition bench cannot set ELASTIC_DEPTH, so its refused-release tests
   run at depth 32.
 - The top bench's TX model holds a word without a data slot until the next
