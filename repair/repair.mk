@@ -160,6 +160,11 @@ ci-repair: repair-four-state repair-four-state-bad
 REPAIR_PORT_REPORTS := $(REPAIR_BUILD)/ct_port/reports/asap7/ct_port/rebuild
 REPAIR_TOP_REPORTS := $(REPAIR_BUILD)/skara_ct/reports/asap7/skara_ct/base
 REPAIR_PORT_SIGNOFF := $(BUILD_DIR)/signoff/ct_port_repair
+# The repairs add about 770 flops to the partition, most of them the
+# received-frame history, so its chains hold 2,555 flops against the
+# rebuild's 2,362. The bound is the longest chain and its 128 cycles of
+# overlap.
+REPAIR_SCAN_CYCLES := 2700
 REPAIR_TOP_SIGNOFF := $(BUILD_DIR)/signoff/skara_ct_repair
 .PHONY: repair-checks-port repair-checks repair-handoff
 repair-checks-port: ANALYSIS_CORES = 2
@@ -167,7 +172,7 @@ repair-checks-port:
 	test -f $(REPAIR_PORT_RESULTS)/6_final.odb || { echo "repair-checks-port FAIL: no repaired partition $(REPAIR_PORT_RESULTS)/6_final.odb"; false; }
 	status=0; \
 	{ $(call check_clocks,ct_port,$(REPAIR_PORT_RESULTS)/6_final.odb,clocks_repair); } || status=1; \
-	SCAN_MAX_CYCLES=$(REBUILD_SCAN_CYCLES) $(MAKE) --no-print-directory check-scan-shift-ct_port SCAN_PORT_ODB=$(REPAIR_PORT_RESULTS)/6_final.odb \
+	SCAN_MAX_CYCLES=$(REPAIR_SCAN_CYCLES) $(MAKE) --no-print-directory check-scan-shift-ct_port SCAN_PORT_ODB=$(REPAIR_PORT_RESULTS)/6_final.odb \
 	  SCAN_PORT_CHAINS=$(REPAIR_PORT_REPORTS)/scan_chains.txt SCAN_DIR=$(CHECKS_DIR)/scan_shift_repair_port || status=1; \
 	test $$status = 0
 
@@ -181,7 +186,7 @@ repair-checks: repair-checks-port
 	  FLOORPLAN_TOP_FLOORPLAN=$(REPAIR_TOP_RESULTS)/2_floorplan.odb || status=1; \
 	{ $(call check_clocks,skara_ct,$(REPAIR_TOP_RESULTS)/6_final.odb,clocks_repair); } || status=1; \
 	{ $(call flat_timing,$(REPAIR_TOP_SIGNOFF)/layout/final.v,$(REPAIR_TOP_SIGNOFF)/parasitics,$(FLAT_RUNS),$(CHECKS_DIR)/flat_timing_repair); } || status=1; \
-	SCAN_MAX_CYCLES=$(REBUILD_SCAN_CYCLES) $(MAKE) --no-print-directory check-scan-shift-skara_ct SCAN_TOP_ODB=$(REPAIR_TOP_RESULTS)/6_final.odb \
+	SCAN_MAX_CYCLES=$(REPAIR_SCAN_CYCLES) $(MAKE) --no-print-directory check-scan-shift-skara_ct SCAN_TOP_ODB=$(REPAIR_TOP_RESULTS)/6_final.odb \
 	  SCAN_PORT_ODB=$(REPAIR_PORT_RESULTS)/6_final.odb SCAN_PORT_CHAINS=$(REPAIR_PORT_REPORTS)/scan_chains.txt \
 	  SCAN_TOP_CHAINS=$(REPAIR_TOP_REPORTS)/scan_chains.txt SCAN_DIR=$(CHECKS_DIR)/scan_shift_repair || status=1; \
 	$(MAKE) --no-print-directory check-cells CELLS_PORT_ODB=$(REPAIR_PORT_RESULTS)/6_final.odb CELLS_TOP_ODB=$(REPAIR_TOP_RESULTS)/6_final.odb \

@@ -31,19 +31,19 @@ ct_port_rebuild,timed_endpoints,38706
 ct_port_rebuild,wire_length_um,193804
 ct_port_repair,bench_cycles,4720
 ct_port_repair,bench_port_words_per_kcycle,200
-ct_port_repair,cell_area_um2,5842.61
+ct_port_repair,cell_area_um2,6248.9
 ct_port_repair,core_area_um2,8880.97
 ct_port_repair,die_area_um2,9125.91
 ct_port_repair,excepted_endpoints,366
 ct_port_repair,exceptions,18
-ct_port_repair,hold_slack_ns,0.007288
+ct_port_repair,hold_slack_ns,0.010778
 ct_port_repair,max_delays_ns,1
 ct_port_repair,period_ns,1
-ct_port_repair,power_mw,13.4991
-ct_port_repair,setup_slack_ns,0.091431
-ct_port_repair,synth_cells,24264
-ct_port_repair,timed_endpoints,39114
-ct_port_repair,wire_length_um,199479
+ct_port_repair,power_mw,15.2429
+ct_port_repair,setup_slack_ns,0.022622
+ct_port_repair,synth_cells,26923
+ct_port_repair,timed_endpoints,41806
+ct_port_repair,wire_length_um,209976
 skara_ct,bench_beam_words_per_kcycle,1000
 skara_ct,bench_cycles,5510
 skara_ct,bench_port_words_per_kcycle,200

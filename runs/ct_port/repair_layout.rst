@@ -211,3 +211,47 @@ The legalized buffer covers the access point of a neighbouring flop's pin.
 The step was not kept. The partition is not signed off on this build, the
 failed run's figures were not kept in runs/signoff.csv, and ``--release``,
 ``make repair-checks-port`` and the picture of this layout are open.
+
+Fourth build, with the TX tag and enable mends
+-----------------------------------------------
+
+The copy of 9b8b20a's patches counts link frames modulo 8 in the TX word
+tags, keeps an unstarted link frame until a later T brings it back, and
+clears the received-frame history while the RX group is disabled. Its flow
+has one change: the shift-hold step at the clock tree stage repairs the scan
+inputs with 40 ps more margin (repair/flow.patch), because the third build
+lost more than 20 ps of hold on ``scan_in[3]`` between that estimate and the
+route. The hold step on the routed layout (repair/port_hold.tcl) stays in as
+a fallback. ``make repair-port`` laid the copy out on 12-31 from an empty
+build folder, every stage on 12 threads, inside release 1.2's outline. Bench
+simulations and a CI run shared the machine with its detailed route, which
+took 2 h 48 min.
+
+=========================  ================  ================
+figure                     third build       fourth build
+=========================  ================  ================
+synthesized cells          26,872            26,923
+cell area (no fill)        6,232.9 um2       6,279.3 um2
+shift hold step, CTS       (not read)        45 buffers, +36.4 ps at slow
+DRT violations by pass     17,274 ... 0      17,943 3,550 2,578 157 14 1 1 0
+detailed route, peak       18.1 GB           18.4 GB
+pins over slew (step)      0                 0, no cell swapped
+shift hold, routed step    -16.9 ps          +35.5 ps at slow, no buffer
+setup at SS, slew step     +38.0 ps          +22.6 ps
+=========================  ================  ================
+
+With the 40 ps added to the scan inputs, the tree stage's shift-hold step
+read -20.4 ps at slow before its repair and +36.4 ps after it. On the routed
+layout the hold step found no shift path under 2 ps (worst +35.5 ps at slow
+on its own extraction) and changed nothing.
+
+``signoff run signoff/ct_port_repair.toml --record`` on this layout::
+
+    SIGNOFF PASS ct_port_repair: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+with setup +22.6 ps and hold +10.8 ps and power 15.2 mW. The ``--release``
+run was started beside it, before runs/signoff.csv held the new figures,
+and failed only its record check (11 of 17 items); it was not run again.
+``make repair-checks-port`` passes (clocks, and scan shift through four
+chains of 2,555 flops in 2,683 cycles, against a bound of 2,700 set for the
+repaired partition). The top has not been laid out against this partition.

@@ -93,11 +93,13 @@ status, so the top no longer tells frames apart by the order of releases.
 It adds three 2-bit ports to the partition (`frame_tag`, `rxw_tag`,
 `status_tag`), which the copy's interface document states
 (repair/interface.patch) and doc/interface.rst, which describes the layout
-of record, does not. That partition was laid out
-again on 12-31 and fails sign-off on one shift-mode hold path (-7.7 ps at
-`scan_in[3]`); the top against it reached global route only. The layout of
-record is still release 1.3 (f795d12), and it carries every fault that the
-functional repairs mend.
+of record, does not. A fourth round (9b8b20a) mends three partition faults
+that the third left: waiting TX words of link frames two or three back, a
+TX frame that a later T brings back, and the received-frame history of an
+RX group disabled alone. Its partition was laid out on 12-31
+(runs/ct_port/repair_layout.rst, fourth build) and `signoff run signoff/ct_port_repair.toml --record` gives SIGNOFF PASS (28 checks); its `--release` run, started beside the record run, failed only record. The top
+against it has not been laid out. The layout of record is still release 1.3
+(f795d12), and it carries every fault that the functional repairs mend.
 
 ## Releases
 
@@ -182,7 +184,7 @@ runs/skara_ct/clean_r9.rst); other figures in parentheses are r6's (release
 | own checks, skara_ct | every one passes | clocks, flat timing, scan shift (20 chains) and cells pass on the ECO (`make checks-eco`); four-state passed on r9, and the RTL did not change (r7 and r8: clocks and flat timing failed on skew) | `make checks-eco` |
 | floorplan check, top of record | passes | not run on release 1.3's layout (its rebuild stopped for memory) nor on a routed repaired top (not routed); passed on the placement of release 1.2's rebuilt top and of the repaired top of 12-30 | `check-floorplan-top` |
 | elastic buffer assertion on the registered Gray code | checks the crossing code | miss in the delivered RTL (`write_step_one_bit` compares `write_code` with itself); mended in the repair patch, not in a layout | repair/port.patch |
-| sign-off, repaired ct_port (ba8d9cd) | SIGNOFF PASS | SIGNOFF FAIL: shift hold -7.7 ps at SS on `scan_in[3]`, every other check passes; setup +38.0 ps at SS | runs/ct_port/repair_layout.rst, 12-31 |
+| sign-off, repaired ct_port (9b8b20a) | SIGNOFF PASS | `--record` SIGNOFF PASS, 28 checks, setup +22.6 ps at SS, hold +10.8 ps; `--release` failed record only (run beside `--record`), not run again | runs/ct_port/repair_layout.rst, fourth build |
 | routing, DRC, LVS, skara_ct | clean | 0 router violations, 0 shorts, 0 of 50,399 nets open, no DRC class beyond a stock block's, LVS pass (metal traced to pins) | runs/skara_ct/eco1.rst |
 | setup / hold, skara_ct | met | +13.0 ps at SS / +6.5 ps at FF in func; shift hold +6.5 ps at FF (r9: +22.6 / +3.6, shift +3.0; r6: +7.3 / +1.8, shift +1.6) | runs/skara_ct/eco1.rst |
 | detailed route, skara_ct | clean | the ECO's import route 0 violations, its repair round's route 0 (r8's route: 0 after 17 passes; r9's repair round 0 after 8) | runs/skara_ct/eco1.rst, clean_r8.rst, clean_r9.rst |
@@ -337,66 +339,64 @@ Closed in the functional repairs (runs/skara_ct/repair_rtl.rst):
   places where a reader had to guess.
 
 Open in the functional repairs, and why:
-- The repaired design of ba8d9cd is not laid out. Its partition (six new
-  pins for the received-frame tags) was routed on 12-31 and
-  `signoff run signoff/ct_port_repair.toml --record` fails slack on one
-  shift-mode hold path, `scan_in[3]` to the first flop of lane chain 3, by
-  7.7 ps at SS (runs/ct_port/repair_layout.rst, third build). A scripted
-  hold step that buffers that flop input on the routed layout was tried
-  once and stopped in its detailed route (DRT-1231: the new buffer covered a
-  neighbouring pin's access point), so it was not kept; the step, then
-  `--release` and `make repair-checks-port`, are open. The top reached global route against that
-  partition with no overflow, setup -14.7 ps at SS on the decoder's
-  `map_count` paths and hold met (runs/skara_ct/repair_layout.rst); its
+- The repaired design of 9b8b20a is not laid out as a pair. Its partition
+  was routed on 12-31 with 0 router violations, setup +22.6 ps at SS and
+  no shift hold path under +35.5 ps at slow on the hold step's extraction
+  (runs/ct_port/repair_layout.rst, fourth build): `signoff run signoff/ct_port_repair.toml --record` gives SIGNOFF PASS (28 checks, setup +22.6 ps at SS, hold +10.8 ps), the `--release` run, started beside it before runs/signoff.csv held its figures, failed only its record check (11 of 17) and was not run again, and `make repair-checks-port` passes (clocks and scan shift, with the shift bound raised to 2,700 cycles for the longer chains). The top
+  has not been laid out against it: synthesis, placement, tree, global and
   detailed route, repair round, finish, both sign-off runs, `make
-  repair-checks` and `make repair-handoff` have not run. Each of the build
-  folders of 12-29 and 12-30 was lost with its machine before the top
-  finished. The layout of record is release 1.3 (f795d12), which carries
-  every fault below that the repairs mend. The partition of 88669c3's
-  patches was signed off
-  (runs/ct_port/repair_layout.rst): its first sign-off run failed crossings
-  (the top bit of the TX crossing FIFO's Gray write pointer, merged with the
-  binary pointer's, now listed) and electrical (53 pins of the rx1 scan
-  enable net at 0.410 ns against 0.320 ns at SS); the slew step
-  (repair/port_slew.tcl) buffered that net and routed 85 nets again, and the
-  second run gives SIGNOFF PASS with `--record` and `--release`, with the
-  own clock and scan shift checks passing. The top resumed from its global
-  route on the routed partition's views before the slew step (`make
-  repair-route-views`, equal byte for byte to the views that its global
-  route read); its detailed route, repair round, finish, sign-off run and
-  `--release`, `make repair-checks` and `make repair-handoff` have not
-  finished. `make repair-all` runs them all.
-- Mended in the copy (ba8d9cd), not in a layout: of received-frame starts
-  within D cycles whose first is refused, the newest was tried, and a
-  received frame whose first data slot comes after the next frame start
-  could lose its words to the wrong output frame. The partition bench's
-  rx_window run checks the first (three starts 20 cycles apart, and four
-  starts 0 to 9 cycles apart tried at offsets 3, 4, 5 and 12) and the tag of
-  every word and status; the top bench's elastic_skew run checks the second
-  (LINK_DELAY 318, data slots 6 to 69, frame 5 cut at position 12). Each
-  fails on the copy of 00b013a's patches and passes on ba8d9cd's
-  (`signoff run --only lock,design,bench`, 18 of 18 and 28 of 28). The
-  three further inputs of the same cause (an accepted start never tried
-  while an unaccepted one of its parity is released, a late release or
-  refusal of an unaccepted start, an enable `COMMIT` before the partition
-  applies the disable) and random frame lengths have cases written but not
-  in the bench: the first fails on ba8d9cd's copy in a run whose other
-  failures come from the case itself (a peer model that truncates link
-  frames, a relock expectation, a slot table left moved), so whether the
-  design is at fault there is not known. The partition bench runs at the
-  default `ELASTIC_DEPTH` of 32, not 48, and the bench limit of 12 runs per
-  level puts each case inside an existing run.
+  repair-checks` (with the top's floorplan check) and `make repair-handoff`
+  have not run. The top of ba8d9cd's copy reached global route on 12-31
+  with no overflow and setup -14.7 ps at SS on the decoder's `map_count`
+  paths (runs/skara_ct/repair_layout.rst). The partition chain took about 3.5
+  h from an empty build folder, and the top's about 4 h more, which
+  does not fit one session once the build folder is lost. The layout of
+  record is release 1.3 (f795d12), which carries every fault below that the
+  repairs mend. `make repair-all` runs the whole chain and resumes from the
+  last finished stage.
+- Mended in the copy, not in a layout of record (each case fails on the
+  copy before its mend and passes after it, `signoff run --only
+  lock,design,bench`, 18 of 18 and 28 of 28 at 9bad180):
+  - of received-frame starts within D cycles whose first is refused, the
+    newest was tried (ba8d9cd; partition rx_window run);
+  - a received frame whose first data slot comes after the next frame
+    start could lose its words to the wrong output frame (ba8d9cd; top
+    elastic_skew run);
+  - waiting TX words of link frames two or three back were never swept and
+    blocked the TX FIFO (9b8b20a; end of the partition's tx_overflow run);
+  - a TX frame skipped by a `COMMIT`'s apply stayed skipped when a later
+    `COMMIT` moved its start past the apply (9b8b20a; end of the top's
+    tx_offset run);
+  - an RX group disabled alone and enabled again kept its received-frame
+    starts from before the enable (9b8b20a). This was found by a scratch
+    probe and has no bench run.
+- The three further inputs of the received-frame cause (an accepted start
+  never tried while an unaccepted one of its parity is released, a late
+  release or refusal of an unaccepted start, an enabling `COMMIT` before
+  the partition applies the disable) and random frame lengths have no bench
+  run. Scratch runs of nine cases of the three inputs at the partition's
+  pins give the interface document's outcome on 9b8b20a's copy; the third
+  input's case with the RX group alone disabled failed before that commit
+  (runs/skara_ct/repair_rtl.rst, Fourth round). The partition bench runs at
+  the default `ELASTIC_DEPTH` of 32, not 48, and the bench limit of 12 runs
+  per level puts each case inside an existing run.
+- The TX mends have cases the benches do not run: a pending link frame with
+  T above one frame brought back by a raised T, and a T raised in the next
+  frame (scratch runs only). Words two to four link frames behind the
+  window now leave one a cycle before the next start, where only words one
+  frame behind did before, which can lower the overflow count of an unsent
+  frame; no run checks that count.
+- A word on `txw_` later than F_k + p + 6 can still be mistagged by the
+  partition after a map change with frames of one cycle. The top puts every
+  word on `txw_` at F_k + p + 3 through three fixed registers (Fourth round
+  of the repair record), so that input reaches the partition only from its
+  own bench; no run asserts the top's timing at its partition pins.
 - The history keeps each start for 313 cycles and tries it when its count
   equals D. A start whose count is already past a lowered D when the RX group
   applies it is not tried; doc/interface.rst does not say what happens to
   such a start, and no run checks it. The partition holds the tag of its
   latest tagged start only, which the copy's interface document
   (repair/interface.patch) states as the top's spacing of tags.
-- In the repaired copy, a TX frame skipped by a `COMMIT`'s apply stays
-  skipped when a later `COMMIT` one cycle after the cut-off moves its start
-  past the apply, where doc/interface.rst (Configuration) and release 1.3 run
-  it; the read and RX groups run it in both designs (scratch runs of the top
-  bench, seed 1, not kept).
 - Mutants that survive in repaired logic: the two of the TX FIFO's late test
   of a word behind the window (`too_late`) at the top, which the partition
   bench kills and which no input at the top's pins can reach (the top sends
